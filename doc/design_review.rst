@@ -1,0 +1,245 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst   plan review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+=========================
+Lindyhop-ACQ plan review
+=========================
+
+1. Scope
+========
+
+The plan of the acquisition engine was reviewed against the requirements
+before design work began, by working concrete cases through it in three
+classes: ordinary operation, limits and mode changes, and budgets.  A second
+reading added five cases (S1 to S5).  Each fault below gives the failing case,
+its severity, the fix now in the specification (doc/plan.rst and
+doc/interface.rst), and the testbench run or flow run that covers it.  A run
+named ``test=NAME`` is a run of the top-level testbench (tb/README.rst).  A
+coverage entry marked *open* has no run yet and is listed in the pending files.
+
+2. Ordinary operation
+=====================
+
+The faults found by working normal searches through the plan are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A second dwell adds its power onto the first dwell's sums and reports
+       the old peak.  From power-up every bin starts from random or saturated
+       memory contents.
+     - High
+     - The first window of every dwell stores the squared magnitude without
+       adding.
+     - ``test=two_dwells`` (two dwells on different PRNs, model comparison),
+       and every run in gate-level simulation from random memory contents.
+   * - R2
+     - Nine SRAMs with all pins on one long side need 574 um of facing edge;
+       a 160 um square slice offers 320 um, and two 256x128 do not fit one
+       side.
+     - High
+     - Slice about 150 by 180 um: two 256x128 on each long side facing
+       inward, a back-to-back middle column for the rest.
+     - Slice floorplan run and the floorplan check (orientation, pin side).
+   * - R3
+     - The kit's models do not match the macros: the register file model has
+       other ports, and the fake RAM models OR each write into the old word,
+       so a dump that writes zero plus a product never clears a word.
+     - Medium
+     - The project's own 1R1W and write-replace models carry the macros' own
+       pin names; the write mask is tied high.
+     - Every run (dump clears each accumulator word, model comparison); the
+       sign-off macros check on pins.
+   * - R4
+     - One power sum per hypothesis across windows keeps only 52% of the
+       signal power when the bit edge is at epoch 8 and half of the bits
+       change sign (2.8 dB, 3.0 dB at epoch 10).
+     - Medium
+     - Kept as the requirements fix it.  The specification states a loss of
+       0 to 3 dB by edge position against the per-window maximum.
+     - ``test=bit_edge`` (edge at epoch 10 with random data bits, and at
+       epoch 8).
+   * - R5
+     - Negating a clamped -128 gives -128, so one point keeps its sign in
+       four lanes.
+     - Low
+     - The dump clamps symmetrically to +-127.
+     - ``test=saturation``.
+
+3. Limits, errors and mode changes
+==================================
+
+The faults found at limits, resets and mode changes are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - With a start toggle, a reset of either domain alone changes the
+       synchronized value and starts a search.
+     - High
+     - The start is a request level, set by a ring write and cleared by the
+       core's acknowledge.  A reset on either side means no request.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=handshake_reset``.
+   * - R7
+     - A full-scale matched input wraps an unsaturated 16-bit accumulator, and
+       a strong signal saturates a 16-bit power bin within a few windows.
+     - Medium-high
+     - Saturating correlator add at +-32,767, a programmable power shift, and
+       a saturation flag in the report.
+     - ``test=saturation``.
+   * - R8
+     - Shift mode timed clk and ring_clk in phase, which the top cannot
+       deliver; no lockup latches; an ICG with its test enable held at 1
+       passes no edge in the timer.
+     - Medium
+     - Seven core chains and one ring chain per slice, a lockup latch at each
+       slice's scan output, test_mode and scan_en left free in the flow's
+       constraints.
+     - *Open*: shift simulation through every chain and flat shift-mode hold
+       (first full pass).
+   * - R9
+     - Ring bytes leave slices 3 to 5 with ring_out_valid high after the top
+       has reset, and a packet accepted right after release reaches a slice
+       still in reset.
+     - Medium
+     - The ring reset travels with the data, ring_out_valid is also forced
+       low by the top's raw ring reset, and ring_in is accepted from the
+       fourth ring edge after release (S5).
+     - ``test=reset_ring``.
+   * - R10
+     - A ring write of the manual gain from 31 to 32 changes six bits at once,
+       and a core edge inside their arrival spread loads a torn word onto the
+       macro pins.
+     - Medium
+     - Core-side shadow registers loaded from a held copy by a synchronized
+       request (qualified crossing).  The epoch length takes effect at the
+       next epoch start.
+     - ``test=agc`` (gain and epoch-length writes during traffic), sign-off
+       crossings check.
+
+4. Budgets
+==========
+
+The faults found by recomputing the plan's budgets are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A 170 um macro column beside 160 um square slices gives a 691 by
+       341 um top, about 2:1.
+     - High
+     - The slice's aspect is chosen within 1.3:1 to bring the top within 15%
+       of 1.5.
+     - Floorplan runs of both levels and the floorplan check (aspect).
+   * - R12
+     - Six 66-bit report buses cannot cross a 12 um spine beside its own
+       cells.
+     - Medium
+     - A two-entry queue beside each slice column and a registered chain
+       along the spine.
+     - Top global route with no overflow (first full pass, *open*).
+   * - R13
+     - The gain path budget left out the derate: 1.05 x (200 + 93 + 1) =
+       308.7 ps against 304.6 ps.
+     - Medium
+     - Both interface budgets carry the derate; interface insertion about
+       100 ps at SS; LVT interface registers.
+     - Flat interface timing at SS and FF (first full pass, *open*).
+   * - R14
+     - NUM_PHASES cannot move the cell count; the fake SRAMs' 50 ps input
+       hold would need some 5,000 buffers per slice; the top's units are far
+       below 13,000 cells.
+     - Medium
+     - SRAM clocks about 50 ps early in the slice tree; counts recorded at
+       NUM_PHASES 24 and 32 at the first synthesis and the planned sizes
+       corrected.
+     - First synthesis of both levels (runs/); hold-buffer count after the
+       slice tree (*open*).
+   * - R15
+     - The IR split did not follow where the drop arises.
+     - Low
+     - 2.5% for the top and 0.5% for a slice.
+     - Sign-off ir at both levels with the bumps as sources (*open*).
+
+5. Second reading
+=================
+
+The five cases of the second reading, and their outcome on the design as it
+stands, are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The core clock never leaves the block, so the tracking manager and the
+       time-mark source have no clock of known phase for the 380 ps and
+       480 ps budgets.
+     - High
+     - Forwarded core clocks link_clk (east) and mark_clk (north) from the
+       main branch.  The port budgets stay against the mean clock arrival,
+       which the forwarded clocks match within the port skew limit.
+     - Testbench samples the link and drives tmark from the forwarded
+       clocks; timing of the forwarded clocks (*open*).
+   * - S2
+     - A core reset after the core took a start but before the acknowledge
+       reached the ring leaves the request high, and the aborted search
+       starts again after release.
+     - High
+     - After a core reset the slice acknowledges and discards any request
+       still pending before it accepts a new one; core_ready reads 0 until
+       then.
+     - ``test=handshake_reset`` (core reset at each step of the handshake).
+   * - S3
+     - A time mark soon after a window start, or in mid-window, leaves the
+       slice, the timer and the model free to choose.
+     - Medium
+     - A time mark discards the unfinished epoch and window; a pass already
+       running completes; only 20 full epochs after the mark form a window.
+     - ``test=tmark``.
+   * - S4
+     - After a core reset alone the shadows hold reset values while the ring
+       registers keep the programmed ones.
+     - Medium
+     - The core asks for a reload after its reset; the AGC and the timer
+       stay idle until it is taken.  A ring reset reloads the shadows with
+       the reset values.
+     - ``test=reset_core``, ``test=reset_ring``.
+   * - S5
+     - A synchronizer that releases one edge late loses the first transfer
+       promised at the third edge.
+     - Medium
+     - Transfers are accepted from the fourth edge after release; ring_in
+       valid and tmark stay low until then.
+     - ``test=reset_core`` and ``test=reset_ring``, each with the release
+       just before and just after a clock edge.

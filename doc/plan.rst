@@ -1,0 +1,382 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst   Lindyhop-ACQ specification, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+================================
+Lindyhop-ACQ acquisition engine
+================================
+
+1. Overview
+===========
+
+Lindyhop-ACQ is the semi-coherent GPS L1 C/A acquisition engine of the
+receiver chip.  It takes 2-bit I and Q samples at 16.368 Msps from the RF
+front-end macro and searches six satellites at once.  Each of six identical
+slices searches one PRN over 32 half-chip code phases and four Doppler bins
+500 Hz apart.  Millisecond correlations are collected over 20-epoch windows,
+tested against five bit-edge hypotheses, transformed by a 32-point FFT across
+epochs, and summed in power over the windows of a dwell.  At the end of each
+dwell a slice reports its largest power sum with its hypothesis, code phase,
+Doppler bin and fine frequency, and a noise estimate.  The reports leave on a
+64-bit valid/ready link to the tracking manager.  Settings and status travel
+on an 8-bit register ring.
+
+The block is built in ASAP7 at a core clock of 1.0476 GHz (954.6 ps), 64 times
+the sample rate, in two levels: the slice partition ``acq_slice``, hardened
+once and placed six times, and the top ``lindyhop_acq``, which holds the
+front-end macro, the sample capture and broadcast, the epoch timer, the AGC,
+the peak merge and the top's ring node.
+
+The method of testing several bit-edge hypotheses over a window and of
+resolving frequency by an FFT across coherent sums follows the reference
+document on weak GNSS signal acquisition with bit-edge hypotheses, section
+III (description of the algorithm).  The serial search over code phase and
+Doppler bins follows *A New Fast Acquisition Algorithm for GPS Receivers*,
+section 2.1.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+The clocks of the block are listed in the following table.
+
+=============  ===========  ==========================  ==================================
+Clock          Period       Source                      Reaches
+=============  ===========  ==========================  ==================================
+``clk_core``   954.6 ps     ``u_frontend/clk_out``      every core register, six slices
+``clk_ring``   10 ns        port ``ring_clk``           ring nodes in the top and slices
+``clk_scan``   10 ns        port ``scan_clk``           every register, shift mode only
+=============  ===========  ==========================  ==================================
+
+The core and ring clocks are asynchronous.  The core clock is not a port of
+the top.  It leaves the block only as the forwarded clocks ``link_clk`` (east
+edge, beside the link) and ``mark_clk`` (north edge, beside the time mark),
+which are taken from the main branch of the core tree.
+
+2.2 Modes
+---------
+
+Two modes are timed.  In ``func``, ``test_mode`` and ``scan_en`` are 0.  In
+``shift``, both are 1 and ``clk_scan`` reaches every register through one
+clock mux at each tree root of the top.  At the slice, ``clk_scan`` is
+created on both ``clk`` and ``ring_clk`` in shift mode, because the top's
+muxes feed the one scan clock into both trees.  The flow's constraints leave
+``test_mode`` and ``scan_en`` free so that gated registers and shift paths
+are timed and repaired.  Only the sign-off mode files hold them by case
+analysis.
+
+2.3 Resets
+----------
+
+The core and ring domains have their own reset inputs, ``core_rst_n`` and
+``ring_rst_n``.  Each is asserted asynchronously and released through a
+two-stage synchronizer in the top, and then acts as a synchronous reset in
+its domain.  Registers use synchronous reset, because no ASAP7 scan flop has
+an asynchronous one.
+
+The core reset reaches each slice through as many register stages as the
+sample broadcast, so the first broadcast sample after a reset never meets a
+slice still in reset.  The ring reset enters the ring at the top's node and
+travels along the ring beside the data, one stage per node.
+``ring_out_valid`` is also forced low while the top's raw ring reset is
+asserted.
+
+A port accepts transfers from the fourth clock edge of its domain after its
+reset input rises.  The synchronizer releases the reset after two edges, or
+after three when its first stage resolves late, so the fourth edge is the
+first that is safe in both cases.  ``ring_in_valid`` and ``tmark`` must stay
+low until then.
+
+What a reset of one domain alone does is given in doc/interface.rst, section
+5.
+
+3. Data flow
+============
+
+3.1 Top
+-------
+
+Samples flow from the front-end macro in the southwest corner, through the
+capture registers beside its pins, along a spine between the two rows of
+slices, and into each slice.  Reports flow back along the spine to the link
+ports on the east edge.  The top's units are listed in the following table.
+
+================  =========================================================
+Unit              Function
+================  =========================================================
+``fe_capture``    registers the macro's samples and strobe at its pins and
+                  drives its gain word, on the interface clock branch
+``agc``           counts magnitude bits over a period of 2^P samples and
+                  steps the gain word toward a target, or holds the manual
+                  gain
+``epoch_timer``   counts samples per epoch, epochs and 20-epoch windows,
+                  and restarts on a time mark
+``broadcast``     carries sample, strobe, epoch and window flags to the six
+                  slices through the same number of registers
+``peak_merge``    a two-entry queue per slice column and a registered chain
+                  along the spine to the link, round-robin at every merge
+                  point, slice number in bits 63:61
+``top_regs``      the top's ring node and the shadow crossing of its
+                  settings into the core domain
+``clock_reset``   scan clock muxes, reset synchronizers, forwarded clocks
+================  =========================================================
+
+3.2 Broadcast
+-------------
+
+Every slice receives each sample through four register stages: the capture
+register at the macro pins, a register at the west end of the spine, one
+register per slice column along the spine, and the slice input register.
+The requirement allows six.  The epoch timer works on the captured sample
+and adds the epoch and window flags at the second stage.  Slice enable gates
+each slice's valid at the third stage.
+
+3.3 Slice
+---------
+
+The slice pipeline is listed in data order in the following table.
+
+================  ================  ===========================================
+Unit              Rate              Function
+================  ================  ===========================================
+``slice_input``   every sample      slice input register of the broadcast
+``code_gen``      every sample      C/A code of the PRN, a code NCO and a tap
+                                    register of NUM_PHASES half-chips
+``carrier_nco``   every sample      four carrier phases, mixing tables
+``correlator``    every cycle       read, saturating add and write-back of one
+                                    accumulator word
+``epoch_dump``    each epoch start  rounding, clamp and transfer to the corner
+                                    turn, while the new epoch starts from zero
+``corner_turn``   32 writes an      24-epoch ring in three 256x64 RAMs, read
+                  epoch             by cell for each window
+``hyp_lane`` x5   one point a       sign flip, 32-point FFT, power and
+                  cycle             saturating sum in its own 256x128
+``peak_tracker``  each power store  largest sum and noise sum of the dwell's
+                                    last window
+``search_ctrl``   core clock        start handshake, arming, window counting,
+                                    dwells and the report
+``slice_regs``    ring clock        the slice's ring node
+================  ================  ===========================================
+
+4. Slice arithmetic
+===================
+
+This section is the bit-exact definition that the reference model
+(model/) and the RTL both follow.  ``NUM_PHASES`` is the number of code
+phases, 32 in this build (24 to 32 accepted).  A cell is one code phase and
+one Doppler bin, cell = 4 x phase + bin, so there are 4 x NUM_PHASES cells.
+
+4.1 Samples
+-----------
+
+Each 2-bit component is sign and magnitude.  Bit 1 set means negative, and
+bit 0 set means magnitude 3, so the values are +-1 and +-3.
+
+4.2 Search start
+----------------
+
+A start latches the slice's settings and loads the code generator, which
+takes at most about 4,100 core cycles.  The slice then waits for the next
+sample that carries a window start, natural or after a time mark.  That
+sample is sample 0 of the search, and its accumulators start from zero.
+
+From then on, a sample that starts an epoch dumps the epoch just ended.  A
+restart after a time mark clears the accumulators without a dump and
+discards the partial window.  A window is the 20 epochs dumped between two
+natural window starts, and is processed once the dump of its 20th epoch is
+complete.
+
+4.3 Code
+--------
+
+The C/A Gold code uses G1 = 1 + x^3 + x^10 and G2 = 1 + x^2 + x^3 + x^6 +
+x^8 + x^9 + x^10, both all ones at chip 0, and the standard phase-selector
+taps of PRN 1 to 32.  Chip bit 0 counts as +1 and bit 1 as -1.  The code is
+indexed in half-chips k from 0 to 2045.
+
+With K0 = 2 x start chip + start half-chip, tap p of the tap register holds
+the half-chip (K0 - p) mod 2046 at sample 0.  The code NCO is a 32-bit phase,
+0 at sample 0, that adds CODE_RATE after each sample.  Each carry out is one
+half-chip step, in which every tap takes the value of the tap before it and
+tap 0 takes the next half-chip.  The reset rate 0x20000000 gives one
+half-chip every 8 samples, which is 1.023 Mchip/s.
+
+4.4 Carrier
+-----------
+
+Four 32-bit phases, one per Doppler bin b, start at 0 at sample 0 and add
+CARRIER + OFFSET(b) after each sample, with OFFSET(b) = (2b - 3) x 65,601.
+One unit of 65,601 is 250 Hz at 16.368 Msps, so the bins lie at -750, -250,
++250 and +750 Hz from the center.  The top four phase bits index the tables
+below.
+
+================  ======================================================
+Table             Values for index 0 to 15
+================  ======================================================
+COS               7 6 4 1 -1 -4 -6 -7 -7 -6 -4 -1 1 4 6 7
+SIN               1 4 6 7 7 6 4 1 -1 -4 -6 -7 -7 -6 -4 -1
+================  ======================================================
+
+The mixed sample of bin b is mI = sI x COS + sQ x SIN and mQ = sQ x COS -
+sI x SIN, within +-42.
+
+4.5 Correlator and dump
+-----------------------
+
+Accumulator word j of the 64x64 register file holds cells 2j (bits 31:0) and
+2j+1 (bits 63:32), each with I in its low and Q in its high 16 bits, so one
+code tap serves both cells of a word.  For each sample, each cell's I and Q
+add the code tap times the mixed sample of its bin, and saturate at +-32,767.
+The RAM is read and written in every cycle of each 64-cycle sample period in
+a fixed order, and no word is read and written in the same cycle.
+
+At an epoch start each cell's value is rounded and clamped to 8 bits.  With
+shift s = DUMP_SHIFT, the rounded value is (x + 2^(s-1)) >> s (arithmetic)
+for s > 0 and x for s = 0, clamped to +-127.  The clamp is symmetric, so a
+later sign flip is exact.  A clamp sets the dwell's saturation flag.  The
+word written back holds zero plus the product of the new epoch's first
+sample.
+
+4.6 Corner turn
+---------------
+
+Dumped epochs go to 24 slots in three 256x64 RAMs, slot s in RAM s div 8 at
+address 32 x (s mod 8) + cell div 4.  A word holds four cells of one epoch,
+cell 4w + k in bits 16k+15:16k with I in the low byte.  The slot counter is
+0 at the search start and advances by one, modulo 24, for each dumped epoch.
+
+A window's pass reads, for every cell in order, epochs 0 to 19 of the window
+and emits 32 points, x[0..19] from the RAM and x[20..31] zero.  Writes have
+priority over reads, and points are emitted only when valid.  A pass must
+finish before the writer reaches its slots again, which leaves four epochs.
+At the least epoch length of 64 samples that is 16,384 cycles, against about
+4,200 for a pass.
+
+4.7 Hypothesis lanes
+--------------------
+
+Lane h (0 to 4) negates the points from epoch 4h on.  It then computes a
+32-point radix-2 decimation-in-frequency FFT in five stages, natural order
+in and bit-reversed order out.  At stage s the span is L = 16 >> s, and for
+each block of 2L points and n from 0 to L-1 the pair a = u[n], b = u[n+L]
+becomes u[n] = a + b and u[n+L] = (a - b) x W32^(n x 2^s).  The twiddle
+W32^k has WR = round(1024 cos(2 pi k/32)) and WI = round(-1024 sin(2 pi
+k/32)), rounded half away from zero.  A complex product is
+((ar wr - ai wi + 512) >> 10, (ar wi + ai wr + 512) >> 10) with arithmetic
+shifts.  Every value fits 16 bits, so no stage scales.
+
+Output position i holds bin k = bitreverse5(i).  The 16 central bins (k = 0
+to 7 and 24 to 31) are kept in output order.  The first eight form half 0
+(bins 0, 24, 4, 28, 2, 26, 6, 30 in slots 0 to 7), the next eight half 1
+(bins 1, 25, 5, 29, 3, 27, 7, 31).  The fine bin number is f = k + 8 for k <
+16 and f = k - 24 otherwise, so f = 8 is the Doppler bin's own frequency and
+one step is 1/32 of the epoch rate.
+
+The power of a bin is (Xr^2 + Xi^2) >> POWER_SHIFT, limited to 65,535.  Each
+lane's 256x128 RAM holds at address 2 x cell + half the eight slots of a
+power word, slot m in bits 16m+15:16m.  The first window of a dwell stores
+the power.  Later windows store the saturating sum of the old word and the
+power.  A stored 65,535 sets the dwell's saturation flag.
+
+Summing each hypothesis across windows keeps the whole signal only when the
+data bit edge falls on a window start.  With an edge at epoch 8 and half of
+the bits changing sign, the best sum keeps 52% of the signal power (2.8 dB
+lost), and 3.0 dB with the edge at epoch 10.  The reference document keeps
+the maximum of each window instead, which loses nothing.  The loss lies
+between 0 and 3 dB by edge position.
+
+4.8 Peak tracker and report
+---------------------------
+
+Over the words stored in the dwell's last window, the peak is the largest
+value.  Ties go to the smallest (cell, half, hypothesis, slot) in that
+order.  The noise estimate is the sum of all values stored in that window,
+over the five lanes, shifted right by 2.
+
+The report fields are listed in the following table.
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+15:0       peak power
+18:16      hypothesis, 0 to 4
+23:19      code phase, 0 to NUM_PHASES-1
+25:24      Doppler bin, 0 to 3
+29:26      fine bin, 0 to 15
+30         saturation in the dwell (dump clamp or stored 65,535)
+31         overflow, sticky since the search started
+59:32      noise estimate
+60         0
+63:61      slice number, inserted by the top
+=========  ==============================================================
+
+A slice holds one report until the top takes it.  If a later dwell finishes
+first, the new report is dropped and the sticky overflow flag is set.  The
+dwells of a search follow each other without a gap.
+
+5. Top arithmetic
+=================
+
+5.1 Epoch timer
+---------------
+
+The timer counts captured samples.  A sample that starts an epoch carries
+the epoch flag, and every 20th epoch start also the window flag.  The epoch
+length comes from the shadow of EPOCH_LEN (reset 16,368, least 64), and a
+new length takes effect at the next epoch start.  A time mark sampled at a
+core edge restarts the count.  The first sample captured at that edge or
+later starts a new epoch and window and carries the window flag without the
+epoch flag, which the slices read as a restart.  After a core reset the
+timer starts with such a restart at the first sample after the first shadow
+load.
+
+5.2 AGC
+-------
+
+Over each period of 2^P samples (P = 8 to 15) the AGC counts the magnitude
+bits that are set, in I and Q, so the count lies between 0 and 2^(P+1).  The
+count shifted right by P - 7 (0 to 256) is compared with AGC_TARGET.  A
+larger count lowers the gain word by one, a smaller one raises it by one,
+within 0 to 63.  The reset target of 0x55 (33%) is the usual share of
+magnitude bits for a 2-bit quantizer.  With agc_enable at 0 the gain word is
+MANUAL_GAIN.  The gain word resets to 32.
+
+6. Floorplan
+============
+
+6.1 Slice
+---------
+
+*To be derived from the first synthesis.*
+
+6.2 Top
+-------
+
+*To be derived from the slice outline.*
+
+7. Clock tree and budgets
+=========================
+
+*To be derived with the constraints.*
+
+8. Scan and test
+================
+
+Every register is a scan flop except the first stage of each synchronizer.
+A slice has eight chains: seven in the core domain and one in the ring
+domain, so no chain changes tree inside a slice.  Chain k of the top runs
+through the top's own segment and then through chain k of slices 0 to 5,
+with a lockup latch at each slice's ``scan_out``.  Clock gates are ICG cells
+with their test enable tied to ``test_mode``.
+
+9. Verification
+===============
+
+The reference model in model/ is bit-exact with the RTL and writes the
+stimulus and the expected reports and ring reads of each testbench run into
+tests/cases/.  The top-level testbench (tb/) drives the front-end model and
+the ring, and checks every link word and every ring read.  Short epochs of
+64 samples keep each run within a few seconds.  The runs are listed in
+tb/README.rst.
