@@ -1,0 +1,15 @@
+// ---------------------------------------------------------------------
+// clock_buffer.sv   clock branch root or forwarding buffer
+// ---------------------------------------------------------------------
+
+module clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_buffer (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
