@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl   capture region and timing-driven global placement
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+
+set results $::env(TOP_RESULTS)
+read_db $results/pdn.odb
+source $flow_dir/libraries.tcl
+source $flow_dir/dont_use.tcl
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Unit regions
+# ============================================================================
+
+# Units that serve one place of the floorplan are held to it: the capture
+# registers, the AGC, the core clock's scan mux and the interface branch's
+# root in the channel east of the keep-out, level with the macro pins, so
+# that the interface branch stays short; the ring node and the epoch timer
+# in the west column above the keep-out, where it meets the spine; each merge
+# queue in the spine beside its slice column, and the link stage at the
+# spine's east end.
+proc guide_region {name box patterns} {
+    set block  [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts [format "Region %-12s %4d instances" $name $members]
+}
+
+proc um {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+set frontend {}
+set columns  {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "rf_frontend"} {
+        set frontend $inst
+    } elseif {$master eq "acq_slice" && [$inst getOrient] eq "R0"} {
+        lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+    }
+}
+set columns [lsort -integer -index 0 $columns]
+set die     [$block getDieArea]
+
+# capture channel
+set pin_low  ""
+set pin_high ""
+foreach iterm [$frontend getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$iterm getBBox]
+    set pin_low  [expr {$pin_low eq "" ? [$box yMin] : min($pin_low, [$box yMin])}]
+    set pin_high [expr {$pin_high eq "" ? [$box yMax] : max($pin_high, [$box yMax])}]
+}
+set keepout_east  [expr {[[$frontend getBBox] xMax] + [um $frontend_keepout]}]
+set keepout_north [expr {[[$frontend getBBox] yMax] + [um $frontend_keepout]}]
+guide_region capture [list $keepout_east [expr {$pin_low - [um $capture_margin]}] \
+    [expr {$keepout_east + [um $capture_depth]}] [expr {$pin_high + [um $capture_margin]}]] $capture_cells
+
+# west column, as wide as the units need at the region's utilization and as
+# high as from the keep-out to the spine
+proc cell_area {patterns} {
+    set block [ord::get_db_block]
+    set area 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set master [$inst getMaster]
+                set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+                break
+            }
+        }
+    }
+    return $area
+}
+
+set column_west [lindex $columns 0 0]
+set spine_south [lindex $columns 0 2]
+set spine_north [expr {$spine_south + [um $spine_height]}]
+set west_height [expr {$spine_north - $keepout_north}]
+set west_width  [expr {round([cell_area $west_column_cells] / $region_utilization / $west_height)}]
+guide_region west_column [list [expr {$column_west - max($west_width, [um $least_region_width])}] \
+    $keepout_north $column_west $spine_north] $west_column_cells
+
+# spine, one stretch per slice column, over the span of the column's
+# report pins; the last stretch runs on to the east edge for the link stage
+foreach column $columns patterns $spine_cells {
+    lassign $column west east
+    set low  ""
+    set high ""
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] ne "acq_slice" || [$box xMin] != $west} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[string match rpt_* [[$iterm getMTerm] getName]]} {
+                set pin [$iterm getBBox]
+                set low  [expr {$low eq "" ? [$pin xMin] : min($low, [$pin xMin])}]
+                set high [expr {$high eq "" ? [$pin xMax] : max($high, [$pin xMax])}]
+            }
+        }
+    }
+    set index [lsearch $columns $column]
+    if {$index == [llength $columns] - 1} {
+        set high [$die xMax]
+    }
+    guide_region spine_$index [list [expr {$low - [um $report_margin]}] $spine_south \
+        [expr {$high + [um $report_margin]}] $spine_north] $patterns
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+write_db  $results/global_place.odb
+write_def $results/global_place.def
