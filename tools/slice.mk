@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# slice.mk   tool commands of the slice flow
+# ----------------------------------------------------------------------------
+
+SLICE_SYNTH = gatesyn tools/synth.tcl -top $(SLICE_TOP) -sdc $(SLICE_SDC) -out $(SLICE_DIR) \
+              -param NUM_PHASES=$(NUM_PHASES) -vt "$(SLICE_VT)" -threads $(THREADS) $(SLICE_RTL)
+
+SLICE_STAGE = laypnr -exit
