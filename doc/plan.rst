@@ -178,7 +178,7 @@ bit 0 set means magnitude 3, so the values are +-1 and +-3.
 ----------------
 
 A start latches the slice's settings and loads the code generator, which
-takes at most about 4,100 core cycles.  The slice then waits for the next
+takes exactly 4,096 core cycles whatever the start chip.  The slice then waits for the next
 sample that carries a window start, natural or after a time mark.  That
 sample is sample 0 of the search, and its accumulators start from zero.
 
@@ -186,7 +186,9 @@ From then on, a sample that starts an epoch dumps the epoch just ended.  A
 restart after a time mark clears the accumulators without a dump and
 discards the partial window.  A window is the 20 epochs dumped between two
 natural window starts, and is processed once the dump of its 20th epoch is
-complete.
+complete.  A restart does not move the code and carrier NCOs, which keep
+running, and a dump clamp inside a discarded partial window does not set the
+saturation flag.
 
 4.3 Code
 --------
@@ -220,7 +222,7 @@ SIN               1 4 6 7 7 6 4 1 -1 -4 -6 -7 -7 -6 -4 -1
 ================  ======================================================
 
 The mixed sample of bin b is mI = sI x COS + sQ x SIN and mQ = sQ x COS -
-sI x SIN, within +-42.
+sI x SIN.  Both are even and lie within +-30.
 
 4.5 Correlator and dump
 -----------------------
@@ -326,7 +328,8 @@ The timer counts captured samples.  A sample that starts an epoch carries
 the epoch flag, and every 20th epoch start also the window flag.  The epoch
 length comes from the shadow of EPOCH_LEN (reset 16,368, least 64), and a
 new length takes effect at the next epoch start.  A time mark sampled at a
-core edge restarts the count.  The first sample captured at that edge or
+core edge restarts the count, and a restart is an epoch start, so a new
+length takes effect there too.  The first sample captured at that edge or
 later starts a new epoch and window and carries the window flag without the
 epoch flag, which the slices read as a restart.  After a core reset the
 timer starts with such a restart at the first sample after the first shadow
@@ -343,23 +346,207 @@ within 0 to 63.  The reset target of 0x55 (33%) is the usual share of
 magnitude bits for a 2-bit quantizer.  With agc_enable at 0 the gain word is
 MANUAL_GAIN.  The gain word resets to 32.
 
-6. Floorplan
-============
+6. Sizes and floorplan
+======================
 
-6.1 Slice
+6.1 Cell counts
+---------------
+
+The first synthesis of both levels gave the counts in the following table
+(slow corner, LVT and RVT cells, registers kept as written, flip-flops before
+the scan swap).  ``NUM_PHASES`` moves the slice's count by less than the
+synthesis noise, because the five FFT lanes, whose size does not depend on
+it, hold most of the cells.  ``NUM_PHASES`` stays at 32, which gives the
+slightly smaller count and the full 16-chip search window.
+
+====================  ==========  =========  ====================================
+Level                 Cells       Registers  Note
+====================  ==========  =========  ====================================
+acq_slice, 32 phases  33,765      6,998      each lane about 5,400, tracker 1,400
+acq_slice, 24 phases  33,803      6,990      not used
+lindyhop_acq, own     3,373       862        slices and macro as black boxes
+whole block           206,000                six slices and the top
+====================  ==========  =========  ====================================
+
+The planned sizes of about 25,000 cells per slice and 13,000 for the top are
+corrected to 34,000 and 3,400.  Every ASAP7 flip-flop has only an inverted
+output, and keeping each register's polarity as written adds an inverter per
+flip-flop, about 7,000 cells a slice.  The top's units hold only capture,
+control and the merge, whose estimate of 3,000 to 5,000 cells was right.
+No SLVT cell is used at either level.
+
+6.2 Slice
 ---------
 
-*To be derived from the first synthesis.*
+The slice holds nine SRAMs with their pins on M4 along one long side: five
+256x128 (16.72 x 84 um), three 256x64 (16.72 x 42 um) and one 64x64 register
+file (8.36 x 28 um), 9,363 um2 in all, with 574 um of pin edge.  Two 256x128
+stand on each long (west and east) side with their pins facing inward.  The
+fifth 256x128, the three 256x64 and the 64x64 form a back-to-back column in
+the middle, so that each of the two logic channels faces pin edges on both
+sides.  The 64x64 sits at the north end of the middle column, next to the
+correlator and the port edge.
 
-6.2 Top
+The outline is sized for 52% utilization, counting cells (flip-flops at their
+scan size), taps and SRAMs over the core.  The core is 151.20 x 189.00 um
+(28,577 um2), of which the SRAMs take 9,363 um2, the taps 106 um2 and the
+cells about 5,400 um2.  The aspect of 1.25 lies within the 1.3:1 read as
+"near square" and brings the top nearer 3:2 than the plan's 1.2.  Every
+signal pin lies on the north edge, which faces the spine in the bottom row
+(R0) and, mirrored, in the top row (MX).  Signals route on M1 to M6, and the
+supply pins are the M6 straps.
+
+6.3 Top
 -------
 
-*To be derived from the slice outline.*
+The top is a west column, which holds the front-end macro in its southwest
+corner and the top's ring node, timer and north ports above it, and two rows
+of three slices on either side of the spine.  The macro sits 10 um inside the
+southwest corner, and its 10 um keep-out lies wholly inside the die, so the
+west column is 170 um wide.  The capture registers and the AGC sit just east
+of the keep-out, level with the macro pins.  The merge queues sit in the
+spine beside each slice column, and the merge chain ends at the link ports on
+the east edge.  Channels between slice columns are at most 12 um.
+
+The requirements' "roughly 3:2" is read as within 15% of 1.5 (1.275 to
+1.725).  With 152.28 x 190.08 um slices, three columns with two channels of
+10.3 um and the 170 um west column give a width of about 657 um, and two
+rows with a 12.2 um spine and 10.8 um rows above and below give a height of
+about 414 um, an aspect of about 1.59.
+
+Only M7 crosses a slice, so every east-west net of the top runs in the
+spine.  A 12.24 um spine holds 340 tracks on M2, 255 on M4 and 191 on M6,
+786 in all, of which the rails and straps take about 50.  The first
+placement of the top has 91 nets across the middle of the west slice column,
+157 across the middle column and 184 across the east column, where the merge
+chain and the link stage meet.  The scan chains and the clock trees add
+about 20, so the busiest cut carries about 205 nets on some 735 free tracks,
+under 30%.
+
+6.4 Power
+---------
+
+The top routes signals on M1 to M7.  M8 and M9 carry only supply.  The
+core supply enters at an array of M9 bump pins on a 40 um grid, and each
+slice is joined from M8 through M7 to its M6 straps.  No core strap, cell or
+top signal enters the macro's keep-out.  AVDD and AVSS are M9 pins of the
+macro under its four dedicated bumps, which lie on the same 40 um grid at
+(65, 25), (105, 25), (65, 65) and (105, 65) um from the die's southwest
+corner.
+
+The IR-drop limit of 3% per rail is shared between the levels, whose drops
+add: 2.5% for the top, from the bumps to the slice pins and the top's cells,
+and 0.5% inside a slice, which is fed over its whole M6 strap set.  The SRAM
+power assumed for the drop is 4 mW per 256x128, 2.5 mW per 256x64 and 3 mW
+per 64x64.
 
 7. Clock tree and budgets
 =========================
 
-*To be derived with the constraints.*
+7.1 Front-end interface
+-----------------------
+
+The front-end macro is the root of ``clk_core``, so its clock pin switches
+at the ideal edge while every register of the top sees the edge one
+insertion delay later.  The interface branch, the core tree's scan mux and
+one buffer beside the macro pins, clocks only the capture and gain
+registers.  Its insertion at the registers is called L below.
+
+The macro's views give the same figures at every corner, and such a view is
+derated by 10% each way.  The macro's outputs therefore change no earlier
+than 0.90 x 120 = 108 ps and are valid no later than 0.90 x 620 = 682 ps
+after ``clk_out``.  The macro's setup (620 ps) and hold (30 ps) are checks
+and are not derated.  Cells and wires of the top are derated by 5%.  T is
+954.6 ps, the setup uncertainty 30 ps and the hold uncertainty 10 ps.
+
+The four interface checks are derived in the following table, with the
+figures of the LVT scan flop at SS and FF.
+
+=========================  ===========================================  ======================================
+Check                      Condition                                    Consequence
+=========================  ===========================================  ======================================
+gain setup at the macro    1.05 (L + t_cq + w) <= T - 620 - 30          L + t_cq + w <= 290 ps at SS; with the
+                           = 304.6 ps                                   flop and its output inverter at about
+                                                                        160 ps, L <= 135 ps
+gain hold at the macro     0.95 (L + t_cq + w) >= 30 + 10 = 40 ps       met by the flop alone (t_cq about
+                                                                        37 ps at FF)
+sample setup               682 + 1.05 w + t_su <= T - 30 + 0.95 L       met with more than 200 ps to spare
+sample hold                108 + 0.95 w >= 1.05 L + t_hold + 10         L <= 90 ps (t_hold = 3 ps)
+=========================  ===========================================  ======================================
+
+The sample hold check binds, and it binds at SS, where L is largest while
+the macro's 108 ps stays the same.  The interface insertion is therefore
+held to 90 ps at SS, which also leaves the gain setup check 45 ps to spare.
+The scan mux and the branch buffer take 62 ps at SS in RVT and 42 ps in LVT,
+so they stand next to the macro pins, and the interface branch is a tree of
+its own that is not balanced against the main branch.
+
+7.2 Capture to broadcast
+------------------------
+
+The capture registers launch on the interface branch, and the first
+broadcast register at the west end of the spine captures on the main branch,
+whose insertion L_m is balanced against the slices' own insertion.  Hold at
+that register requires 0.95 (L + t_cq + d) >= 1.05 L_m + t_hold + 10, so each
+of the seven broadcast bits needs d = (1.05 L_m + t_hold + 10) / 0.95 - L -
+t_cq of its own delay, about 213 ps at SS for L = 60 ps, t_cq = 72 ps and
+L_m = 300 ps.  Hold repair supplies it as delay cells.  The setup side then
+keeps more than 500 ps.
+
+7.3 Top port budgets
+--------------------
+
+The link (380 ps in and out), the time mark (480 ps in) and the ring (4.5 ns
+in and out) are set against the mean clock arrival at the registers of their
+clock.  The scan ports have 4.5 ns against ``clk_scan`` in shift mode.  Ports
+that a mode does not use keep 5.5 ns without a hold check.  The two resets
+are bounded to one core period to their synchronizers.
+
+7.4 Slice port budgets
+----------------------
+
+Every slice port is timed against the mean clock arrival at the slice's
+registers, so the slice tree's insertion does not enter the budgets.  Each
+core port has a register of the top next to the slice pin, the broadcast's
+column register or the merge queue.  The budgets are listed in the following
+table, as the share of the period that the outside of the slice uses.
+
+=======================================  ========  ==========  ==========
+Ports                                    Clock     Input max   Output max
+=======================================  ========  ==========  ==========
+``rst_n``, ``bc_*``, ``rpt_ready``       clk_core  300 ps
+``rpt_valid``, ``rpt_data``              clk_core              500 ps
+``scan_in[6:0]``, ``scan_out[6:0]``      clk_core  300 ps      500 ps
+``ring_rst_n``, ``ring_in_*``            clk_ring  6.0 ns
+``ring_out_*``                           clk_ring              6.0 ns
+``scan_in[7]``, ``scan_out[7]``          clk_ring  6.0 ns      6.0 ns
+``scan_in`` in shift                     clk_scan  6.0 ns
+``scan_out`` in shift                    clk_scan              4.0 ns
+other data ports in shift                clk_scan  5.0 ns      5.0 ns
+=======================================  ========  ==========  ==========
+
+The column register's clock-to-output (80 to 95 ps at SS), a port buffer
+(about 45 ps) and up to 30 um of spine wire settle the pin 1.05 x 140 = 147
+ps after the top's register is clocked, or 177 ps with 30 ps of port skew.
+The input budget of 300 ps leaves the top 120 ps of margin, and the slice
+T - 300 - 30 = 624.6 ps from pin to register.  The report output budget
+leaves the slice 424.6 ps, against about 247 ps of clock-to-output, wire to
+the north edge and port buffer, and the merge queue 470 ps against about 210
+ps for its pin buffer, enqueue select and setup.  A ring hop from one node's
+output register to the next node's input register gives each slice 4 ns and
+the top's wire I + O - T = 2 ns.
+
+Settings, the start request, the acknowledge and the status bits cross
+between ``clk_ring`` and ``clk_core`` through synchronizers and a qualified
+crossing.  These paths are bounded to one core period with
+``set_max_delay -ignore_clock_latency`` and have no hold check.
+
+7.5 Slice clock tree
+--------------------
+
+The fake SRAMs need 50 ps of input hold at every corner.  Their clock pins
+hang on the slice tree about 50 ps ahead of the registers that drive them,
+so the hold is met by skew instead of by thousands of delay buffers.
 
 8. Scan and test
 ================

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# timing_view.tcl   slice Liberty view of one corner
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+
+set results $::env(SLICE_RESULTS)
+set corner  $::env(SLICE_CORNERS)
+read_db $results/$::env(SLICE_VIEW_SOURCE).odb
+source $flow_dir/libraries.tcl
+set block [ord::get_db_block]
+
+# ============================================================================
+# Clocks and constraints
+# ============================================================================
+
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+
+set has_tree 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        set has_tree 1
+        break
+    }
+}
+if {$has_tree} {
+    set ::clock_tree_built 1
+}
+
+# The port drivers are left out: the model would count the clock port's
+# driver into every arc, and the top times its own drivers.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(SLICE_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+if {$has_tree} {
+    set_propagated_clock [all_clocks]
+}
+write_sdc $results/views/timing_view_$corner.sdc
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+source $platform/setRC.tcl
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Model
+# ============================================================================
+
+write_timing_model -library_name $::env(SLICE_TOP)_$corner $results/$::env(SLICE_TOP)_$corner.lib
