@@ -7,6 +7,7 @@ module complex_multiplier #(
   parameter int OUT_WIDTH  = 12
 ) (
   input  logic                         clk,
+  input  logic                         enable,
   input  logic signed [DATA_WIDTH-1:0] data_re,
   input  logic signed [DATA_WIDTH-1:0] data_im,
   input  logic [3:0]                   twiddle_index,
@@ -72,10 +73,12 @@ module complex_multiplier #(
   logic signed [11:0]           weight_im;
 
   always_ff @(posedge clk) begin
-    operand_re <= data_re;
-    operand_im <= data_im;
-    weight_re  <= twiddle_real(twiddle_index);
-    weight_im  <= twiddle_imag(twiddle_index);
+    if (enable) begin
+      operand_re <= data_re;
+      operand_im <= data_im;
+      weight_re  <= twiddle_real(twiddle_index);
+      weight_im  <= twiddle_imag(twiddle_index);
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -95,8 +98,10 @@ module complex_multiplier #(
   // Every stage's result is bounded well inside OUT_WIDTH, so the upper
   // bits of the shifted sums are only sign copies.
   always_ff @(posedge clk) begin
-    product_re <= OUT_WIDTH'(sum_re >>> 10);
-    product_im <= OUT_WIDTH'(sum_im >>> 10);
+    if (enable) begin
+      product_re <= OUT_WIDTH'(sum_re >>> 10);
+      product_im <= OUT_WIDTH'(sum_im >>> 10);
+    end
   end
 
 endmodule

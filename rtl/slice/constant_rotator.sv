@@ -8,6 +8,7 @@ module constant_rotator #(
   parameter int OUT_WIDTH  = 11
 ) (
   input  logic                         clk,
+  input  logic                         enable,
   input  logic signed [DATA_WIDTH-1:0] data_re,
   input  logic signed [DATA_WIDTH-1:0] data_im,
   input  logic [3:0]                   twiddle_index,
@@ -70,7 +71,9 @@ module constant_rotator #(
   logic signed [SUM_WIDTH-1:0]  sum_im;
 
   always_ff @(posedge clk) begin
-    bypass <= (pair == 2'd0);
+    if (enable) begin
+      bypass <= (pair == 2'd0);
+    end
   end
 
   if (STEP == 2) begin : g_three_pairs
@@ -82,34 +85,36 @@ module constant_rotator #(
     logic signed [TERM_WIDTH-1:0] imag_724;
 
     always_ff @(posedge clk) begin
-      real_946 <= '0;
-      real_392 <= '0;
-      real_724 <= '0;
-      imag_946 <= '0;
-      imag_392 <= '0;
-      imag_724 <= '0;
-      case (pair)
-        2'd0: begin
-          real_946 <= turned_re;
-          imag_946 <= turned_im;
-        end
-        2'd1: begin
-          real_946 <= turned_re;
-          real_392 <= turned_im;
-          imag_946 <= turned_im;
-          imag_392 <= turned_negated_re;
-        end
-        2'd2: begin
-          real_724 <= turned_sum;
-          imag_724 <= turned_difference;
-        end
-        default: begin
-          real_946 <= turned_im;
-          real_392 <= turned_re;
-          imag_946 <= turned_negated_re;
-          imag_392 <= turned_im;
-        end
-      endcase
+      if (enable) begin
+        real_946 <= '0;
+        real_392 <= '0;
+        real_724 <= '0;
+        imag_946 <= '0;
+        imag_392 <= '0;
+        imag_724 <= '0;
+        case (pair)
+          2'd0: begin
+            real_946 <= turned_re;
+            imag_946 <= turned_im;
+          end
+          2'd1: begin
+            real_946 <= turned_re;
+            real_392 <= turned_im;
+            imag_946 <= turned_im;
+            imag_392 <= turned_negated_re;
+          end
+          2'd2: begin
+            real_724 <= turned_sum;
+            imag_724 <= turned_difference;
+          end
+          default: begin
+            real_946 <= turned_im;
+            real_392 <= turned_re;
+            imag_946 <= turned_negated_re;
+            imag_392 <= turned_im;
+          end
+        endcase
+      end
     end
 
     assign pass_re = real_946;
@@ -124,12 +129,14 @@ module constant_rotator #(
     logic signed [TERM_WIDTH-1:0] imag_724;
 
     always_ff @(posedge clk) begin
-      if (pair == 2'd0) begin
-        real_724 <= turned_re;
-        imag_724 <= turned_im;
-      end else begin
-        real_724 <= turned_sum;
-        imag_724 <= turned_difference;
+      if (enable) begin
+        if (pair == 2'd0) begin
+          real_724 <= turned_re;
+          imag_724 <= turned_im;
+        end else begin
+          real_724 <= turned_sum;
+          imag_724 <= turned_difference;
+        end
       end
     end
 
@@ -140,12 +147,14 @@ module constant_rotator #(
   end
 
   always_ff @(posedge clk) begin
-    if (bypass) begin
-      product_re <= OUT_WIDTH'(pass_re);
-      product_im <= OUT_WIDTH'(pass_im);
-    end else begin
-      product_re <= OUT_WIDTH'(sum_re >>> 10);
-      product_im <= OUT_WIDTH'(sum_im >>> 10);
+    if (enable) begin
+      if (bypass) begin
+        product_re <= OUT_WIDTH'(pass_re);
+        product_im <= OUT_WIDTH'(pass_im);
+      end else begin
+        product_re <= OUT_WIDTH'(sum_re >>> 10);
+        product_im <= OUT_WIDTH'(sum_im >>> 10);
+      end
     end
   end
 

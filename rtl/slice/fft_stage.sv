@@ -10,6 +10,7 @@ module fft_stage #(
   parameter int OUT_WIDTH    = 10
 ) (
   input  logic                        clk,
+  input  logic                        enable,
   input  logic [4:0]                  position,
   input  logic signed [IN_WIDTH-1:0]  in_re,
   input  logic signed [IN_WIDTH-1:0]  in_im,
@@ -60,11 +61,13 @@ module fft_stage #(
   assign branch_im     = second_half ? sum_im : head_im;
 
   always_ff @(posedge clk) begin
-    delay_re[0] <= second_half ? difference_re : BRANCH_WIDTH'(in_re);
-    delay_im[0] <= second_half ? difference_im : BRANCH_WIDTH'(in_im);
-    for (int tap = 1; tap < SPAN; tap++) begin
-      delay_re[tap] <= delay_re[tap-1];
-      delay_im[tap] <= delay_im[tap-1];
+    if (enable) begin
+      delay_re[0] <= second_half ? difference_re : BRANCH_WIDTH'(in_re);
+      delay_im[0] <= second_half ? difference_im : BRANCH_WIDTH'(in_im);
+      for (int tap = 1; tap < SPAN; tap++) begin
+        delay_re[tap] <= delay_re[tap-1];
+        delay_im[tap] <= delay_im[tap-1];
+      end
     end
   end
 
@@ -79,6 +82,7 @@ module fft_stage #(
       .OUT_WIDTH  (OUT_WIDTH)
     ) u_multiplier (
       .clk           (clk),
+      .enable        (enable),
       .data_re       (branch_re),
       .data_im       (branch_im),
       .twiddle_index (twiddle_index),
@@ -92,6 +96,7 @@ module fft_stage #(
       .OUT_WIDTH  (OUT_WIDTH)
     ) u_rotator (
       .clk           (clk),
+      .enable        (enable),
       .data_re       (branch_re),
       .data_im       (branch_im),
       .twiddle_index (twiddle_index),
@@ -105,8 +110,10 @@ module fft_stage #(
     assign rotate = (twiddle_index == 4'd8);
 
     always_ff @(posedge clk) begin
-      out_re <= rotate ? OUT_WIDTH'(branch_im) : OUT_WIDTH'(branch_re);
-      out_im <= rotate ? OUT_WIDTH'(-branch_re) : OUT_WIDTH'(branch_im);
+      if (enable) begin
+        out_re <= rotate ? OUT_WIDTH'(branch_im) : OUT_WIDTH'(branch_re);
+        out_im <= rotate ? OUT_WIDTH'(-branch_re) : OUT_WIDTH'(branch_im);
+      end
     end
   end
 

@@ -166,29 +166,17 @@ module hyp_lane #(
   assign add_slot    = !word_phase[0] && (slot_word < 9'(WORDS));
 
   // ---------------------------------------------------------------------
-  // Datapath clocks
+  // Slot loads
   // ---------------------------------------------------------------------
 
-  // Each slot of the word register has its own gate, so a stored word
-  // is replaced slot by slot: slot m stays on pw_data for 2m + 1 cycles
-  // from pw_valid at least, while the tracker reads it in slot order.
-  logic       advance_clk;
-  logic [7:0] slot_clk;
+  // Each slot of the word register loads on its own turn, so a stored
+  // word is replaced slot by slot: slot m stays on pw_data for 2m + 1
+  // cycles from pw_valid at least, while the tracker reads it in slot
+  // order.
+  logic [7:0] slot_load;
 
-  clock_gate u_advance_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (test_mode),
-    .gated_clk   (advance_clk)
-  );
-
-  for (genvar index = 0; index < 8; index++) begin : g_slot_gate
-    clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (advance && add_slot && (slot == 3'(index))),
-      .test_enable (test_mode),
-      .gated_clk   (slot_clk[index])
-    );
+  for (genvar index = 0; index < 8; index++) begin : g_slot_load
+    assign slot_load[index] = advance && add_slot && (slot == 3'(index));
   end
 
   // ---------------------------------------------------------------------
@@ -210,7 +198,8 @@ module hyp_lane #(
     .IN_WIDTH  (8),
     .OUT_WIDTH (10)
   ) u_stage0 (
-    .clk      (advance_clk),
+    .clk      (lane_clk),
+    .enable   (advance),
     .position (advance_count[4:0]),
     .in_re    (in_re),
     .in_im    (in_im),
@@ -224,7 +213,8 @@ module hyp_lane #(
     .IN_WIDTH  (10),
     .OUT_WIDTH (11)
   ) u_stage1 (
-    .clk      (advance_clk),
+    .clk      (lane_clk),
+    .enable   (advance),
     .position (advance_count[4:0]),
     .in_re    (stage0_re),
     .in_im    (stage0_im),
@@ -240,7 +230,8 @@ module hyp_lane #(
     .BRANCH_WIDTH (11),
     .OUT_WIDTH    (11)
   ) u_stage2 (
-    .clk      (advance_clk),
+    .clk      (lane_clk),
+    .enable   (advance),
     .position (advance_count[4:0]),
     .in_re    (stage1_re),
     .in_im    (stage1_im),
@@ -254,7 +245,8 @@ module hyp_lane #(
     .IN_WIDTH  (11),
     .OUT_WIDTH (12)
   ) u_stage3 (
-    .clk      (advance_clk),
+    .clk      (lane_clk),
+    .enable   (advance),
     .position (advance_count[4:0]),
     .in_re    (stage2_re),
     .in_im    (stage2_im),
@@ -276,15 +268,17 @@ module hyp_lane #(
 
   assign pair_index = advance_count[1:0] - 2'(OFFSET_4);
 
-  always_ff @(posedge advance_clk) begin
-    pair_re <= stage3_re;
-    pair_im <= stage3_im;
-    if (pair_index == 2'd1) begin
-      final_re <= 13'(pair_re) + 13'(stage3_re);
-      final_im <= 13'(pair_im) + 13'(stage3_im);
-    end else begin
-      final_re <= 13'(pair_re) - 13'(stage3_re);
-      final_im <= 13'(pair_im) - 13'(stage3_im);
+  always_ff @(posedge lane_clk) begin
+    if (advance) begin
+      pair_re <= stage3_re;
+      pair_im <= stage3_im;
+      if (pair_index == 2'd1) begin
+        final_re <= 13'(pair_re) + 13'(stage3_re);
+        final_im <= 13'(pair_im) + 13'(stage3_im);
+      end else begin
+        final_re <= 13'(pair_re) - 13'(stage3_re);
+        final_im <= 13'(pair_im) - 13'(stage3_im);
+      end
     end
   end
 
@@ -301,9 +295,11 @@ module hyp_lane #(
   assign magnitude     = final_re * final_re + final_im * final_im;
   assign power_shifted = power_sum >> cfg_power_shift;
 
-  always_ff @(posedge advance_clk) begin
-    power_sum <= 24'(magnitude);
-    power     <= (power_shifted[23:16] != 8'd0) ? 16'hFFFF : power_shifted[15:0];
+  always_ff @(posedge lane_clk) begin
+    if (advance) begin
+      power_sum <= 24'(magnitude);
+      power     <= (power_shifted[23:16] != 8'd0) ? 16'hFFFF : power_shifted[15:0];
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -342,8 +338,10 @@ module hyp_lane #(
   for (genvar index = 0; index < 8; index++) begin : g_slot
     logic [15:0] value;
 
-    always_ff @(posedge slot_clk[index]) begin
-      value <= slot_sum;
+    always_ff @(posedge lane_clk) begin
+      if (slot_load[index]) begin
+        value <= slot_sum;
+      end
     end
 
     assign pw_data[16*index +: 16] = value;
@@ -363,11 +361,13 @@ module hyp_lane #(
     end
   end
 
-  always_ff @(posedge slot_clk[7]) begin
-    pw_cell <= slot_word[7:1];
-    pw_half <= slot_word[0];
-    pw_last <= (slot_word == 9'(WORDS - 1));
-    pw_sat  <= saturated;
+  always_ff @(posedge lane_clk) begin
+    if (slot_load[7]) begin
+      pw_cell <= slot_word[7:1];
+      pw_half <= slot_word[0];
+      pw_last <= (slot_word == 9'(WORDS - 1));
+      pw_sat  <= saturated;
+    end
   end
 
   always_ff @(posedge lane_clk) begin
@@ -382,19 +382,36 @@ module hyp_lane #(
   // Stream checks
   // ---------------------------------------------------------------------
 
-  a_start_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    pass_start |-> !busy);
+  // The checks start a cycle after the lane's reset has acted, because a
+  // random start state can show a released rst_n for a few cycles first.
+  // The flags' initial values serve only the checks.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
 
-  a_point_in_pass : assert property (@(posedge clk) disable iff (!rst_n)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  // Only a_point_in_pass samples every edge.  The lane clock runs on
+  // every edge with pass_start or busy high, and therefore, while
+  // a_point_in_pass holds, on every edge with pt_valid high, so the
+  // checks on the lane clock miss nothing.
+  a_point_in_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pt_valid |-> (busy || pass_start) && !flushing);
 
-  a_point_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_idle : assert property (@(posedge lane_clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    pass_start |-> !busy);
+
+  a_point_order : assert property (@(posedge lane_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pt_valid && busy |-> {pt_cell, pt_index} == 12'(advance_count + COUNT_BITS'(in_valid)));
 
-  a_zero_padding : assert property (@(posedge clk) disable iff (!rst_n)
+  a_zero_padding : assert property (@(posedge lane_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pt_valid && (pt_index >= 5'd20) |-> (pt_i == 8'd0) && (pt_q == 8'd0));
 
-  a_last_point : assert property (@(posedge clk) disable iff (!rst_n)
+  a_last_point : assert property (@(posedge lane_clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pt_valid && pt_last |-> {pt_cell, pt_index} == 12'(32 * 4 * NUM_PHASES - 1));
 
 endmodule

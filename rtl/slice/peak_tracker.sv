@@ -261,13 +261,24 @@ module peak_tracker (
   // Lane agreement
   // ---------------------------------------------------------------------
 
-  for (genvar lane = 1; lane < 5; lane++) begin : g_agree
-    a_store_together : assert property (@(posedge clk) disable iff (!rst_n)
-      pw_valid[lane] == pw_valid[0]);
+  // The checks start a cycle after the reset has acted, because a
+  // random start state can show a released rst_n for a few cycles first.
+  // The flags' initial values serve only the checks.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
 
-    a_same_word : assert property (@(posedge clk) disable iff (!rst_n)
-      pw_valid[0] |-> (pw_cell[lane] == pw_cell[0]) && (pw_half[lane] == pw_half[0])
-                      && (pw_last[lane] == pw_last[0]));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
   end
+
+  a_store_together : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    (pw_valid == 5'b00000) || (pw_valid == 5'b11111));
+
+  a_same_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    pw_valid[0] |-> (pw_cell == {5{pw_cell[0]}}) && (pw_half == {5{pw_half[0]}})
+                    && (pw_last == {5{pw_last[0]}}));
 
 endmodule
