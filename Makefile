@@ -9,8 +9,10 @@ THREADS      ?= 4
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR       ?= /tmp
+PYTHON_EXE          ?= python3
+OPENROAD            ?= openroad
 
-.PHONY: all slice-synth slice-place FORCE
+.PHONY: all slice-synth slice-place slice-cts slice-global-route slice-route slice-final slice-gds slice-picture slice-views slice-views-placed FORCE
 .DELETE_ON_ERROR:
 all: slice-place
 
@@ -39,13 +41,31 @@ SLICE_NETLIST := $(SLICE_DIR)/$(SLICE_TOP).v
 SLICE_FLOW    := flow/slice/settings.tcl
 SLICE_VIEWS   := flow/slice/libraries.tcl flow/slice/dont_use.tcl
 
-export SLICE_TOP SLICE_SDC SLICE_VT SLICE_NETLIST
+SLICE_LEF     := $(SLICE_DIR)/$(SLICE_TOP).lef
+SLICE_LIB     := $(SLICE_DIR)/$(SLICE_TOP)_ss.lib
+SLICE_LIBS    := $(foreach corner,ss tt ff,$(SLICE_DIR)/$(SLICE_TOP)_$(corner).lib)
+
+# The views come from the final database; the top's floorplan may start
+# from the placed one (slice-views-placed).
+SLICE_VIEW_SOURCE ?= final
+
+export SLICE_TOP SLICE_SDC SLICE_VT SLICE_NETLIST SLICE_LEF SLICE_LIB SLICE_VIEW_SOURCE
 export SLICE_RESULTS := $(SLICE_DIR)
 
 include tools/slice.mk
 
 slice-synth: $(SLICE_NETLIST)
 slice-place: $(SLICE_DIR)/detail_place.odb
+slice-cts: $(SLICE_DIR)/cts.odb
+slice-global-route: $(SLICE_DIR)/global_route.odb
+slice-route: $(SLICE_DIR)/route.odb
+slice-final: $(SLICE_DIR)/final.odb
+slice-gds: $(SLICE_DIR)/$(SLICE_TOP).gds
+slice-picture: doc/images/$(SLICE_TOP).png
+slice-views: $(SLICE_LEF) $(SLICE_LIBS)
+
+slice-views-placed:
+	$(MAKE) slice-views SLICE_VIEW_SOURCE=detail_place
 
 # Synthesis
 
@@ -95,8 +115,152 @@ $(SLICE_DIR)/detail_place.stamp: $(SLICE_DIR)/scan_stitch.odb $(SLICE_SDCS) flow
 $(SLICE_DIR)/detail_place.odb: $(SLICE_DIR)/detail_place.stamp
 	$(SLICE_STAGE) flow/slice/detail_place.tcl > $(SLICE_DIR)/detail_place.log 2>&1
 
+# Clock tree and timing repair at the slow and fast corners
+
+$(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/detail_place.odb $(SLICE_SDCS) flow/slice/cts.tcl flow/slice/timing_report.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.stamp
+	SLICE_CORNERS="ss ff" $(SLICE_STAGE) flow/slice/cts.tcl > $(SLICE_DIR)/cts.log 2>&1
+
+# Routing
+
+$(SLICE_DIR)/global_route.stamp: $(SLICE_DIR)/cts.odb $(SLICE_SDCS) flow/slice/global_route.tcl flow/slice/timing_report.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/global_route.odb: $(SLICE_DIR)/global_route.stamp
+	SLICE_CORNERS="ss ff" $(SLICE_STAGE) flow/slice/global_route.tcl > $(SLICE_DIR)/global_route.log 2>&1
+
+$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/global_route.odb $(SLICE_SDCS) flow/slice/route.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.stamp
+	SLICE_CORNERS="ss ff" $(SLICE_STAGE) flow/slice/route.tcl > $(SLICE_DIR)/route.log 2>&1
+
+# Fillers, final database, netlist and parasitics
+
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/route.odb $(SLICE_SDCS) flow/slice/final.tcl flow/slice/timing_report.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.stamp
+	SLICE_CORNERS="ss ff" $(SLICE_STAGE) flow/slice/final.tcl > $(SLICE_DIR)/final.log 2>&1
+
+# GDS merge and layout picture, by the open tools
+
+# The fake SRAMs have no layout in the kit, so their cells stay empty.
+SLICE_CELL_VTS := $(foreach vt,$(SLICE_VT),$(patsubst %VT,%,$(vt)))
+SLICE_MERGE    := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach tag,$(SLICE_CELL_VTS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                  $(foreach sram,fakeregfile_64x64 fakeram_256x64 fakeram_256x128,--lef $(PLATFORM_DIR)/lef/$(sram).lef) \
+                  $(foreach tag,$(SLICE_CELL_VTS),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+                  --allow-empty 'fake.*'
+
+$(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/final.odb flow/gds_merge.py FORCE
+	$(call content_stamp,$(SLICE_DIR)/final.def flow/gds_merge.py,$(SLICE_MERGE))
+
+$(SLICE_DIR)/$(SLICE_TOP).gds: $(SLICE_DIR)/gds.stamp
+	$(PYTHON_EXE) flow/gds_merge.py --def $(SLICE_DIR)/final.def $(SLICE_MERGE) --out $(SLICE_DIR)/final.gds > $(SLICE_DIR)/gds_merge.log 2>&1
+	cp $(SLICE_DIR)/final.gds $@
+
+$(SLICE_DIR)/picture.stamp: $(SLICE_DIR)/final.odb flow/slice/picture.tcl FORCE
+	$(call content_stamp,$(SLICE_DIR)/final.def flow/slice/picture.tcl)
+
+doc/images/$(SLICE_TOP).png: $(SLICE_DIR)/picture.stamp
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+
+# Abstract and timing views, each corner in a session of its own
+
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_SOURCE).odb $(SLICE_SDCS) flow/slice/abstract.tcl flow/slice/timing_view.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),SOURCE=$(SLICE_VIEW_SOURCE))
+
+$(SLICE_LEF): $(SLICE_DIR)/views.stamp
+	$(SLICE_STAGE) flow/slice/abstract.tcl > $(SLICE_DIR)/abstract.log 2>&1
+
+$(SLICE_DIR)/$(SLICE_TOP)_%.lib: $(SLICE_DIR)/views.stamp
+	SLICE_CORNERS=$* $(SLICE_STAGE) flow/slice/timing_view.tcl > $(SLICE_DIR)/timing_view_$*.log 2>&1
+
 # ============================================================================
 # Top level
 # ============================================================================
 
--include tools/top.mk
+TOP_TOP       := lindyhop_acq
+TOP_DIR       := $(BUILD_DIR)/$(TOP_TOP)
+TOP_RTL       := $(wildcard rtl/*.sv) $(wildcard rtl/top/*.sv)
+TOP_SDC       := constraints/lindyhop_acq.sdc
+TOP_VT        := LVT RVT
+TOP_NETLIST   := $(TOP_DIR)/$(TOP_TOP).v
+TOP_FLOW      := flow/top/settings.tcl
+
+# The slices enter as their abstract and slow-corner timing view, the
+# front-end macro as its committed views.
+TOP_LIBS      := views/rf_frontend_ss.lib $(SLICE_LIB)
+TOP_VIEWS     := flow/top/libraries.tcl flow/top/dont_use.tcl $(TOP_LIBS)
+TOP_LEFS      := views/rf_frontend.lef $(SLICE_LEF)
+
+export TOP_SDC TOP_VT TOP_NETLIST
+export TOP_RESULTS := $(TOP_DIR)
+
+include tools/top.mk
+
+.PHONY: top-synth top-place top-picture
+top-synth: $(TOP_NETLIST)
+top-place: $(TOP_DIR)/detail_place.odb
+top-picture: doc/images/$(TOP_TOP)_placed.png
+
+# Synthesis
+
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_LIBS) tools/synth.tcl FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_LIBS) tools/synth.tcl,VT=$(TOP_VT))
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.stamp
+	$(TOP_SYNTH) > $(TOP_DIR)/synth.log 2>&1
+
+# Floorplan, scan and power grid
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SDC) flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_VIEWS) $(TOP_LEFS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	$(TOP_STAGE) flow/top/floorplan.tcl > $(TOP_DIR)/floorplan.log 2>&1
+
+$(TOP_DIR)/scan_swap.stamp: $(TOP_DIR)/floorplan.odb flow/top/scan_swap.tcl $(TOP_FLOW) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/scan_swap.odb: $(TOP_DIR)/scan_swap.stamp
+	$(TOP_STAGE) flow/top/scan_swap.tcl > $(TOP_DIR)/scan_swap.log 2>&1
+
+$(TOP_DIR)/pdn.stamp: $(TOP_DIR)/scan_swap.odb flow/top/pdn.tcl $(TOP_FLOW) $(TOP_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
+	$(TOP_STAGE) flow/top/pdn.tcl > $(TOP_DIR)/pdn.log 2>&1
+
+# Placement
+
+$(TOP_DIR)/global_place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/top/global_place.tcl $(TOP_FLOW) $(TOP_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.stamp
+	$(TOP_STAGE) flow/top/global_place.tcl > $(TOP_DIR)/global_place.log 2>&1
+
+$(TOP_DIR)/scan_stitch.stamp: $(TOP_DIR)/global_place.odb flow/top/scan_stitch.tcl $(TOP_FLOW) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/scan_stitch.odb: $(TOP_DIR)/scan_stitch.stamp
+	$(TOP_STAGE) flow/top/scan_stitch.tcl > $(TOP_DIR)/scan_stitch.log 2>&1
+
+$(TOP_DIR)/detail_place.stamp: $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) flow/top/detail_place.tcl $(TOP_FLOW) $(TOP_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/detail_place.odb: $(TOP_DIR)/detail_place.stamp
+	$(TOP_STAGE) flow/top/detail_place.tcl > $(TOP_DIR)/detail_place.log 2>&1
+
+# Layout picture, by the open tools
+
+doc/images/$(TOP_TOP)_placed.png: $(TOP_DIR)/detail_place.odb flow/top/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
+include tools/ci.mk

@@ -51,6 +51,8 @@
   "bench": {
     "top": "lindyhop_tb",
     "files": [
+      "tb/frontend_pkg.sv",
+      "sim/rf_frontend.sv",
       "rtl/clock_buffer.sv",
       "rtl/clock_mux.sv",
       "rtl/reset_sync.sv",

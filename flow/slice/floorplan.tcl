@@ -63,6 +63,8 @@ puts [format "Cells %.1f um2, SRAMs %.1f um2" $cell_area $macro_area]
 # Pins of every fake SRAM lie on its west edge in R0.  Two 256x128 stand on
 # each long side facing inward; the middle column holds the 256x64 ring and
 # the 64x64 facing west, with the fifth 256x128 behind them facing east.
+# The back-to-back pair keeps a small gap, because the supply stripes of
+# each run to its edge on M4 and would break spacing to the other.
 proc instances_of {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -100,7 +102,7 @@ proc place_sram {name x y orientation} {
 }
 
 proc build_core {core_width core_height} {
-    global core_margin macro_gap macro_halo tap_distance tap_master
+    global core_margin macro_gap macro_halo back_to_back_gap tap_distance tap_master
     global power_rams turn_rams accumulator ram128_width ram128_height ram64_width ram64_height regfile_width
 
     set die_width  [expr {$core_width + 2 * $core_margin}]
@@ -113,6 +115,7 @@ proc build_core {core_width core_height} {
     set west   [snap_up $core_margin 0.054]
     set east   [snap_down [expr {$core_margin + $core_width - $ram128_width}] 0.054]
     set middle [snap [expr {$core_margin + $core_width / 2}] 0.054]
+    set inner  [expr {$middle - $back_to_back_gap}]
     set south  $core_margin
     set upper  [expr {$south + $ram128_height + $macro_gap}]
 
@@ -124,10 +127,10 @@ proc build_core {core_width core_height} {
 
     set y $south
     foreach name $turn_rams {
-        place_sram $name [snap_down [expr {$middle - $ram64_width}] 0.054] $y R0
+        place_sram $name [snap_down [expr {$inner - $ram64_width}] 0.054] $y R0
         set y [expr {$y + $ram64_height + $macro_gap}]
     }
-    place_sram [lindex $accumulator 0] [snap_down [expr {$middle - $regfile_width}] 0.054] $y R0
+    place_sram [lindex $accumulator 0] [snap_down [expr {$inner - $regfile_width}] 0.054] $y R0
 
     foreach name [concat $power_rams $turn_rams $accumulator] {
         [[ord::get_db_block] findInst $name] setPlacementStatus FIRM

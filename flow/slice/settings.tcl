@@ -12,6 +12,7 @@ set max_aspect         1.3
 set core_margin        0.54
 set macro_gap          4.32
 set macro_halo         2.0
+set back_to_back_gap   0.216
 set tap_distance       25.0
 set north_band         10.0
 
@@ -24,6 +25,8 @@ set pin_hor_layer      M4
 set pin_ver_layer      M5
 set min_routing_layer  M2
 set max_routing_layer  M6
+set min_clock_layer    M4
+set routing_adjustment 0.2
 set supply_pin_layer   M6
 
 # ============================================================================
@@ -39,3 +42,31 @@ set ring_chains        1
 
 set place_density      0.62
 set thread_count       4
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers      {BUFx4 BUFx8 BUFx12}
+set clock_root_buffer  BUFx12
+set clock_wire_layer   M5
+set clock_max_skew     30.0
+set ring_delay_buffer  BUFx2
+set sram_clock_lead    50.0
+set sram_clock_buffer  BUFx12
+set sram_tap_wire_cost 0.1
+set sram_tap_reach     120.0
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set setup_margin       10.0
+set hold_margin        5.0
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+set route_time_limit   3600
+set filler_cells       {FILLER FILLERxp5}

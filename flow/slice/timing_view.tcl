@@ -10,27 +10,16 @@ set results $::env(SLICE_RESULTS)
 set corner  $::env(SLICE_CORNERS)
 read_db $results/$::env(SLICE_VIEW_SOURCE).odb
 source $flow_dir/libraries.tcl
-set block [ord::get_db_block]
 
 # ============================================================================
 # Clocks and constraints
 # ============================================================================
 
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-
-set has_tree 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
-        set has_tree 1
-        break
-    }
-}
+# A placed slice has ideal clocks and estimated wires.  From the tree on,
+# clocks are propagated, and routed wires are extracted.
+set view_source $::env(SLICE_VIEW_SOURCE)
+set has_tree    [expr {$view_source ni {global_place detail_place}}]
+set routed      [expr {$view_source in {route final}}]
 if {$has_tree} {
     set ::clock_tree_built 1
 }
@@ -45,6 +34,7 @@ rename sdc_set_driving_cell set_driving_cell
 if {$has_tree} {
     set_propagated_clock [all_clocks]
 }
+file mkdir $results/views
 write_sdc $results/views/timing_view_$corner.sdc
 
 # ============================================================================

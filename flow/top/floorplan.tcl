@@ -32,6 +32,10 @@ proc snap_up {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
 }
 
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-6) * $step}
+}
+
 proc instances_of {master_name} {
     set block [ord::get_db_block]
     set names {}
@@ -78,10 +82,11 @@ set column_pitch  [snap_up [expr {$slice_width + $slice_channel}] $x_step]
 set die_width     [snap_up [expr {$column_west + 2 * $column_pitch + $slice_width + $east_margin}] $x_step]
 
 # The rows above and below the slices are as deep as the 3:2 target needs.
+# The spine is as high as the channel limit allows on the 2.16 um step.
 set slice_rows    [expr {2 * $slice_height + $spine_height}]
 set row_margin    [snap_up [expr {max($least_row_margin, ($die_width / $target_aspect - $slice_rows) / 2)}] $y_step]
 set south_row     $row_margin
-set north_row     [snap_up [expr {$south_row + $slice_height + $spine_height}] $y_step]
+set north_row     [snap_down [expr {$south_row + $slice_height + $spine_height}] $y_step]
 set die_height    [snap_up [expr {$north_row + $slice_height + $row_margin}] $y_step]
 
 set aspect [expr {$die_width / $die_height}]
@@ -269,7 +274,11 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 # ============================================================================
 
 set tap_master TAPCELL_ASAP7_75t_[dict get $vt_tag [lindex $vt_list 0]]
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# Rows stop two rows short of a slice instead of the usual 2 um, because
+# the spine and the channels are only 10 to 11 um high or wide.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ============================================================================
 # Results

@@ -51,14 +51,17 @@ proc um {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-set frontend {}
-set columns  {}
+set frontend    {}
+set columns     {}
+set spine_north ""
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "rf_frontend"} {
         set frontend $inst
     } elseif {$master eq "acq_slice" && [$inst getOrient] eq "R0"} {
         lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+    } elseif {$master eq "acq_slice"} {
+        set spine_north [[$inst getBBox] yMin]
     }
 }
 set columns [lsort -integer -index 0 $columns]
@@ -99,14 +102,15 @@ proc cell_area {patterns} {
 
 set column_west [lindex $columns 0 0]
 set spine_south [lindex $columns 0 2]
-set spine_north [expr {$spine_south + [um $spine_height]}]
 set west_height [expr {$spine_north - $keepout_north}]
 set west_width  [expr {round([cell_area $west_column_cells] / $region_utilization / $west_height)}]
 guide_region west_column [list [expr {$column_west - max($west_width, [um $least_region_width])}] \
     $keepout_north $column_west $spine_north] $west_column_cells
 
-# spine, one stretch per slice column, over the span of the column's
-# report pins; the last stretch runs on to the east edge for the link stage
+# spine, one stretch per slice column, centred on the span of the column's
+# report pins and at least as long as its units need at the region's
+# utilization
+set spine_depth [expr {$spine_north - $spine_south}]
 foreach column $columns patterns $spine_cells {
     lassign $column west east
     set low  ""
@@ -124,13 +128,20 @@ foreach column $columns patterns $spine_cells {
             }
         }
     }
-    set index [lsearch $columns $column]
-    if {$index == [llength $columns] - 1} {
-        set high [$die xMax]
-    }
-    guide_region spine_$index [list [expr {$low - [um $report_margin]}] $spine_south \
-        [expr {$high + [um $report_margin]}] $spine_north] $patterns
+    set length [expr {max($high - $low + 2 * [um $report_margin], \
+        round([cell_area $patterns] / $region_utilization / $spine_depth))}]
+    set middle [expr {($low + $high) / 2}]
+    guide_region spine_[lsearch $columns $column] [list [expr {$middle - $length / 2}] $spine_south \
+        [expr {$middle + $length / 2}] $spine_north] $patterns
 }
+
+# link stage at the spine's east end, up to the east slice column's edge,
+# so that the port buffers keep the margin beyond it.  The spine between
+# the stretches stays free for the logic that joins them.
+set spine_east  [lindex $columns end 1]
+set link_length [expr {max([um $least_region_width], \
+    round([cell_area $link_cells] / $region_utilization / $spine_depth))}]
+guide_region link [list [expr {$spine_east - $link_length}] $spine_south $spine_east $spine_north] $link_cells
 
 # ============================================================================
 # Global placement

@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 set_thread_count $thread_count
 
 set results $::env(TOP_RESULTS)
-read_db $results/floorplan.odb
+read_db $results/scan_swap.odb
 source $flow_dir/libraries.tcl
 
 set db    [ord::get_db]

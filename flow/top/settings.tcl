@@ -43,6 +43,14 @@ set bump_pitch         40.0
 set bump_length        16.0
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+set core_chains        7
+set ring_chains        1
+set lockup_master      DLLx1_ASAP7_75t_R
+
+# ============================================================================
 # Placement
 # ============================================================================
 
@@ -55,7 +63,9 @@ set least_region_width 10.0
 set report_margin      5.0
 set spine_cells        {{u_peak_merge.u_queue_west.*}
                         {u_peak_merge.u_queue_middle.* u_peak_merge.u_stage_middle.*}
-                        {u_peak_merge.u_queue_east.* u_peak_merge.u_stage_link.*}}
+                        {u_peak_merge.u_queue_east.*}}
+set link_cells         {u_peak_merge.u_stage_link.*}
 set tap_distance       25.0
+set macro_halo         0.54
 set place_density      0.5
 set thread_count       4
