@@ -352,28 +352,34 @@ MANUAL_GAIN.  The gain word resets to 32.
 6.1 Cell counts
 ---------------
 
-The first synthesis of both levels gave the counts in the following table
-(slow corner, LVT and RVT cells, registers kept as written, flip-flops before
-the scan swap).  ``NUM_PHASES`` moves the slice's count by less than the
+The synthesis of both levels gives the counts in the following table (slow
+corner, LVT and RVT cells, registers kept as written, flip-flops before the
+scan swap).  ``NUM_PHASES`` moves the slice's count by less than the
 synthesis noise, because the five FFT lanes, whose size does not depend on
-it, hold most of the cells.  ``NUM_PHASES`` stays at 32, which gives the
-slightly smaller count and the full 16-chip search window.
+it, hold most of the cells.  The two counts differ by 17 cells, less than
+the 176 cells by which two syntheses at 32 phases differed over small lane
+edits (runs/R01), so neither setting comes nearer the estimate.
+``NUM_PHASES`` stays at 32, the planned value, which keeps the full 16-chip
+search window.
 
-====================  ==========  =========  ====================================
+====================  ==========  =========  ==========================================
 Level                 Cells       Registers  Note
-====================  ==========  =========  ====================================
-acq_slice, 32 phases  33,765      6,998      each lane about 5,400, tracker 1,400
-acq_slice, 24 phases  33,803      6,990      not used
-lindyhop_acq, own     3,373       862        slices and macro as black boxes
-whole block           206,000                six slices and the top
-====================  ==========  =========  ====================================
+====================  ==========  =========  ==========================================
+acq_slice, 32 phases  39,790      6,998      each lane about 6,500, tracker 1,400
+acq_slice, 24 phases  39,773      6,990      not used
+lindyhop_acq, own     3,366       862        slices and macro as black boxes
+whole block           242,000                six slices and the top
+====================  ==========  =========  ==========================================
 
 The planned sizes of about 25,000 cells per slice and 13,000 for the top are
-corrected to 34,000 and 3,400.  Every ASAP7 flip-flop has only an inverted
+corrected to 40,000 and 3,400.  Every ASAP7 flip-flop has only an inverted
 output, and keeping each register's polarity as written adds an inverter per
-flip-flop, about 7,000 cells a slice.  The top's units hold only capture,
-control and the merge, whose estimate of 3,000 to 5,000 cells was right.
-No SLVT cell is used at either level.
+flip-flop, about 7,000 cells a slice.  Each FFT lane advances its pipeline by
+register enables under one idle clock gate, which costs about 1,150 cells a
+lane against gating every stage's clock, and keeps the RTL simulation fast
+enough for the testbench.  The top's units hold only capture, control and
+the merge, whose estimate of 3,000 to 5,000 cells was right.  No SLVT cell
+is used at either level.
 
 6.2 Slice
 ---------
@@ -388,9 +394,11 @@ sides.  The 64x64 sits at the north end of the middle column, next to the
 correlator and the port edge.
 
 The outline is sized for 52% utilization, counting cells (flip-flops at their
-scan size), taps and SRAMs over the core.  The core is 151.20 x 189.00 um
-(28,577 um2), of which the SRAMs take 9,363 um2, the taps 106 um2 and the
-cells about 5,400 um2.  The aspect of 1.25 lies within the 1.3:1 read as
+scan size), taps and SRAMs over the core.  The core is 154.66 x 193.32 um
+(29,898 um2), of which the SRAMs take 9,363 um2, the taps 109 um2 and the
+cells 6,078 um2.  Back-to-back SRAMs stand 0.216 um apart, because each one's
+M4 supply stripes would otherwise break spacing to its neighbour's
+obstruction.  The aspect of 1.25 lies within the 1.3:1 read as
 "near square" and brings the top nearer 3:2 than the plan's 1.2.  Every
 signal pin lies on the north edge, which faces the spine in the bottom row
 (R0) and, mirrored, in the top row (MX).  Signals route on M1 to M6, and the
@@ -409,19 +417,19 @@ spine beside each slice column, and the merge chain ends at the link ports on
 the east edge.  Channels between slice columns are at most 12 um.
 
 The requirements' "roughly 3:2" is read as within 15% of 1.5 (1.275 to
-1.725).  With 152.28 x 190.08 um slices, three columns with two channels of
-10.3 um and the 170 um west column give a width of about 657 um, and two
-rows with a 12.2 um spine and 10.8 um rows above and below give a height of
-about 414 um, an aspect of about 1.59.
+1.725).  The slice's abstract is 155.74 x 194.40 um.  Three columns with a
+channel of 10.15 um beside each and the 170 um west column give a width of
+676.08 um.  Two rows with a spine of 10.80 um and 2.16 um rows above and
+below give a height of 403.92 um.  The aspect is 1.674, 11.6% from 1.5.  The
+spine is snapped to the 2.16 um row pair, so it is 10.80 um rather than the
+planned 12 um, the largest height on that step within the limit.
 
 Only M7 crosses a slice, so every east-west net of the top runs in the
-spine.  A 12.24 um spine holds 340 tracks on M2, 255 on M4 and 191 on M6,
-786 in all, of which the rails and straps take about 50.  The first
-placement of the top has 91 nets across the middle of the west slice column,
-157 across the middle column and 184 across the east column, where the merge
-chain and the link stage meet.  The scan chains and the clock trees add
-about 20, so the busiest cut carries about 205 nets on some 735 free tracks,
-under 30%.
+spine.  The 10.80 um spine holds 279 tracks on M2, 225 on M4 and 168 on M6,
+672 in all.  The placement of the top with the slices' views has 181 nets
+across the middle of the west slice column, 283 across the middle column
+and 213 across the east column, with the scan chains stitched.  The busiest
+cut uses 42% of the tracks.
 
 6.4 Power
 ---------
