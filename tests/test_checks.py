@@ -2,9 +2,12 @@
 # test_checks.py   the project's own checks on good and bad inputs
 # -----------------------------------------------------------------------------
 
+import json
 import subprocess
 import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 
@@ -78,3 +81,364 @@ def test_broadcast_latency_fails_on_one_longer_slice(tmp_path):
     code, output = run_check("broadcast_latency.py", tmp_path / "top.v", tmp_path / "slice.v")
     assert code == 1
     assert "latencies differ: [4, 5]" in output
+
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+# The open simulator stands in here, so that the tests need none of the
+# team's tools; the make target runs the check with the team's simulator.
+OPEN_SIMULATOR = ("verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN"
+                  " -Wno-TIMESCALEMOD -f {files} --top-module {top} --Mdir obj > build.log && obj/V{top}")
+
+
+def scan_block(second_enable="scan_en", third_input="q1n", third_clock="clk"):
+    """Two chains: three flops across a clock gate with an inverter between
+    them, and two flops with a buffer and a lockup latch between them."""
+    return f"""module scan_block (clk, ring_clk, rst_n, test_mode, scan_en, data_in, scan_in, scan_out);
+ input clk;
+ input ring_clk;
+ input rst_n;
+ input test_mode;
+ input scan_en;
+ input data_in;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+
+ wire gclk;
+ wire q0;
+ wire q1;
+ wire q1n;
+ wire q2;
+ wire q3;
+ wire q3b;
+ wire l0;
+ wire q4;
+
+ ICGx1_ASAP7_75t_R gate (.CLK(clk), .ENA(rst_n), .SE(test_mode), .GCLK(gclk));
+ SDFHx1_ASAP7_75t_R f0 (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
+ SDFHx1_ASAP7_75t_L f1 (.CLK(gclk), .D(data_in), .SE({second_enable}), .SI(q0), .QN(q1));
+ INVx1_ASAP7_75t_R i0 (.A(q1), .Y(q1n));
+ SDFHx1_ASAP7_75t_R f2 (.CLK({third_clock}), .D(data_in), .SE(scan_en), .SI({third_input}), .QN(q2));
+ SDFHx1_ASAP7_75t_R f3 (.CLK(gclk), .D(data_in), .SE(scan_en), .SI(scan_in[1]), .QN(q3));
+ BUFx2_ASAP7_75t_R b0 (.A(q3), .Y(q3b));
+ DLLx1_ASAP7_75t_R lockup (.CLK(gclk), .D(q3b), .Q(l0));
+ SDFHx1_ASAP7_75t_R f4 (.CLK(clk), .D(data_in), .SE(scan_en), .SI(l0), .QN(q4));
+ assign scan_out[0] = q2;
+ assign scan_out[1] = q4;
+endmodule
+"""
+
+
+def run_scan_shift(tmp_path, netlist):
+    (tmp_path / "block.v").write_text(netlist)
+    (tmp_path / "design.json").write_text(
+        json.dumps({"clocks": [{"port": "clk"}, {"port": "ring_clk"}], "reset": {"port": "rst_n", "active": "low"}}))
+    return run_check("scan_shift.py", tmp_path / "block.v", "--design", tmp_path / "design.json",
+                     "--work", tmp_path / "run", "--simulator", OPEN_SIMULATOR)
+
+
+def test_scan_shift_passes_on_good_chains(tmp_path):
+    code, output = run_scan_shift(tmp_path, scan_block())
+    assert code == 0, output
+    assert "chain 0:     3 flops  0 latches, true" in output
+    assert "chain 1:     2 flops  1 latches, true" in output
+    assert "PASS, 2 chains of 2 to 3 flops" in output
+
+
+def test_scan_shift_fails_on_flop_without_scan_enable(tmp_path):
+    code, output = run_scan_shift(tmp_path, scan_block(second_enable="1'b0"))
+    assert code == 1
+    assert "FAIL chain 0:" in output and "bits wrong" in output
+    assert "chain 1:     2 flops  1 latches, true       258 of   258 bits on time" in output
+
+
+def test_scan_shift_fails_on_chain_across_clocks(tmp_path):
+    code, output = run_scan_shift(tmp_path, scan_block(third_clock="ring_clk"))
+    assert code == 1
+    assert "FAIL chain 0 changes clock inside scan_block: clk, ring_clk" in output
+
+
+def test_scan_shift_fails_on_broken_chain(tmp_path):
+    code, output = run_scan_shift(tmp_path, scan_block(third_input="data_in"))
+    assert code == 1
+    assert "FAIL chain 0 is broken: q1 reaches nothing" in output
+    assert "1 of 5 scan flops are in no chain, such as f2" in output
+
+
+# -----------------------------------------------------------------------------
+# Start-up unknowns
+# -----------------------------------------------------------------------------
+
+def startup_log(unknown=None, slices=6, finished=True):
+    lines = []
+    for index in range(slices):
+        for name, samples in (("rpt_valid", 5423), ("ring_out_valid", 517), ("ring_out_rst_n", 517)):
+            count = 12 if unknown == (index, name) else 0
+            lines.append(f"WATCH startup_tb.dut.u_slice{index}.u_watch_{name} {name} samples {samples}"
+                         f" unknown {count} first_ns {250.5 if count else 0:.3f}")
+    for name, samples in (("trk_valid", 5423), ("ring_out_valid", 517)):
+        lines.append(f"WATCH startup_tb.u_watch_{name} {name} samples {samples} unknown 0 first_ns 0.000")
+    if finished:
+        lines.insert(0, "STARTUP reset released at 203.300 ns, 518 ring edges, 3 ring bytes out, 5635 core edges")
+    return "\n".join(lines) + "\n"
+
+
+def test_startup_unknowns_passes_on_known_outputs(tmp_path):
+    (tmp_path / "simulation.log").write_text(startup_log())
+    code, output = run_check("startup_unknowns.py", tmp_path / "simulation.log")
+    assert code == 0, output
+    assert "PASS, 20 control outputs known" in output
+
+
+def test_startup_unknowns_fails_on_unknown_report_valid(tmp_path):
+    (tmp_path / "simulation.log").write_text(startup_log(unknown=(4, "rpt_valid")))
+    code, output = run_check("startup_unknowns.py", tmp_path / "simulation.log")
+    assert code == 1
+    assert "FAIL u_slice4.rpt_valid was unknown 12 times from 250.500 ns" in output
+
+
+def test_startup_unknowns_fails_on_short_run(tmp_path):
+    (tmp_path / "simulation.log").write_text(startup_log(slices=5, finished=False))
+    code, output = run_check("startup_unknowns.py", tmp_path / "simulation.log")
+    assert code == 1
+    assert "FAIL the log holds 5 slices, not 6" in output
+    assert "FAIL the simulation did not reach its end" in output
+
+
+# -----------------------------------------------------------------------------
+# Top floorplan
+# -----------------------------------------------------------------------------
+
+FLOORPLAN_LEF = """VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+""" + "".join(f"""
+LAYER M{number}
+  TYPE ROUTING ;
+  WIDTH {width} ;
+END M{number}
+""" for number, width in ((1, 0.018), (2, 0.018), (3, 0.018), (4, 0.024), (5, 0.024), (6, 0.032),
+                          (7, 0.032), (8, 0.04), (9, 0.04))) + """
+MACRO BUFx2_ASAP7_75t_R
+  SIZE 0.324 BY 0.27 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END BUFx2_ASAP7_75t_R
+
+MACRO rf_frontend
+  SIZE 150.000 BY 110.000 ;
+  PIN clk_out
+    DIRECTION OUTPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M4 ;
+        RECT 149.000 97.164 150.000 97.236 ;
+    END
+  END clk_out
+  PIN sample_strobe
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 149.000 104.364 150.000 104.436 ;
+    END
+  END sample_strobe
+  PIN AVDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT 87.000 7.000 103.000 23.000 ;
+        RECT 47.000 47.000 63.000 63.000 ;
+    END
+  END AVDD
+  PIN AVSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT 47.000 7.000 63.000 23.000 ;
+        RECT 87.000 47.000 103.000 63.000 ;
+    END
+  END AVSS
+  OBS
+    LAYER M1 ;
+      RECT 0.000 0.000 150.000 110.000 ;
+  END
+END rf_frontend
+
+MACRO acq_slice
+  SIZE 155.736 BY 194.4 ;
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 127.968 194.316 127.992 194.4 ;
+    END
+  END scan_in[0]
+  OBS
+""" + "".join(f"""    LAYER M{number} ;
+     RECT 0 0 155.736 194.4 ;
+""" for number in range(1, 7)) + """  END
+END acq_slice
+
+END LIBRARY
+"""
+
+SLICE_PLACES = {0: (180144, 207360, "FS"), 1: (346032, 207360, "FS"), 2: (511920, 207360, "FS"),
+                3: (511920, 2160, "N"), 4: (346032, 2160, "N"), 5: (180144, 2160, "N")}
+
+
+def floorplan_def(die_width=676080, frontend=(10000, 10000), cell=(300000, 200000), orients=None,
+                  link_pin=(676038, 199788), extra_analog_pin=False, strap_y=140000, open_layer=None,
+                  extra_wire=""):
+    """The top's floorplan in miniature: the macro and its keep-out, six
+    slices, one cell, a few pins, the supply and two routed nets."""
+    slices = dict(SLICE_PLACES)
+    for index, orient in (orients or {}).items():
+        slices[index] = slices[index][:2] + (orient,)
+    components = [f"    - u_frontend rf_frontend + FIXED ( {frontend[0]} {frontend[1]} ) N ;",
+                  f"    - u_cell BUFx2_ASAP7_75t_R + PLACED ( {cell[0]} {cell[1]} ) N ;"]
+    components += [f"    - u_slice{index} acq_slice + FIXED ( {x} {y} ) {orient} ;"
+                    for index, (x, y, orient) in sorted(slices.items())]
+
+    analog = []
+    for net, places in (("AVDD", [(105000, 25000), (65000, 65000)]), ("AVSS", [(65000, 25000), (105000, 65000)])):
+        if extra_analog_pin and net == "AVDD":
+            places = places + [(300000, 300000)]
+        ports = "".join(f"\n      + PORT\n        + LAYER M9 ( -8000 -8000 ) ( 8000 8000 )"
+                        f"\n        + FIXED ( {x} {y} ) N" for x, y in places)
+        analog.append(f"    - {net} + NET {net} + SPECIAL + DIRECTION INOUT + USE POWER{ports} ;")
+    pins = analog + [
+        "    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n      + PORT\n"
+        "        + LAYER M9 ( -2000 -8000 ) ( 2000 8000 )\n        + FIXED ( 225000 345000 ) N ;",
+        f"    - trk_valid + NET trk_valid + DIRECTION OUTPUT + USE SIGNAL\n"
+        f"      + LAYER M4 ( -42 -12 ) ( 42 12 )\n      + PLACED ( {link_pin[0]} {link_pin[1]} ) N ;",
+        "    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL\n"
+        "      + LAYER M5 ( -12 -42 ) ( 12 42 )\n      + PLACED ( 20000 403878 ) N ;"]
+
+    blockages = []
+    for layer in range(1, 8):
+        if layer == open_layer:
+            continue
+        boxes = [(0, 0, 10000, 130000), (0, 120000, 170000, 130000), (10000, 0, 160000, 10000)]
+        boxes += ([(160000, 0, 170000, 107116), (160000, 107284, 170000, 114316), (160000, 114484, 170000, 120000)]
+                  if layer == 4 else [(160000, 0, 170000, 120000)])
+        blockages += [f"    - LAYER M{layer} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;" for x0, y0, x1, y1 in boxes]
+    blockages.append("    - PLACEMENT RECT ( 0 0 ) ( 170000 130000 ) ;")
+
+    special = [
+        "    - AVDD ( PIN AVDD ) ( * AVDD ) + USE POWER\n"
+        "      + ROUTED M9 16000 + SHAPE STRIPE ( 105000 17000 ) ( 105000 33000 )\n"
+        "      NEW M9 16000 + SHAPE STRIPE ( 65000 57000 ) ( 65000 73000 ) ;",
+        "    - AVSS ( PIN AVSS ) ( * AVSS ) + USE GROUND\n"
+        "      + ROUTED M9 16000 + SHAPE STRIPE ( 65000 17000 ) ( 65000 33000 )\n"
+        "      NEW M9 16000 + SHAPE STRIPE ( 105000 57000 ) ( 105000 73000 ) ;",
+        "    - VDD ( PIN VDD ) ( * VDD ) + USE POWER\n"
+        f"      + ROUTED M7 544 + SHAPE STRIPE ( 100000 {strap_y} ) ( 676080 {strap_y} )\n"
+        "      NEW M6 0 + SHAPE STRIPE ( 326700 192597 ) via6_7 ;"]
+    nets = [
+        "    - sample_strobe ( u_frontend sample_strobe ) ( u_cell A ) + USE SIGNAL\n"
+        "      + ROUTED M4 ( 160000 114400 ) ( 172000 * ) ;",
+        "    - trk_valid ( u_cell Y ) ( PIN trk_valid ) + USE SIGNAL\n"
+        "      + ROUTED M4 ( 300200 199800 ) ( 676038 * )\n"
+        f"      NEW M7 ( 400000 199800 ) ( * 300000 ){extra_wire} ;",
+        "    - scan_link ( u_cell Y ) ( u_slice0 scan_in[0] ) + USE SIGNAL\n"
+        "      + ROUTED M5 ( 308124 200000 ) ( * 207400 ) ;"]
+
+    return "\n".join([
+        "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN lindyhop_acq ;",
+        "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {die_width} 403920 ) ;",
+        "VIAS 1 ;", "    - via6_7 + RECT M6 ( -197 -144 ) ( 197 144 ) + RECT M7 ( -272 -107 ) ( 272 107 ) ;",
+        "END VIAS",
+        f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+        f"PINS {len(pins)} ;", *pins, "END PINS",
+        f"BLOCKAGES {len(blockages)} ;", *blockages, "END BLOCKAGES",
+        f"SPECIALNETS {len(special)} ;", *special, "END SPECIALNETS",
+        f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
+
+
+def run_floorplan(tmp_path, text):
+    (tmp_path / "cells.lef").write_text(FLOORPLAN_LEF)
+    (tmp_path / "top.def").write_text(text)
+    return run_check("floorplan_top.py", tmp_path / "top.def", "--lef", tmp_path / "cells.lef")
+
+
+def test_floorplan_top_passes_on_planned_floorplan(tmp_path):
+    code, output = run_floorplan(tmp_path, floorplan_def())
+    assert code == 0, output
+    assert "aspect 1.674" in output
+    assert "slices: spine 10.800 um, channels 10.152 10.152 10.152 10.152 um" in output
+    assert "analog supply: 4 bump pins of AVDD and AVSS" in output
+    assert "routing: 4 signal shapes, 0 nets above M7, 0 nets off M7 over a slice" in output
+    assert "top floorplan: PASS" in output
+
+
+@pytest.mark.parametrize("change, message", [
+    ({"die_width": 780000}, "FAIL aspect 1.931 is not within 15% of 1.5"),
+    ({"frontend": (12000, 10000)}, "FAIL u_frontend is not 10 um inside the southwest corner"),
+    ({"cell": (165000, 60000)}, "FAIL 1 cells stand in the keep-out, such as u_cell"),
+    ({"strap_y": 125000}, "FAIL 1 core supply straps, vias or bumps enter the keep-out"),
+    ({"open_layer": 2}, "FAIL 5600.00 um2 of the keep-out ring are open to top routing"),
+    ({"extra_wire": "\n      NEW M3 ( 165000 50000 ) ( * 60000 )"},
+     "FAIL 1 top nets are routed in the keep-out, such as trk_valid"),
+    ({"extra_analog_pin": True}, "FAIL AVDD and AVSS have 5 bump pins, not 4"),
+    ({"orients": {3: "FS"}}, "FAIL u_slice3 in the south row is MX, not R0"),
+    ({"link_pin": (600000, 403878)}, "FAIL pin trk_valid is not on the east edge"),
+    ({"extra_wire": "\n      NEW M5 ( 400000 250000 ) ( * 260000 )"},
+     "FAIL 1 nets cross a slice off M7, such as trk_valid"),
+])
+def test_floorplan_top_fails_on_each_target(tmp_path, change, message):
+    code, output = run_floorplan(tmp_path, floorplan_def(**change))
+    assert code == 1
+    assert message in output, output
+
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+
+def threshold_netlist(module, counts, slices=0):
+    """A netlist with the given number of buffers of each threshold and,
+    for the top, instances of the slice."""
+    lines = [f"module {module} (a);", " input a;"]
+    for suffix, number in counts.items():
+        for index in range(number):
+            lines.append(f" BUFx2_ASAP7_75t_{suffix} b_{suffix}_{index} (.A(a), .Y());")
+    for index in range(slices):
+        lines.append(f" acq_slice u_slice{index} (.clk(a));")
+    lines.append(" TAPCELL_ASAP7_75t_SL tap_0 ();")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def test_slvt_share_passes_under_limit(tmp_path):
+    (tmp_path / "top.v").write_text(threshold_netlist("lindyhop_acq", {"SL": 10, "L": 40, "R": 50}, slices=6))
+    (tmp_path / "slice.v").write_text(threshold_netlist("acq_slice", {"SL": 25, "L": 25, "R": 50}))
+    code, output = run_check("slvt_share.py", tmp_path / "top.v", tmp_path / "slice.v")
+    assert code == 0, output
+    assert "PASS, 22.9% overall" in output
+
+
+def test_slvt_share_fails_over_limit(tmp_path):
+    (tmp_path / "top.v").write_text(threshold_netlist("lindyhop_acq", {"SL": 10, "L": 40, "R": 50}, slices=6))
+    (tmp_path / "slice.v").write_text(threshold_netlist("acq_slice", {"SL": 30, "L": 20, "R": 50}))
+    code, output = run_check("slvt_share.py", tmp_path / "top.v", tmp_path / "slice.v")
+    assert code == 1
+    assert "FAIL acq_slice has 30.0% SLVT cells" in output
+    assert "FAIL 27.1% of all cells are SLVT" not in output
+
+
+def test_slvt_share_fails_without_slice_instances(tmp_path):
+    (tmp_path / "top.v").write_text(threshold_netlist("lindyhop_acq", {"L": 40, "R": 50}))
+    (tmp_path / "slice.v").write_text(threshold_netlist("acq_slice", {"L": 50, "R": 50}))
+    code, output = run_check("slvt_share.py", tmp_path / "top.v", tmp_path / "slice.v")
+    assert code == 1
+    assert "FAIL the top holds no instance of acq_slice" in output
