@@ -199,15 +199,25 @@ TOP_LIBS      := views/rf_frontend_ss.lib $(SLICE_LIB)
 TOP_VIEWS     := flow/top/libraries.tcl flow/top/dont_use.tcl $(TOP_LIBS)
 TOP_LEFS      := views/rf_frontend.lef $(SLICE_LEF)
 
+# From the clock tree on, the stages also time the fast corner.
+TOP_FAST_LIBS := views/rf_frontend_ff.lib $(SLICE_DIR)/$(SLICE_TOP)_ff.lib
+TOP_CORNERS   := ss ff
+TOP_REPORT    := flow/top/timing_report.tcl
+
 export TOP_SDC TOP_VT TOP_NETLIST
 export TOP_RESULTS := $(TOP_DIR)
 
 include tools/top.mk
 
-.PHONY: top-synth top-place top-picture
+.PHONY: top-synth top-place top-cts top-global-route top-route top-final top-gds top-picture
 top-synth: $(TOP_NETLIST)
 top-place: $(TOP_DIR)/detail_place.odb
-top-picture: doc/images/$(TOP_TOP)_placed.png
+top-cts: $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/$(TOP_TOP).gds
+top-picture: doc/images/$(TOP_TOP).png
 
 # Synthesis
 
@@ -257,10 +267,62 @@ $(TOP_DIR)/detail_place.stamp: $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) flow/top/de
 $(TOP_DIR)/detail_place.odb: $(TOP_DIR)/detail_place.stamp
 	$(TOP_STAGE) flow/top/detail_place.tcl > $(TOP_DIR)/detail_place.log 2>&1
 
-# Layout picture, by the open tools
+# Clock trees and timing repair at the slow and fast corners
 
-doc/images/$(TOP_TOP)_placed.png: $(TOP_DIR)/detail_place.odb flow/top/picture.tcl
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/detail_place.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_REPORT) $(TOP_HOOKS) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	TOP_CORNERS="$(TOP_CORNERS)" $(TOP_STAGE) flow/top/cts.tcl > $(TOP_DIR)/cts.log 2>&1
+
+# Routing
+
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/top/global_route.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp
+	TOP_CORNERS="$(TOP_CORNERS)" $(TOP_STAGE) flow/top/global_route.tcl > $(TOP_DIR)/global_route.log 2>&1
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb $(TOP_SDC) flow/top/route.tcl $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	TOP_CORNERS="$(TOP_CORNERS)" $(TOP_STAGE) flow/top/route.tcl > $(TOP_DIR)/route.log 2>&1
+
+# Fillers, final database, netlist and parasitics
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) flow/top/final.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	TOP_CORNERS="$(TOP_CORNERS)" $(TOP_STAGE) flow/top/final.tcl > $(TOP_DIR)/final.log 2>&1
+
+# GDS merge and layout picture, by the open tools
+
+# The front-end macro is an abstract without layout, so its cell stays
+# empty.  Each slice takes its own routed GDS.
+TOP_CELL_VTS := $(foreach vt,$(TOP_VT),$(patsubst %VT,%,$(vt)))
+TOP_MERGE    := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,$(TOP_CELL_VTS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                --lef views/rf_frontend.lef --lef $(SLICE_LEF) \
+                $(foreach tag,$(TOP_CELL_VTS),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+                --block $(SLICE_DIR)/$(SLICE_TOP).gds \
+                --allow-empty 'rf_frontend'
+
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.odb $(SLICE_DIR)/$(SLICE_TOP).gds flow/gds_merge.py FORCE
+	$(call content_stamp,$(TOP_DIR)/final.def $(SLICE_DIR)/$(SLICE_TOP).gds flow/gds_merge.py,$(TOP_MERGE))
+
+$(TOP_DIR)/$(TOP_TOP).gds: $(TOP_DIR)/gds.stamp
+	$(PYTHON_EXE) flow/gds_merge.py --def $(TOP_DIR)/final.def $(TOP_MERGE) --out $(TOP_DIR)/final.gds > $(TOP_DIR)/gds_merge.log 2>&1
+	cp $(TOP_DIR)/final.gds $@
+
+$(TOP_DIR)/picture.stamp: $(TOP_DIR)/final.odb flow/top/picture.tcl FORCE
+	$(call content_stamp,$(TOP_DIR)/final.def flow/top/picture.tcl)
+
+doc/images/$(TOP_TOP).png: $(TOP_DIR)/picture.stamp
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 include tools/ci.mk
+include tools/checks.mk

@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# checks.mk   the project's own checks of the built design
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR         := $(BUILD_DIR)/checks
+CHECKS_STEPS       := scan-slice scan-top startup floorplan-top slvt-share
+
+# The slice is checked routed and the top at its last stage so far.
+CHECKS_SLICE_STAGE ?= final
+CHECKS_TOP_STAGE   ?= detail_place
+
+CHECKS_SLICE_NETLIST = $(CHECKS_DIR)/$(SLICE_TOP)_$(CHECKS_SLICE_STAGE).v
+CHECKS_TOP_NETLIST   = $(CHECKS_DIR)/$(TOP_TOP)_$(CHECKS_TOP_STAGE).v
+CHECKS_TOP_DEF       = $(TOP_DIR)/$(CHECKS_TOP_STAGE).def
+
+CHECKS_SIMULATOR   := poppy sim -f {files} --top {top} --seed 1 -nospecify
+CHECKS_CELL_MODELS  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CHECKS_SRAM_MODELS := sim/fakeregfile_64x64.sv sim/fakeram_256x64.sv sim/fakeram_256x128.sv
+CHECKS_MODELS      := tb/frontend_pkg.sv sim/rf_frontend.sv $(CHECKS_SRAM_MODELS)
+CHECKS_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                      views/rf_frontend.lef $(SLICE_LEF)
+
+.PHONY: checks checks-tests $(addprefix checks-,$(CHECKS_STEPS))
+
+# ============================================================================
+# All checks
+# ============================================================================
+
+# Every check runs, even after a failure, and the last line counts them.
+checks: SHELL := /bin/bash
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	for step in $(CHECKS_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory checks-$$step > $(CHECKS_DIR)/$$step.log 2>&1; then \
+	        verdict=passed; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAILED; failed=$$((failed + 1)); \
+	    fi; \
+	    echo "=== $$step $$verdict in $$(($$(date +%s) - start)) s"; \
+	    cat $(CHECKS_DIR)/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Netlists of the layout databases
+# ============================================================================
+
+$(CHECKS_DIR)/$(SLICE_TOP)_%.v: $(SLICE_DIR)/%.odb flow/write_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)
+	NETLIST_DB=$< NETLIST_FILE=$@ laypnr -exit flow/write_netlist.tcl > $(CHECKS_DIR)/$(SLICE_TOP)_$*_netlist.log 2>&1
+
+$(CHECKS_DIR)/$(TOP_TOP)_%.v: $(TOP_DIR)/%.odb flow/write_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)
+	NETLIST_DB=$< NETLIST_FILE=$@ laypnr -exit flow/write_netlist.tcl > $(CHECKS_DIR)/$(TOP_TOP)_$*_netlist.log 2>&1
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+
+checks-scan-slice: $(CHECKS_SLICE_NETLIST) checks/scan_shift.py
+	python3 checks/scan_shift.py $(CHECKS_SLICE_NETLIST) --design designs/$(SLICE_TOP).json \
+	    $(addprefix --model ,$(CHECKS_SRAM_MODELS)) \
+	    --simulator '$(CHECKS_SIMULATOR)' --work $(CHECKS_DIR)/scan_$(SLICE_TOP)
+
+checks-scan-top: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) checks/scan_shift.py
+	python3 checks/scan_shift.py $(CHECKS_TOP_NETLIST) --block $(CHECKS_SLICE_NETLIST) \
+	    --design designs/$(TOP_TOP).json $(addprefix --model ,$(CHECKS_MODELS)) \
+	    --simulator '$(CHECKS_SIMULATOR)' --work $(CHECKS_DIR)/scan_$(TOP_TOP)
+
+# ============================================================================
+# Four-state start-up simulation of the RTL
+# ============================================================================
+
+# The kit's models serve the cells that the clock wrappers instantiate.
+CHECKS_STARTUP_FILES = $(CHECKS_MODELS) $(CHECKS_CELL_MODELS) \
+                       $(shell python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' \
+                           < designs/$(TOP_TOP).json) \
+                       checks/startup/control_watch.sv checks/startup/startup_tb.sv
+
+checks-startup: checks/startup_unknowns.py
+	@mkdir -p $(CHECKS_DIR)/startup
+	@printf '%s\n' $(abspath $(CHECKS_STARTUP_FILES)) > $(CHECKS_DIR)/startup/files.f
+	cd $(CHECKS_DIR)/startup && poppy sim -f files.f --top startup_tb --seed 1 -nospecify > simulation.log 2>&1; \
+	    echo "simulator exit $$?" >> simulation.log
+	python3 checks/startup_unknowns.py $(CHECKS_DIR)/startup/simulation.log
+
+# ============================================================================
+# Floorplan and thresholds
+# ============================================================================
+
+checks-floorplan-top: $(TOP_DIR)/$(CHECKS_TOP_STAGE).odb checks/floorplan_top.py
+	python3 checks/floorplan_top.py $(CHECKS_TOP_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+
+checks-slvt-share: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) checks/slvt_share.py
+	python3 checks/slvt_share.py $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)
+
+# ============================================================================
+# Tests of the checks
+# ============================================================================
+
+checks-tests:
+	python3 -m pytest -q tests/test_checks.py
