@@ -53,7 +53,7 @@ ci:
 # ============================================================================
 
 ci-model:
-	python3 -m pytest -q model
+	python3 -m pytest -q model tests
 
 # The slice is tested where it stands in the top's bench.
 ci-top-bench:
