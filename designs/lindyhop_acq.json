@@ -84,9 +84,9 @@
       "+test=backpressure +seed=6",
       "+test=ring +case=ring +gaps=4 +seed=7",
       "+test=resets +seed=8",
-      "+test=core_reset +case=saturation +seed=9",
-      "+test=ring_reset +case=saturation +seed=10",
-      "+test=start_reset +case=saturation +seed=11",
+      "+test=core_reset +case=one_window +seed=9",
+      "+test=ring_reset +case=one_window +seed=10",
+      "+test=start_reset +case=one_window +seed=11",
       "+test=agc +seed=12"
     ]
   },

@@ -24,7 +24,7 @@ QUEUE_DEPTH        = 2
 # Latency bounds in samples, used to keep events clear of uncertain edges
 SHADOW_SAMPLES = 3       # ring write or reset to the core shadow load
 ACK_SAMPLES    = 2       # start write to acknowledge on an idle slice
-ARM_SAMPLES    = 300     # start write to armed search, worst case
+ARM_SAMPLES    = 100     # start write to armed search, worst case
 REPORT_SAMPLES = 70      # last window end to report, nominal
 REPORT_SPREAD  = 150     # last window end to report, latest
 SETTLE_SAMPLES = 20

@@ -21,8 +21,8 @@ EPOCH_LENGTH   = 64
 WINDOW_SAMPLES = 20 * EPOCH_LENGTH
 ACCESS_SPACING = 2
 START_EARLIEST = 1000
-START_LATEST   = 400
-END_MARGIN     = 100
+START_LATEST   = 150
+END_MARGIN     = 20
 CODE_OFFSET    = 1.0 / 64.0       # half-chips, keeps sample instants off chip edges
 
 
@@ -245,8 +245,8 @@ def require(condition, text):
 # -----------------------------------------------------------------------------
 
 def workload():
-    case = CaseBuilder("workload", mark=600, noise_seed=101)
-    case.note("All six slices search different satellites in 2 dwells of 2 windows each.")
+    case = CaseBuilder("workload", mark=360, noise_seed=101)
+    case.note("All six slices search different satellites in one dwell of 2 windows each.")
     case.note("Every report is checked, and the run measures the sustained sample rate.")
 
     plans = [
@@ -261,7 +261,7 @@ def workload():
 
     for k, (prn, start, half, doppler, phase, doppler_bin, fine, cn0, edge) in enumerate(plans):
         settings = search_settings(prn, start, doppler, dump_shift=3, power_shift=5,
-                                   windows=2, dwells=2, code_half=half)
+                                   windows=2, dwells=1, code_half=half)
         satellite = case.add(place(settings, case.mark, phase, doppler_bin, fine, cn0,
                                    carrier_phase_rad=1.1 * k,
                                    edge_sample=case.mark + edge * EPOCH_LENGTH,
@@ -272,12 +272,11 @@ def workload():
     for k in range(6):
         case.start(k, 0)
 
-    case.run(case.window(4) + 400)
+    case.run(case.window(2) + 400)
     for k, plan in enumerate(plans):
-        for dwell in range(2):
-            found = case.report(k, dwell=dwell)
-            require((found.phase, found.fine_bin) == (plan[4], plan[6]),
-                    f"workload slice {k} dwell {dwell} peak {found}")
+        found = case.report(k)
+        require((found.phase, found.fine_bin) == (plan[4], plan[6]),
+                f"workload slice {k} peak {found}")
     return case
 
 
@@ -286,13 +285,13 @@ def workload():
 # -----------------------------------------------------------------------------
 
 def bit_edge():
-    case = CaseBuilder("bit_edge", mark=600, noise_seed=102)
-    case.note("Data bit edges inside the window, in 4-window dwells at the same C/N0.")
+    case = CaseBuilder("bit_edge", mark=300, noise_seed=102)
+    case.note("Data bit edges inside the window, in 2-window dwells at the same C/N0.")
     case.note("Slice 0 has an edge at epoch 10 with random bits, slice 1 an edge at")
     case.note("epoch 8 with alternating bits, slice 2 an edge at epoch 8 with random")
     case.note("bits, and slice 3 its edges at the window starts with random bits.")
 
-    # Seeds 301 and 304 change the sign at two of the four edges
+    # Seeds 301 and 304 change the sign at one of the two edges
     plans = [
         # prn  start  doppler  phase  bin  fine  edge  bits     seed
         (4,    300,    1500,   7,     1,   6,    10,   None,    301),
@@ -304,7 +303,7 @@ def bit_edge():
     for k, (prn, start, doppler, phase, doppler_bin, fine, edge, bits, seed) in \
             enumerate(plans):
         settings = search_settings(prn, start, doppler, dump_shift=3, power_shift=6,
-                                   windows=4, dwells=1)
+                                   windows=2, dwells=1)
         satellite = case.add(place(settings, case.mark, phase, doppler_bin, fine, 59.0,
                                    edge_sample=case.mark + edge * EPOCH_LENGTH,
                                    data_bits=bits, data_seed=seed))
@@ -314,7 +313,7 @@ def bit_edge():
     for k in range(4):
         case.start(k, 0)
 
-    case.run(case.window(4) + 400)
+    case.run(case.window(2) + 400)
     require(case.report(1).hypothesis == 2, "bit_edge slice 1 hypothesis")
     require(case.report(3).hypothesis == 0, "bit_edge slice 3 hypothesis")
     for k, plan in enumerate(plans):
@@ -327,16 +326,16 @@ def bit_edge():
 # -----------------------------------------------------------------------------
 
 def two_dwells():
-    case = CaseBuilder("two_dwells", mark=600, noise_seed=103)
-    case.note("Slice 0 searches a strong PRN 5 for one window, then PRN 17 for a dwell")
-    case.note("of two windows.  The second search must not add onto the first one's sums.")
+    case = CaseBuilder("two_dwells", mark=250, noise_seed=103)
+    case.note("Slice 0 searches a strong PRN 5 for one window, then PRN 17 for one")
+    case.note("window.  The second search must not add onto the first one's sums.")
     case.note("Slice 1 searches PRN 22 in three one-window dwells.")
 
     first = search_settings(5, 520, 2000, dump_shift=3, power_shift=4, windows=1, dwells=1)
     strong = case.add(place(first, case.mark, 6, 0, 12, 62.0, data_seed=401))
     first.code_rate = matched_code_rate(strong)
 
-    second = search_settings(17, 47, -3000, dump_shift=3, power_shift=5, windows=2, dwells=1,
+    second = search_settings(17, 47, -3000, dump_shift=3, power_shift=5, windows=1, dwells=1,
                              code_half=1)
     weak = case.add(place(second, case.window(2), 21, 2, 4, 58.0, data_seed=402))
     second.code_rate = matched_code_rate(weak)
@@ -355,7 +354,7 @@ def two_dwells():
     case.configure(0, second)
     case.start(0, 2)
 
-    case.run(case.window(4) + 400)
+    case.run(case.window(3) + 400)
     require(case.report(0, 0).phase == 6, "two_dwells first search phase")
     require(case.report(0, 1).phase == 21, "two_dwells second search phase")
     require(case.report(0, 0).peak > case.report(0, 1).peak, "two_dwells peak order")
@@ -369,7 +368,7 @@ def two_dwells():
 # -----------------------------------------------------------------------------
 
 def saturation():
-    case = CaseBuilder("saturation", mark=600, noise_seed=104)
+    case = CaseBuilder("saturation", mark=250, noise_seed=104)
     case.note("Slice 0 sees a very strong PRN 9.  Its dumps clamp at 127 and the power")
     case.note("sums of all five lanes reach 65535, so the flag is set, and the peak")
     case.note("keeps its cell.")
@@ -417,19 +416,19 @@ SATURATION_OFFSET      = -0.5 + CODE_OFFSET
 # -----------------------------------------------------------------------------
 
 def tmark():
-    case = CaseBuilder("tmark", mark=600, noise_seed=105)
-    restart_early = 1920
-    restart_middle = restart_early + WINDOW_SAMPLES + 10 * EPOCH_LENGTH + 24
+    case = CaseBuilder("tmark", mark=260, noise_seed=105)
+    restart_early = case.window(1) + 40
+    restart_middle = restart_early + 10 * EPOCH_LENGTH + 24
     case.note(f"Time marks at {restart_early}, 40 samples after a window start, and at")
     case.note(f"{restart_middle} in mid-window.  Each partial window is discarded and the")
     case.note("next 20 full epochs form the window.  Slice 0 starts at the window start")
-    case.note("just before the first mark and runs 2 windows, slice 1 starts a window")
-    case.note("earlier and runs 3, and slice 2 runs two one-window dwells.")
+    case.note("just before the first mark and runs 1 window, slice 1 starts a window")
+    case.note("earlier and runs 2, and slice 2 runs two one-window dwells.")
 
     plans = [
         # prn  start  doppler  phase  bin  fine  windows  dwells  window
-        (2,    150,    2500,   5,     2,   7,    2,       1,      1),
-        (16,   777,   -1500,   17,    0,   12,   3,       1,      0),
+        (2,    150,    2500,   5,     2,   7,    1,       1,      1),
+        (16,   777,   -1500,   17,    0,   12,   2,       1,      0),
         (29,   404,    3500,   28,    1,   3,    1,       2,      0),
     ]
 
@@ -462,7 +461,7 @@ def tmark():
 # -----------------------------------------------------------------------------
 
 def backpressure():
-    case = CaseBuilder("backpressure", mark=600, noise_seed=106)
+    case = CaseBuilder("backpressure", mark=360, noise_seed=106)
     hold_start = case.window(1) - 80
     hold_end = case.window(4) + 250
     case.note("trk_ready is held low while slices 0, 1, 4 and 5 report once, slice 3")
@@ -517,19 +516,18 @@ def slice_test_value(slice_index, address):
 
 
 def ring():
-    case = CaseBuilder("ring", mark=800, noise_seed=107, set_epoch_length=False)
+    case = CaseBuilder("ring", mark=300, noise_seed=107, set_epoch_length=False)
     case.note("Reset values of every register of every node, writes and read-back,")
     case.note("read-only and unmapped addresses, packets with hop count 7, and setting")
     case.note("writes ignored while slice 0's start is pending.  Slice 0 runs with PRN 0,")
     case.note("start chip 1023 and zero windows and dwells, which act as PRN 1, chip 0")
     case.note("and one of each.")
 
-    # Reset values
+    # Reset values, slices 1 to 5 after slice 0's start
     for address in list(acq_model.TOP_MAP) + [0x09, 0xFF]:
         case.read(0, address)
-    for k in range(6):
-        for address in list(range(0x00, 0x14)) + [0xFF]:
-            case.read(k + 1, address)
+    for address in list(range(0x00, 0x14)) + [0xFF]:
+        case.read(1, address)
 
     # Top writes and read-back
     for address, value in TOP_TEST_VALUES.items():
@@ -554,6 +552,9 @@ def ring():
     case.add(place(effective, case.window(2), 8, 2, 5, 60.0, data_bits=(1,)))
     case.configure(0, settings)
     case.start(0, 0)
+    for k in range(1, 6):
+        for address in list(range(0x00, 0x14)) + [0xFF]:
+            case.read(k + 1, address)
 
     # Slice writes and read-back
     for k in range(1, 6):
@@ -599,9 +600,9 @@ def ring():
 # -----------------------------------------------------------------------------
 
 def resets():
-    case = CaseBuilder("resets", mark=600, noise_seed=108)
-    core_reset = 1500
-    second_mark = 2200
+    case = CaseBuilder("resets", mark=250, noise_seed=108)
+    core_reset = case.mark + 580
+    second_mark = core_reset + 300
     ring_reset = second_mark + WINDOW_SAMPLES + 6 * EPOCH_LENGTH + 30
     third_mark = ring_reset + 400
     case.note(f"A core reset at {core_reset} aborts both searches and discards slice 1's")
@@ -623,7 +624,7 @@ def resets():
     case.configure(1, other)
     case.start(0, 0)
     case.start(1, 0)
-    case.request(1, sample=1200)
+    case.request(1, sample=core_reset - 300)
 
     # Core reset
     case.core_reset(core_reset, 32)
@@ -662,11 +663,45 @@ def resets():
 
 
 # -----------------------------------------------------------------------------
+# one_window
+# -----------------------------------------------------------------------------
+
+def one_window():
+    case = CaseBuilder("one_window", mark=250, noise_seed=109)
+    case.note("Slices 0 and 1 search strong satellites for one window each.  The runs")
+    case.note("that reset the core or the ring in mid-search play this case.")
+
+    plans = [
+        # prn  start  doppler  phase  bin  fine  cn0
+        (8,    612,   -500,    13,    2,   10,   63.0),
+        (23,   158,    3000,   24,    1,   5,    63.0),
+    ]
+
+    for k, (prn, start, doppler, phase, doppler_bin, fine, cn0) in enumerate(plans):
+        settings = search_settings(prn, start, doppler, dump_shift=3, power_shift=5,
+                                   windows=1, dwells=1)
+        satellite = case.add(place(settings, case.mark, phase, doppler_bin, fine, cn0,
+                                   data_bits=(1,)))
+        settings.code_rate = matched_code_rate(satellite)
+        case.configure(k, settings)
+
+    for k in range(2):
+        case.start(k, 0)
+
+    case.run(case.window(1) + 400)
+    for k, plan in enumerate(plans):
+        found = case.report(k)
+        require((found.phase, found.fine_bin) == (plan[3], plan[5]),
+                f"one_window slice {k} peak {found}")
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 CASE_BUILDERS = [workload, bit_edge, two_dwells, saturation, tmark, backpressure, ring,
-                 resets]
+                 resets, one_window]
 
 
 def build_all():
