@@ -16,7 +16,11 @@ The runs are listed in the following table.
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
 Run    Commit   Level       Stage reached      WNS       TNS      Hold    Overflow  DRC    Area (um2)
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
-R01    6dca224  both        synthesis          +7 est.   0        -       -         -      14,053 cells
+R01    6dca224  both        synthesis          +7 est.   0        -       -         -      14,053 cell  
 R02    bba194e  acq_slice   detailed place     +26.6     0        -       -         -      28,577 core
 R03    bba194e  both        bench (sign-off)   -         -        -       -         -      -
+R04    34dd88b  acq_slice   final, extracted   +24.0     0        +5.9    0         0      29,898 core
+R05    b7519cf  lindyhop    detailed place     +77.5     0        -       -         -      273,083 die
+R06    8cde832  both        CI, early checks   -         -        -       -         -      -
+R07    73e25f7  both        bench (sign-off)   -         -        -       -         -      -
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
