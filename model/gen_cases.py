@@ -7,12 +7,15 @@ import math
 import sys
 from pathlib import Path
 
+import numpy as np
+
 import acq_model
 import ca_code
 import signal_source
 from acq_model import NO_NODE, Engine, Event, ScheduleError
 from signal_source import SAMPLE_RATE_HZ, Satellite
-from slice_model import NUM_LANES, POWER_LIMIT, Report, SliceSettings, bin_offsets
+from slice_model import (DUMP_LIMIT, NUM_BINS, NUM_LANES, POWER_LIMIT, Report, SliceSearch,
+                         SliceSettings, accumulate, bin_offsets, round_shift)
 
 REPOSITORY     = Path(__file__).resolve().parent.parent
 CASES          = REPOSITORY / "tests" / "cases"
@@ -238,6 +241,25 @@ class CaseBuilder:
 def require(condition, text):
     if not condition:
         raise AssertionError(text)
+
+
+def dump_clamps(case, slice_index):
+    record = case.engine.nodes[slice_index].searches[0]
+    search = SliceSearch(record.settings)
+    engine = case.engine
+    edges = np.flatnonzero(engine.timer.epoch[record.start + 1:record.result.end + 1])
+    clamps_i = []
+    clamps_q = []
+    first = record.start
+    for edge in edges + record.start + 1:
+        n = np.arange(first - record.start, edge - record.start, dtype=np.int64)
+        products = search.products(engine.sample_i[first:edge], engine.sample_q[first:edge], n)
+        sums = [accumulate(np.zeros(search.cells, dtype=np.int64), p) for p in products]
+        shift = record.settings.dump_shift
+        clamps_i.append(np.abs(round_shift(sums[0], shift)) > DUMP_LIMIT)
+        clamps_q.append(np.abs(round_shift(sums[1], shift)) > DUMP_LIMIT)
+        first = edge
+    return np.array(clamps_i), np.array(clamps_q)
 
 
 # -----------------------------------------------------------------------------
@@ -521,7 +543,8 @@ def ring():
     case.note("read-only and unmapped addresses, packets with hop count 7, and setting")
     case.note("writes ignored while slice 0's start is pending.  Slice 0 runs with PRN 0,")
     case.note("start chip 1023 and zero windows and dwells, which act as PRN 1, chip 0")
-    case.note("and one of each.")
+    case.note("and one of each.  Slice 1's search has a single clamped dump, in the I part")
+    case.note("of a bin 0 cell, and no saturated power sum.")
 
     # Reset values, slices 1 to 5 after slice 0's start
     for address in list(acq_model.TOP_MAP) + [0x09, 0xFF]:
@@ -581,6 +604,18 @@ def ring():
     for node in range(7):
         case.read(node, 0x02)
 
+    # Slice 1 searches the second satellite 4.7 kHz below its carrier, where
+    # one dump clamps only in the I part of a bin 0 cell and no power sum
+    # saturates, so that clamp alone sets the flag
+    clamp_settings = search_settings(1, 0, 0, dump_shift=2, power_shift=12, windows=1,
+                                     dwells=1)
+    clamp_settings.carrier = carrier_word(case.satellites[1].carrier_hz + CLAMP_OFFSET_HZ)
+    clamp_settings.code_rate = matched_code_rate(case.satellites[1])
+    aim(clamp_settings, case.satellites[1], case.window(2), 16)
+    case.cursor = case.window(2) - 900
+    case.configure(1, clamp_settings)
+    case.start(1, 2)
+
     # After both searches
     case.cursor = case.window(2) + 400
     for address in (0x00, 0x01):
@@ -592,7 +627,16 @@ def ring():
     case.run(case.window(3) + 500)
     require(case.report(0, 0).phase == 19, "ring first search phase")
     require(case.report(0, 1).phase == 8, "ring second search phase")
+    clamps_i, clamps_q = dump_clamps(case, 1)
+    bin_zero = np.arange(clamps_i.shape[1]) % NUM_BINS == 0
+    require(clamps_i[:, bin_zero].any() and not clamps_i[:, ~bin_zero].any()
+            and not clamps_q.any(), "ring slice 1 clamps outside the I part of bin 0")
+    require(case.dwell(1).clamped, "ring slice 1 dump clamp")
+    require(not (case.dwell(1).stored == POWER_LIMIT).any(), "ring slice 1 power sums")
     return case
+
+
+CLAMP_OFFSET_HZ = -4700.0
 
 
 # -----------------------------------------------------------------------------
