@@ -51,11 +51,15 @@ set_output_delay {*}$scan_edge -min    0.0 $data_outputs
 
 set ring_registers [get_fanout -from [get_ports ring_clk] -flat -only_cells -endpoints_only]
 set core_registers [get_fanout -from [get_ports clk] -flat -only_cells -endpoints_only]
+set ring_data_pins [get_pins -of_objects $ring_registers -filter "lib_pin_name == D"]
+set core_data_pins [get_pins -of_objects $core_registers -filter "lib_pin_name == D"]
 
-# No chain changes tree, so paths from ring to core registers end only at
-# functional inputs, which the shift does not read, and at first
-# synchronizer stages, which lie outside the chains.
-set_false_path -hold -from $ring_registers -to $core_registers
+# The top cannot balance its two trees in shift, so hold between them is
+# left untimed.  This rests on a proof, not a testbench assertion: each
+# chain holds the flops of one clock port, so these paths end at D pins,
+# which no scan flop loads while scan_en is 1, or at first synchronizer
+# stages, which lie outside the chains.  Scan inputs stay timed.
+set_false_path -hold -from $ring_registers -to $core_data_pins
 
 # The same holds from core to ring registers.
-set_false_path -hold -from $core_registers -to $ring_registers
+set_false_path -hold -from $core_registers -to $ring_data_pins

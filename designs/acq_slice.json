@@ -79,18 +79,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=bit_edge +ready=70 +seed=2",
-      "+test=two_dwells +ready=50 +seed=3",
-      "+test=saturation +gaps=0 +seed=4",
-      "+test=tmark +ready=85 +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=ring +case=ring +gaps=4 +seed=7",
-      "+test=resets +seed=8",
-      "+test=core_reset +case=one_window +seed=9",
-      "+test=ring_reset +case=one_window +seed=10",
-      "+test=start_reset +case=one_window +seed=11",
-      "+test=agc +seed=12"
+      "+test=workload +case=workload +period_ns=10",
+      "+test=bit_edge +ready=70 +seed=2 +period_ns=10",
+      "+test=two_dwells +ready=50 +seed=3 +period_ns=10",
+      "+test=saturation +gaps=0 +seed=4 +period_ns=10",
+      "+test=tmark +ready=85 +seed=5 +period_ns=10",
+      "+test=backpressure +seed=6 +period_ns=10",
+      "+test=ring +case=ring +gaps=4 +seed=7 +period_ns=10",
+      "+test=resets +seed=8 +period_ns=10",
+      "+test=core_reset +case=one_window +seed=9 +period_ns=10",
+      "+test=ring_reset +case=one_window +seed=10 +period_ns=10",
+      "+test=start_reset +case=one_window +seed=11 +period_ns=10",
+      "+test=agc +seed=12 +period_ns=10"
     ]
   },
   "spec": "doc/plan.rst",

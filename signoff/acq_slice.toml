@@ -166,16 +166,25 @@ reason = "request level set by a ring write, cleared by the core's acknowledge"
 # settings held stable while the request is pending
 [[crossing]]
 scheme = "qualified"
-from   = ["u_slice_regs.*"]
+from   = ["u_slice_regs.prn", "u_slice_regs.code_start", "u_slice_regs.code_half",
+          "u_slice_regs.code_rate", "u_slice_regs.carrier", "u_slice_regs.dump_shift",
+          "u_slice_regs.power_shift", "u_slice_regs.windows", "u_slice_regs.dwells"]
 modes  = ["func"]
 reason = "held copy of the ring registers, taken when the synchronized request is seen"
 
 # acknowledge and status back to the ring
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_search_ctrl.start_ack", "u_search_ctrl.core_ready"]
+from   = ["u_search_ctrl.start_ack", "u_search_ctrl.core_ready", "u_search_ctrl.busy",
+          "u_report_hold.overflow"]
 modes  = ["func"]
 reason = "levels of the core's handshake and status, one synchronizer each"
+
+# report bits that the top fills
+[[allow]]
+what   = "constant_output"
+names  = ["rpt_data[60]", "rpt_data[61]", "rpt_data[62]", "rpt_data[63]"]
+reason = "bit 60 is zero in the report format, and bits 63:61 hold the slice number, which the top's merge inserts"
 
 # scan chains stitched after placement
 [[inserted]]
