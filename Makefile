@@ -277,13 +277,13 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 
 # Routing
 
-$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/top/global_route.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/top/global_route.tcl $(TOP_REPORT) $(TOP_HOOKS) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp
 	TOP_CORNERS="$(TOP_CORNERS)" $(TOP_STAGE) flow/top/global_route.tcl > $(TOP_DIR)/global_route.log 2>&1
 
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb $(TOP_SDC) flow/top/route.tcl $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb $(TOP_SDC) flow/top/route.tcl $(TOP_HOOKS) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
@@ -291,7 +291,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 
 # Fillers, final database, netlist and parasitics
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) flow/top/final.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) flow/top/final.tcl $(TOP_REPORT) $(TOP_HOOKS) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp

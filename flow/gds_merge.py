@@ -16,9 +16,45 @@ def parse_arguments():
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", action="append", default=[], help="layouts of the cells")
+    parser.add_argument("--block", action="append", default=[], help="layouts of hardened blocks")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that may have no layout")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
+
+
+# A hardened block's layout holds cells that the design may use too, such
+# as the standard cells.  Each of them is joined to the design's cell of
+# the same name, and only cells that are still empty take the block's
+# shapes and instances, so that no cell is held twice under a new name.
+def merge_block(layout, path):
+    library = db.Layout()
+    library.read(path)
+    layers = db.LayerMapping()
+    layers.create_full(layout, library)
+
+    merged = set()
+    for source in library.top_cells():
+        cells = {}
+        for index in [source.cell_index()] + sorted(source.called_cells()):
+            cell = library.cell(index)
+            target = layout.cell(cell.name)
+            if target is None:
+                cells[index] = (layout.create_cell(cell.name), True)
+            else:
+                cells[index] = (target, target.is_empty())
+
+        for index, (target, empty) in cells.items():
+            if not empty:
+                continue
+            cell = library.cell(index)
+            for layer in library.layer_indexes():
+                target.shapes(layers.layer_mapping(layer)).insert(cell.shapes(layer))
+            for instance in cell.each_inst():
+                array = instance.cell_inst.dup()
+                array.cell_index = cells[array.cell_index][0].cell_index()
+                target.insert(array)
+        merged.add(source.name)
+    return merged
 
 
 def main():
@@ -59,6 +95,9 @@ def main():
             target.clear()
             target.copy_tree(source)
             filled.add(name)
+
+    for path in arguments.block:
+        filled |= merge_block(layout, path) & components
 
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     missing = [name for name in components - filled if not (allowed and allowed.fullmatch(name))]

@@ -62,3 +62,185 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+# ===========================================================================
+# Allowed structures
+# ===========================================================================
+
+# Each of the top's scan segments ends in a lockup latch at the first
+# slice's scan_in pin, which holds the last bit through the high phase so
+# that a slice on a later branch of the tree still takes the old one.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch (DLLx1_ASAP7_75t_R) closing each top scan segment ahead of the slices' chains"
+
+# ===========================================================================
+# Power
+# ===========================================================================
+
+# The core supply enters only at the bumps.  Each bump feeds its M9 strap
+# at three points under its 16 um pad.
+[power]
+sources.VDD = [
+    ["M9", 185.0,  19.0], ["M9", 185.0,  25.0], ["M9", 185.0,  31.0],
+    ["M9", 265.0,  19.0], ["M9", 265.0,  25.0], ["M9", 265.0,  31.0],
+    ["M9", 345.0,  19.0], ["M9", 345.0,  25.0], ["M9", 345.0,  31.0],
+    ["M9", 425.0,  19.0], ["M9", 425.0,  25.0], ["M9", 425.0,  31.0],
+    ["M9", 505.0,  19.0], ["M9", 505.0,  25.0], ["M9", 505.0,  31.0],
+    ["M9", 585.0,  19.0], ["M9", 585.0,  25.0], ["M9", 585.0,  31.0],
+    ["M9", 665.0,  19.0], ["M9", 665.0,  25.0], ["M9", 665.0,  31.0],
+    ["M9", 185.0,  59.0], ["M9", 185.0,  65.0], ["M9", 185.0,  71.0],
+    ["M9", 265.0,  59.0], ["M9", 265.0,  65.0], ["M9", 265.0,  71.0],
+    ["M9", 345.0,  59.0], ["M9", 345.0,  65.0], ["M9", 345.0,  71.0],
+    ["M9", 425.0,  59.0], ["M9", 425.0,  65.0], ["M9", 425.0,  71.0],
+    ["M9", 505.0,  59.0], ["M9", 505.0,  65.0], ["M9", 505.0,  71.0],
+    ["M9", 585.0,  59.0], ["M9", 585.0,  65.0], ["M9", 585.0,  71.0],
+    ["M9", 665.0,  59.0], ["M9", 665.0,  65.0], ["M9", 665.0,  71.0],
+    ["M9", 185.0,  99.0], ["M9", 185.0, 105.0], ["M9", 185.0, 111.0],
+    ["M9", 265.0,  99.0], ["M9", 265.0, 105.0], ["M9", 265.0, 111.0],
+    ["M9", 345.0,  99.0], ["M9", 345.0, 105.0], ["M9", 345.0, 111.0],
+    ["M9", 425.0,  99.0], ["M9", 425.0, 105.0], ["M9", 425.0, 111.0],
+    ["M9", 505.0,  99.0], ["M9", 505.0, 105.0], ["M9", 505.0, 111.0],
+    ["M9", 585.0,  99.0], ["M9", 585.0, 105.0], ["M9", 585.0, 111.0],
+    ["M9", 665.0,  99.0], ["M9", 665.0, 105.0], ["M9", 665.0, 111.0],
+    ["M9",  25.0, 139.0], ["M9",  25.0, 145.0], ["M9",  25.0, 151.0],
+    ["M9", 105.0, 139.0], ["M9", 105.0, 145.0], ["M9", 105.0, 151.0],
+    ["M9", 185.0, 139.0], ["M9", 185.0, 145.0], ["M9", 185.0, 151.0],
+    ["M9", 265.0, 139.0], ["M9", 265.0, 145.0], ["M9", 265.0, 151.0],
+    ["M9", 345.0, 139.0], ["M9", 345.0, 145.0], ["M9", 345.0, 151.0],
+    ["M9", 425.0, 139.0], ["M9", 425.0, 145.0], ["M9", 425.0, 151.0],
+    ["M9", 505.0, 139.0], ["M9", 505.0, 145.0], ["M9", 505.0, 151.0],
+    ["M9", 585.0, 139.0], ["M9", 585.0, 145.0], ["M9", 585.0, 151.0],
+    ["M9", 665.0, 139.0], ["M9", 665.0, 145.0], ["M9", 665.0, 151.0],
+    ["M9",  25.0, 179.0], ["M9",  25.0, 185.0], ["M9",  25.0, 191.0],
+    ["M9", 105.0, 179.0], ["M9", 105.0, 185.0], ["M9", 105.0, 191.0],
+    ["M9", 185.0, 179.0], ["M9", 185.0, 185.0], ["M9", 185.0, 191.0],
+    ["M9", 265.0, 179.0], ["M9", 265.0, 185.0], ["M9", 265.0, 191.0],
+    ["M9", 345.0, 179.0], ["M9", 345.0, 185.0], ["M9", 345.0, 191.0],
+    ["M9", 425.0, 179.0], ["M9", 425.0, 185.0], ["M9", 425.0, 191.0],
+    ["M9", 505.0, 179.0], ["M9", 505.0, 185.0], ["M9", 505.0, 191.0],
+    ["M9", 585.0, 179.0], ["M9", 585.0, 185.0], ["M9", 585.0, 191.0],
+    ["M9", 665.0, 179.0], ["M9", 665.0, 185.0], ["M9", 665.0, 191.0],
+    ["M9",  25.0, 219.0], ["M9",  25.0, 225.0], ["M9",  25.0, 231.0],
+    ["M9", 105.0, 219.0], ["M9", 105.0, 225.0], ["M9", 105.0, 231.0],
+    ["M9", 185.0, 219.0], ["M9", 185.0, 225.0], ["M9", 185.0, 231.0],
+    ["M9", 265.0, 219.0], ["M9", 265.0, 225.0], ["M9", 265.0, 231.0],
+    ["M9", 345.0, 219.0], ["M9", 345.0, 225.0], ["M9", 345.0, 231.0],
+    ["M9", 425.0, 219.0], ["M9", 425.0, 225.0], ["M9", 425.0, 231.0],
+    ["M9", 505.0, 219.0], ["M9", 505.0, 225.0], ["M9", 505.0, 231.0],
+    ["M9", 585.0, 219.0], ["M9", 585.0, 225.0], ["M9", 585.0, 231.0],
+    ["M9", 665.0, 219.0], ["M9", 665.0, 225.0], ["M9", 665.0, 231.0],
+    ["M9",  25.0, 259.0], ["M9",  25.0, 265.0], ["M9",  25.0, 271.0],
+    ["M9", 105.0, 259.0], ["M9", 105.0, 265.0], ["M9", 105.0, 271.0],
+    ["M9", 185.0, 259.0], ["M9", 185.0, 265.0], ["M9", 185.0, 271.0],
+    ["M9", 265.0, 259.0], ["M9", 265.0, 265.0], ["M9", 265.0, 271.0],
+    ["M9", 345.0, 259.0], ["M9", 345.0, 265.0], ["M9", 345.0, 271.0],
+    ["M9", 425.0, 259.0], ["M9", 425.0, 265.0], ["M9", 425.0, 271.0],
+    ["M9", 505.0, 259.0], ["M9", 505.0, 265.0], ["M9", 505.0, 271.0],
+    ["M9", 585.0, 259.0], ["M9", 585.0, 265.0], ["M9", 585.0, 271.0],
+    ["M9", 665.0, 259.0], ["M9", 665.0, 265.0], ["M9", 665.0, 271.0],
+    ["M9",  25.0, 299.0], ["M9",  25.0, 305.0], ["M9",  25.0, 311.0],
+    ["M9", 105.0, 299.0], ["M9", 105.0, 305.0], ["M9", 105.0, 311.0],
+    ["M9", 185.0, 299.0], ["M9", 185.0, 305.0], ["M9", 185.0, 311.0],
+    ["M9", 265.0, 299.0], ["M9", 265.0, 305.0], ["M9", 265.0, 311.0],
+    ["M9", 345.0, 299.0], ["M9", 345.0, 305.0], ["M9", 345.0, 311.0],
+    ["M9", 425.0, 299.0], ["M9", 425.0, 305.0], ["M9", 425.0, 311.0],
+    ["M9", 505.0, 299.0], ["M9", 505.0, 305.0], ["M9", 505.0, 311.0],
+    ["M9", 585.0, 299.0], ["M9", 585.0, 305.0], ["M9", 585.0, 311.0],
+    ["M9", 665.0, 299.0], ["M9", 665.0, 305.0], ["M9", 665.0, 311.0],
+    ["M9",  25.0, 339.0], ["M9",  25.0, 345.0], ["M9",  25.0, 351.0],
+    ["M9", 105.0, 339.0], ["M9", 105.0, 345.0], ["M9", 105.0, 351.0],
+    ["M9", 185.0, 339.0], ["M9", 185.0, 345.0], ["M9", 185.0, 351.0],
+    ["M9", 265.0, 339.0], ["M9", 265.0, 345.0], ["M9", 265.0, 351.0],
+    ["M9", 345.0, 339.0], ["M9", 345.0, 345.0], ["M9", 345.0, 351.0],
+    ["M9", 425.0, 339.0], ["M9", 425.0, 345.0], ["M9", 425.0, 351.0],
+    ["M9", 505.0, 339.0], ["M9", 505.0, 345.0], ["M9", 505.0, 351.0],
+    ["M9", 585.0, 339.0], ["M9", 585.0, 345.0], ["M9", 585.0, 351.0],
+    ["M9", 665.0, 339.0], ["M9", 665.0, 345.0], ["M9", 665.0, 351.0],
+    ["M9",  25.0, 379.0], ["M9",  25.0, 385.0], ["M9",  25.0, 391.0],
+    ["M9", 105.0, 379.0], ["M9", 105.0, 385.0], ["M9", 105.0, 391.0],
+    ["M9", 185.0, 379.0], ["M9", 185.0, 385.0], ["M9", 185.0, 391.0],
+    ["M9", 265.0, 379.0], ["M9", 265.0, 385.0], ["M9", 265.0, 391.0],
+    ["M9", 345.0, 379.0], ["M9", 345.0, 385.0], ["M9", 345.0, 391.0],
+    ["M9", 425.0, 379.0], ["M9", 425.0, 385.0], ["M9", 425.0, 391.0],
+    ["M9", 505.0, 379.0], ["M9", 505.0, 385.0], ["M9", 505.0, 391.0],
+    ["M9", 585.0, 379.0], ["M9", 585.0, 385.0], ["M9", 585.0, 391.0],
+    ["M9", 665.0, 379.0], ["M9", 665.0, 385.0], ["M9", 665.0, 391.0],
+]
+sources.VSS = [
+    ["M9", 225.0,  19.0], ["M9", 225.0,  25.0], ["M9", 225.0,  31.0],
+    ["M9", 305.0,  19.0], ["M9", 305.0,  25.0], ["M9", 305.0,  31.0],
+    ["M9", 385.0,  19.0], ["M9", 385.0,  25.0], ["M9", 385.0,  31.0],
+    ["M9", 465.0,  19.0], ["M9", 465.0,  25.0], ["M9", 465.0,  31.0],
+    ["M9", 545.0,  19.0], ["M9", 545.0,  25.0], ["M9", 545.0,  31.0],
+    ["M9", 625.0,  19.0], ["M9", 625.0,  25.0], ["M9", 625.0,  31.0],
+    ["M9", 225.0,  59.0], ["M9", 225.0,  65.0], ["M9", 225.0,  71.0],
+    ["M9", 305.0,  59.0], ["M9", 305.0,  65.0], ["M9", 305.0,  71.0],
+    ["M9", 385.0,  59.0], ["M9", 385.0,  65.0], ["M9", 385.0,  71.0],
+    ["M9", 465.0,  59.0], ["M9", 465.0,  65.0], ["M9", 465.0,  71.0],
+    ["M9", 545.0,  59.0], ["M9", 545.0,  65.0], ["M9", 545.0,  71.0],
+    ["M9", 625.0,  59.0], ["M9", 625.0,  65.0], ["M9", 625.0,  71.0],
+    ["M9", 225.0,  99.0], ["M9", 225.0, 105.0], ["M9", 225.0, 111.0],
+    ["M9", 305.0,  99.0], ["M9", 305.0, 105.0], ["M9", 305.0, 111.0],
+    ["M9", 385.0,  99.0], ["M9", 385.0, 105.0], ["M9", 385.0, 111.0],
+    ["M9", 465.0,  99.0], ["M9", 465.0, 105.0], ["M9", 465.0, 111.0],
+    ["M9", 545.0,  99.0], ["M9", 545.0, 105.0], ["M9", 545.0, 111.0],
+    ["M9", 625.0,  99.0], ["M9", 625.0, 105.0], ["M9", 625.0, 111.0],
+    ["M9",  65.0, 139.0], ["M9",  65.0, 145.0], ["M9",  65.0, 151.0],
+    ["M9", 145.0, 139.0], ["M9", 145.0, 145.0], ["M9", 145.0, 151.0],
+    ["M9", 225.0, 139.0], ["M9", 225.0, 145.0], ["M9", 225.0, 151.0],
+    ["M9", 305.0, 139.0], ["M9", 305.0, 145.0], ["M9", 305.0, 151.0],
+    ["M9", 385.0, 139.0], ["M9", 385.0, 145.0], ["M9", 385.0, 151.0],
+    ["M9", 465.0, 139.0], ["M9", 465.0, 145.0], ["M9", 465.0, 151.0],
+    ["M9", 545.0, 139.0], ["M9", 545.0, 145.0], ["M9", 545.0, 151.0],
+    ["M9", 625.0, 139.0], ["M9", 625.0, 145.0], ["M9", 625.0, 151.0],
+    ["M9",  65.0, 179.0], ["M9",  65.0, 185.0], ["M9",  65.0, 191.0],
+    ["M9", 145.0, 179.0], ["M9", 145.0, 185.0], ["M9", 145.0, 191.0],
+    ["M9", 225.0, 179.0], ["M9", 225.0, 185.0], ["M9", 225.0, 191.0],
+    ["M9", 305.0, 179.0], ["M9", 305.0, 185.0], ["M9", 305.0, 191.0],
+    ["M9", 385.0, 179.0], ["M9", 385.0, 185.0], ["M9", 385.0, 191.0],
+    ["M9", 465.0, 179.0], ["M9", 465.0, 185.0], ["M9", 465.0, 191.0],
+    ["M9", 545.0, 179.0], ["M9", 545.0, 185.0], ["M9", 545.0, 191.0],
+    ["M9", 625.0, 179.0], ["M9", 625.0, 185.0], ["M9", 625.0, 191.0],
+    ["M9",  65.0, 219.0], ["M9",  65.0, 225.0], ["M9",  65.0, 231.0],
+    ["M9", 145.0, 219.0], ["M9", 145.0, 225.0], ["M9", 145.0, 231.0],
+    ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0],
+    ["M9", 305.0, 219.0], ["M9", 305.0, 225.0], ["M9", 305.0, 231.0],
+    ["M9", 385.0, 219.0], ["M9", 385.0, 225.0], ["M9", 385.0, 231.0],
+    ["M9", 465.0, 219.0], ["M9", 465.0, 225.0], ["M9", 465.0, 231.0],
+    ["M9", 545.0, 219.0], ["M9", 545.0, 225.0], ["M9", 545.0, 231.0],
+    ["M9", 625.0, 219.0], ["M9", 625.0, 225.0], ["M9", 625.0, 231.0],
+    ["M9",  65.0, 259.0], ["M9",  65.0, 265.0], ["M9",  65.0, 271.0],
+    ["M9", 145.0, 259.0], ["M9", 145.0, 265.0], ["M9", 145.0, 271.0],
+    ["M9", 225.0, 259.0], ["M9", 225.0, 265.0], ["M9", 225.0, 271.0],
+    ["M9", 305.0, 259.0], ["M9", 305.0, 265.0], ["M9", 305.0, 271.0],
+    ["M9", 385.0, 259.0], ["M9", 385.0, 265.0], ["M9", 385.0, 271.0],
+    ["M9", 465.0, 259.0], ["M9", 465.0, 265.0], ["M9", 465.0, 271.0],
+    ["M9", 545.0, 259.0], ["M9", 545.0, 265.0], ["M9", 545.0, 271.0],
+    ["M9", 625.0, 259.0], ["M9", 625.0, 265.0], ["M9", 625.0, 271.0],
+    ["M9",  65.0, 299.0], ["M9",  65.0, 305.0], ["M9",  65.0, 311.0],
+    ["M9", 145.0, 299.0], ["M9", 145.0, 305.0], ["M9", 145.0, 311.0],
+    ["M9", 225.0, 299.0], ["M9", 225.0, 305.0], ["M9", 225.0, 311.0],
+    ["M9", 305.0, 299.0], ["M9", 305.0, 305.0], ["M9", 305.0, 311.0],
+    ["M9", 385.0, 299.0], ["M9", 385.0, 305.0], ["M9", 385.0, 311.0],
+    ["M9", 465.0, 299.0], ["M9", 465.0, 305.0], ["M9", 465.0, 311.0],
+    ["M9", 545.0, 299.0], ["M9", 545.0, 305.0], ["M9", 545.0, 311.0],
+    ["M9", 625.0, 299.0], ["M9", 625.0, 305.0], ["M9", 625.0, 311.0],
+    ["M9",  65.0, 339.0], ["M9",  65.0, 345.0], ["M9",  65.0, 351.0],
+    ["M9", 145.0, 339.0], ["M9", 145.0, 345.0], ["M9", 145.0, 351.0],
+    ["M9", 225.0, 339.0], ["M9", 225.0, 345.0], ["M9", 225.0, 351.0],
+    ["M9", 305.0, 339.0], ["M9", 305.0, 345.0], ["M9", 305.0, 351.0],
+    ["M9", 385.0, 339.0], ["M9", 385.0, 345.0], ["M9", 385.0, 351.0],
+    ["M9", 465.0, 339.0], ["M9", 465.0, 345.0], ["M9", 465.0, 351.0],
+    ["M9", 545.0, 339.0], ["M9", 545.0, 345.0], ["M9", 545.0, 351.0],
+    ["M9", 625.0, 339.0], ["M9", 625.0, 345.0], ["M9", 625.0, 351.0],
+    ["M9",  65.0, 379.0], ["M9",  65.0, 385.0], ["M9",  65.0, 391.0],
+    ["M9", 145.0, 379.0], ["M9", 145.0, 385.0], ["M9", 145.0, 391.0],
+    ["M9", 225.0, 379.0], ["M9", 225.0, 385.0], ["M9", 225.0, 391.0],
+    ["M9", 305.0, 379.0], ["M9", 305.0, 385.0], ["M9", 305.0, 391.0],
+    ["M9", 385.0, 379.0], ["M9", 385.0, 385.0], ["M9", 385.0, 391.0],
+    ["M9", 465.0, 379.0], ["M9", 465.0, 385.0], ["M9", 465.0, 391.0],
+    ["M9", 545.0, 379.0], ["M9", 545.0, 385.0], ["M9", 545.0, 391.0],
+    ["M9", 625.0, 379.0], ["M9", 625.0, 385.0], ["M9", 625.0, 391.0],
+]

@@ -108,6 +108,37 @@ place_macro -macro_name [$frontend getName] -location [list $frontend_inset $fro
     -orientation R0 -exact
 $frontend setPlacementStatus FIRM
 
+# The macro stands 10 um inside the corner, which leaves its pin centres
+# 4 nm off the M4 tracks, and M4 takes wires on its tracks only.  The M4
+# tracks are shifted to run through the pin centres.
+set pin_layer  [$tech findLayer $frontend_pin_layer]
+set pin_shapes {}
+foreach mterm [[$frontend getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] eq $pin_layer} {
+                lappend pin_shapes $shape
+            }
+        }
+    }
+}
+set pin_shape  [lindex $pin_shapes 0]
+set pin_centre [expr {round($frontend_inset * $dbu) + ([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+set grid       [$block findTrackGrid $pin_layer]
+lassign [$grid getGridPatternX 0] x_origin x_count x_step
+lassign [$grid getGridPatternY 0] y_origin y_count y_step
+odb::dbTrackGrid_destroy $grid
+set grid [odb::dbTrackGrid_create $block $pin_layer]
+$grid addGridPatternX $x_origin $x_count $x_step
+set y_origin [expr {$pin_centre % $y_step}]
+$grid addGridPatternY $y_origin [expr {([[$block getDieArea] yMax] - $y_origin) / $y_step + 1}] $y_step
+foreach shape $pin_shapes {
+    set centre [expr {round($frontend_inset * $dbu) + ([$shape yMin] + [$shape yMax]) / 2}]
+    if {($centre - $y_origin) % $y_step} {
+        error "pin centre at [microns $centre] um lies off the shifted $frontend_pin_layer tracks"
+    }
+}
+
 set keepout_south [expr {$frontend_inset - $frontend_keepout}]
 set keepout [list $keepout_south $keepout_south $keepout_east $keepout_north]
 set macro_box [list $frontend_inset $frontend_inset \
@@ -193,9 +224,10 @@ set ring_boxes [list \
     [list 0.0 $macro_y1 $keepout_east $keepout_north] \
     [list $macro_x1 0.0 $keepout_east $macro_y1]]
 
-# The macro's pins leave east on one layer, each in a corridor three tracks
-# wide through the east side of the keep-out.
-set corridor_clearance 0.048
+# The macro's pins leave east on one layer, each in a corridor through the
+# east side of the keep-out that keeps a wire on the pin's track 72 nm from
+# the blockages, the spacing that M4 asks of wide metal.
+set corridor_clearance 0.096
 set corridors {}
 foreach mterm [[$frontend getMaster] getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {

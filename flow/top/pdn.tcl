@@ -83,6 +83,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Straps on a pin's layer stop short of the pin, so that the router can
+# reach every edge pin on its own layer.
+set margin [expr {round($pin_strap_margin * $dbu)}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend grid_blockages [odb::dbObstruction_create $block [$box getTechLayer] \
+                [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+}
+
 # ============================================================================
 # Core grid
 # ============================================================================
@@ -105,7 +121,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 - $m9_width / 2}]
+    -pitch [expr {2 * $bump_pitch}] -offset $bump_x0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

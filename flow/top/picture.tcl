@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl   layout picture of the placed top
+# picture.tcl   layout picture of the routed top
 # ----------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -13,16 +13,14 @@ foreach vt $::env(TOP_VT) {
 }
 read_lef $views/rf_frontend.lef
 read_lef $::env(SLICE_LEF)
-read_def $results/detail_place.def
+read_def $results/final.def
 
-# Only M9 is drawn, with the bump straps and the macro's analog pins, so
-# that the slices, the keep-out and the unit regions stay visible.
-set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
-}
-save_image -width $::env(PICTURE_WIDTH) {*}$options \
+# The supply nets, the M1 rails and the fillers are left out, so that the
+# slices, the macro's keep-out and the top's cells and signal wires stay
+# visible at a small size.
+save_image -width $::env(PICTURE_WIDTH) \
     -display_option {Instances/Physical/* false} \
-    -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
+    -display_option {Layers/M1 false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
     $::env(PICTURE_FILE)

@@ -70,8 +70,8 @@ foreach inst [$block getInsts] {
 # Each domain is cut into strips of equal count from west to east.  A
 # segment runs out along its strip's longer side through every second flop
 # and back through the others, so it ends near where it starts.  Flops on a
-# side branch, which is clocked early, close their segment, so that only
-# the lockup latch follows them and no shift path runs from an early to a
+# side branch, which is clocked early, close their segment, so that one
+# shift path alone, the one into the lockup latch, runs from an early to a
 # late branch.
 proc segments_of {flops count} {
     set flops    [lsort -integer -index 0 $flops]
@@ -145,10 +145,12 @@ proc output_net {inst} {
 
 # Chain k enters at scan_in[k], which the netlist joins straight to the
 # first slice, runs through the top's segment and then on into the slices
-# as before.  A lockup latch on the last flop's clock closes each segment,
+# as before.  A lockup latch on the last flop's tree closes each segment,
 # so that a slice on a later branch of the tree still takes the old bit.
 # The latch stands at the slice pin, because it launches on the falling
-# edge and leaves only half a period for the wire to the slice.
+# edge and leaves only half a period for the wire to the slice.  It hangs
+# on the tree's root net, never on the interface branch, which must clock
+# the capture registers alone; hold repair pads the path into it.
 set report [open $results/scan_chains.rpt w]
 set index 0
 foreach segment $segments {
@@ -165,8 +167,9 @@ foreach segment $segments {
     set last   [lindex $segment end]
     set lockup [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_$index]
     [$lockup findITerm D]   connect $previous
-    [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set lockup_net [odb::dbNet_create $block scan_lockup_$index]
+    set root [lindex [clock_path [[$last findITerm CLK] getNet]] end]
+    [$lockup findITerm CLK] connect [[[$block findInst $root] findITerm Y] getNet]
+    set lockup_net [odb::dbNet_create $block scan_lockup_out_$index]
     [$lockup findITerm Q] connect $lockup_net
     $slice_pin connect $lockup_net
     lassign [$slice_pin getAvgXY] -> pin_x pin_y

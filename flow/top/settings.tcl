@@ -29,6 +29,8 @@ set frontend_pin_layer M4
 
 set min_routing_layer  M2
 set max_routing_layer  M7
+set min_clock_layer    M4
+set routing_adjustment 0.2
 set signal_layers      {M1 M2 M3 M4 M5 M6 M7}
 set supply_layers      {M8 M9}
 
@@ -41,6 +43,7 @@ set supply_layers      {M8 M9}
 set bump_origin        25.0
 set bump_pitch         40.0
 set bump_length        16.0
+set pin_strap_margin   0.5
 
 # ============================================================================
 # Scan
@@ -56,9 +59,12 @@ set lockup_master      DLLx1_ASAP7_75t_R
 
 set capture_depth      8.0
 set capture_margin     2.0
-set capture_cells      {u_fe_capture.* u_agc.* u_clock_reset.u_core_clock_mux.* u_clock_reset.u_interface_clock_buffer.*}
+set capture_cells      {u_fe_capture.* u_agc.* u_clock_reset.u_core_clock_mux.* u_clock_reset.u_interface_clock_buffer.*
+                        u_clock_reset.u_core_reset_sync.*}
 set west_column_cells  {u_top_regs.* u_epoch_timer.*}
 set region_utilization 0.3
+set logic_fanout       16
+set logic_rounds       3
 set least_region_width 10.0
 set report_margin      5.0
 set spine_cells        {{u_peak_merge.u_queue_west.*}
@@ -69,3 +75,36 @@ set tap_distance       25.0
 set macro_halo         0.54
 set place_density      0.5
 set thread_count       4
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers      {BUFx4 BUFx8 BUFx12}
+set clock_root_buffer  BUFx12
+set clock_wire_layer   M5
+set clock_max_skew     30.0
+set interface_vt       LVT
+set interface_buffer   BUFx4
+set forward_tap_reach  250.0
+set forward_wire_cost  0.1
+set delay_cell         HB4xp67
+set delay_cell_vt      LVT
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set setup_margin       10.0
+set hold_margin        5.0
+
+# Options of hold repair that only the router in use takes come from its
+# hook file.
+set hold_options       {}
+
+# ============================================================================
+# Detailed routing and fill
+# ============================================================================
+
+set route_time_limit   3600
+set filler_cells       {FILLER FILLERxp5}
