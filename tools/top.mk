@@ -9,3 +9,7 @@ TOP_SYNTH = gatesyn tools/synth.tcl -top $(TOP_TOP) -sdc $(TOP_SDC) -out $(TOP_D
             -lib views/rf_frontend_ss.lib -lib $(SLICE_LIB) $(TOP_RTL)
 
 TOP_STAGE = laypnr -exit
+
+# Settings of the router's own, which the layout stages from the clock tree
+# on source when this names them.
+export TOP_HOOKS := tools/top_hooks.tcl
