@@ -23,4 +23,6 @@ R04    34dd88b  acq_slice   final, extracted   +24.0     0        +5.9    0     
 R05    b7519cf  lindyhop    detailed place     +77.5     0        -       -         -      273,083 die
 R06    8cde832  both        CI, early checks   -         -        -       -         -      -
 R07    73e25f7  both        bench (sign-off)   -         -        -       -         -      -
+R08    73e25f7  acq_slice   whole sign-off     +30.1     0        +5.6    0         0      29,898 core
+R09    02515bd  lindyhop    final, sign-off    +13.5     0        -177    0         -      273,083 die
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
