@@ -49,7 +49,8 @@ the following table.
      - High
      - Slice about 150 by 180 um: two 256x128 on each long side facing
        inward, a back-to-back middle column for the rest.
-     - Slice floorplan run and the floorplan check (orientation, pin side).
+     - runs/R02 and R04 (slice floorplan, placement and routing) and the
+       floorplan check (orientation, pin side).
    * - R3
      - The kit's models do not match the macros: the register file model has
        other ports, and the fake RAM models OR each write into the old word,
@@ -112,8 +113,9 @@ following table.
      - Seven core chains and one ring chain per slice, a lockup latch at each
        slice's scan output, test_mode and scan_en left free in the flow's
        constraints.
-     - *Open*: shift simulation through every chain and flat shift-mode hold
-       (first full pass).
+     - checks/scan_shift.py through every chain of both levels (runs/R09
+       netlists).  Flat shift-mode hold is *open*; the top has one lockup
+       latch per chain, toward slice 0, and none at each slice's scan_out.
    * - R9
      - Ring bytes leave slices 3 to 5 with ring_out_valid high after the top
        has reset, and a packet accepted right after release reaches a slice
@@ -155,21 +157,24 @@ following table.
      - High
      - The slice's aspect is chosen within 1.3:1 to bring the top within 15%
        of 1.5.
-     - Floorplan runs of both levels and the floorplan check (aspect).
+     - runs/R05: slice 1.25, top 1.674, by flow/check_floorplan.py and
+       checks/floorplan_top.py.
    * - R12
      - Six 66-bit report buses cannot cross a 12 um spine beside its own
        cells.
      - Medium
      - A two-entry queue beside each slice column and a registered chain
        along the spine.
-     - Top global route with no overflow (first full pass, *open*).
+     - runs/R09: the top routes with no overflow and no router violation.
    * - R13
      - The gain path budget left out the derate: 1.05 x (200 + 93 + 1) =
        308.7 ps against 304.6 ps.
      - Medium
      - Both interface budgets carry the derate; interface insertion about
        100 ps at SS; LVT interface registers.
-     - Flat interface timing at SS and FF (first full pass, *open*).
+     - runs/R09: interface branch 71 ps at SS; the gain and sample paths
+       pass at SS and FF in functional mode by the views.  Flat timing
+       across both levels is *open*.
    * - R14
      - NUM_PHASES cannot move the cell count; the fake SRAMs' 50 ps input
        hold would need some 5,000 buffers per slice; the top's units are far
@@ -178,13 +183,14 @@ following table.
      - SRAM clocks about 50 ps early in the slice tree; counts recorded at
        NUM_PHASES 24 and 32 at the first synthesis and the planned sizes
        corrected.
-     - First synthesis of both levels (runs/); hold-buffer count after the
-       slice tree (*open*).
+     - runs/R01 (counts at 24 and 32 phases) and R04 (1,537 hold buffers
+       after the slice tree, with SRAM clocks 38 to 58 ps early).
    * - R15
      - The IR split did not follow where the drop arises.
      - Low
      - 2.5% for the top and 0.5% for a slice.
-     - Sign-off ir at both levels with the bumps as sources (*open*).
+     - runs/R08: the slice reads 0.778% against its 0.5% at the register
+       file (*open*); the top's run is *open*.
 
 5. Second reading
 =================
