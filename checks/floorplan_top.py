@@ -36,7 +36,7 @@ NORTH_PINS = ("ring_*", "tmark", "mark_clk", "core_rst_n", "test_mode", "scan_*"
 
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Geometry and names
 # -----------------------------------------------------------------------------
 
 def instances_of(design, master):
