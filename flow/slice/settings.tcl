@@ -28,6 +28,7 @@ set max_routing_layer  M6
 set min_clock_layer    M4
 set routing_adjustment 0.2
 set supply_pin_layer   M6
+set regfile_strap_pitch 0.6
 
 # ============================================================================
 # Scan
@@ -61,8 +62,10 @@ set sram_tap_reach     120.0
 # Timing repair
 # ============================================================================
 
+# Flat timing across both levels reads hold inside a slice some 5 ps worse
+# than the slice's own views, so the slice keeps that much more margin.
 set setup_margin       10.0
-set hold_margin        5.0
+set hold_margin        12.0
 
 # ============================================================================
 # Routing and fill
