@@ -140,9 +140,9 @@ foreach port {link_clk mark_clk} {
 
 # The slices' Liberty views give the insertion of their own trees
 # (max_clock_tree_path on clk and ring_clk), and the builder hangs each
-# slice pin that much ahead of the top's registers.  The main branch is so
-# balanced against the slices' registers without set_clock_latency on the
-# pins, which the builder would not read.
+# slice pin that much ahead of the top's registers.  The main branch is
+# thus balanced against the slices' registers without set_clock_latency on
+# the pins, which the builder would not read.
 clock_tree_synthesis \
     -root_buf  $clock_root_buffer$cell_tag \
     -buf_list  [lmap cell $clock_buffers {string cat $cell $cell_tag}] \
@@ -244,7 +244,7 @@ close $report
 # Capture padding
 # ============================================================================
 
-# The capture registers launch on the interface branch about 500 ps at SS
+# The capture registers launch on the interface branch some 450 ps at SS
 # ahead of the main branch's registers that take the samples: the AGC, the
 # epoch timer and the broadcast's first stage.  Each capture register's
 # output gets one chain of delay cells at the register, shared by all its
@@ -295,16 +295,16 @@ foreach iterm [$interface_net getITerms] {
 # Repair
 # ============================================================================
 
-# The capture registers launch on the early interface branch into the
-# broadcast's first stage on the main branch.  Hold repair pads those bits
-# with the difference of the two insertions, and the shift path from the
-# last capture register into its lockup latch alike.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# Hold repair may use the kit's delay cells of the fastest threshold, which
-# the placement stages bar.  Their delay grows from FF to SS about as much
-# as the clock tree's, so padding for hold at FF costs little setup at SS.
+
+# Hold repair pads what the capture padding leaves, the short paths into
+# the AGC and the epoch timer, and the shift path from the last capture
+# register into its lockup latch.  It may use the kit's delay cells of the
+# fastest threshold, which the placement stages bar: their delay grows from
+# FF to SS about as much as the clock tree's, so padding for hold at FF
+# costs little setup at SS.
 unset_dont_use [get_lib_cells -quiet HB*xp67$delay_tag]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
