@@ -68,12 +68,13 @@ model = ["sim/fakeram_256x128.sv"]
 # ===========================================================================
 
 # Each of the top's scan segments ends in a lockup latch at the first
-# slice's scan_in pin, which holds the last bit through the high phase so
-# that a slice on a later branch of the tree still takes the old one.
+# slice's scan_in pin, and each slice's scan_out has one of its own, which
+# holds the last bit through the high phase so that a slice or port on a
+# later branch of the tree still takes the old one.
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch (DLLx1_ASAP7_75t_R) closing each top scan segment ahead of the slices' chains"
+reason = "lockup latches (DLLx1_ASAP7_75t_R) closing each top scan segment and each slice's part of a chain"
 
 # ===========================================================================
 # Power

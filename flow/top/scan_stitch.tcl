@@ -182,6 +182,38 @@ foreach segment $segments {
         [$lockup getName] [[$slice_pin getInst] getName]]
     incr index
 }
+
+# Each slice's scan_out gets a lockup latch too, on the net that clocks the
+# slice's own chain, so that the next slice or the scan_out port, whose
+# tree may run later, still takes the old bit.
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "acq_slice"} {
+        lappend slices [$inst getName]
+    }
+}
+set slices [lsort -dictionary $slices]
+for {set index 0} {$index < $core_chains + $ring_chains} {incr index} {
+    set clock_pin [expr {$index < $core_chains ? "clk" : "ring_clk"}]
+    foreach slice_name $slices {
+        set slice      [$block findInst $slice_name]
+        set slice_pin  [$slice findITerm "scan_out\[$index\]"]
+        set chain_net  [$slice_pin getNet]
+        set lockup     [odb::dbInst_create $block [$db findMaster $lockup_master] \
+                            scan_lockup_${slice_name}_$index]
+        set slice_net  [odb::dbNet_create $block ${slice_name}_scan_out_$index]
+        $slice_pin disconnect
+        $slice_pin connect $slice_net
+        [$lockup findITerm D]   connect $slice_net
+        [$lockup findITerm Q]   connect $chain_net
+        [$lockup findITerm CLK] connect [[$slice findITerm $clock_pin] getNet]
+        lassign [$slice_pin getAvgXY] -> pin_x pin_y
+        $lockup setLocation $pin_x $pin_y
+        $lockup setPlacementStatus PLACED
+        $lockup setDoNotTouch 1
+        puts $report [format "chain %d  lockup %s after %s" $index [$lockup getName] $slice_name]
+    }
+}
 close $report
 
 # The latches take their supply by the grid's own connection rules.
