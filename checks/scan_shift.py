@@ -26,6 +26,7 @@ MACRO_OUTPUTS = {"fakeregfile_64x64": {"rdata_out"},
                  "fakeram_256x64": {"rd_out"},
                  "fakeram_256x128": {"rd_out"},
                  "rf_frontend": {"clk_out", "sample_i", "sample_q", "sample_strobe"}}
+SAMPLE_OUTPUTS = ("sample_i[0]", "sample_i[1]", "sample_q[0]", "sample_q[1]", "sample_strobe")
 PASS_THROUGH = ("BUF", "HB", "INV")
 LATCHES = ("DLL", "DHL")
 SHIFT_PERIOD_NS = 10
@@ -204,12 +205,37 @@ def cell_models(designs, work):
     return path
 
 
+def frontend_of(design):
+    """The front-end macro's instance, if the level holds one."""
+    names = [name for name, (cell, _) in design.cells.items() if cell == "rf_frontend"]
+    return names[0] if names else None
+
+
 def bench(top, design, clocks, levels, width, cycles):
     """Bench: clocks together, test_mode and scan_en high, resets released,
     every other input low, one pattern word a cycle in and one scan_out word
-    out."""
+    out.  A front-end macro sends random samples all through the shift, and
+    the changes of each of its sample outputs are counted."""
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", f"  logic [{width - 1}:0] pattern [0:{cycles - 1}];",
              "  logic shift_clock = 1'b0;", "  integer cycle;", "  integer record;"]
+    frontend = frontend_of(design)
+    samples = ""
+    if frontend:
+        lines.append(f"  integer sample_changes [0:{len(SAMPLE_OUTPUTS) - 1}] = '{{default: 0}};")
+        for index, output in enumerate(SAMPLE_OUTPUTS):
+            lines.append(f"  always @(dut.{frontend}.{output}) if ($time > 0) sample_changes[{index}]++;")
+        samples = f"""
+    for (cycle = 0; cycle < {cycles}; cycle++) frontend_pkg::sample_codes[cycle] = $urandom;
+    frontend_pkg::sample_count = {cycles};
+    frontend_pkg::sample_run   = 1'b1;"""
+        counts = " ".join("%0d" for _ in SAMPLE_OUTPUTS)
+        arguments = ", ".join(f"sample_changes[{index}]" for index in range(len(SAMPLE_OUTPUTS)))
+        closing = f"""
+    record = $fopen("sample_changes.txt", "w");
+    $fwrite(record, "{counts}\\n", {arguments});
+    $fclose(record);"""
+    else:
+        closing = ""
     connections = []
     for port, direction in design.ports.items():
         size = design.widths.get(port, 1)
@@ -225,7 +251,7 @@ def bench(top, design, clocks, levels, width, cycles):
             continue
         drive.append(f"    {port} = '{levels.get(port, 0)};")
     half = SHIFT_PERIOD_NS // 2
-    lines.append("  initial begin\n" + "\n".join(drive) + f"""
+    lines.append("  initial begin\n" + "\n".join(drive) + samples + f"""
     $readmemb("pattern.txt", pattern);
     record = $fopen("scan_out.txt", "w");
     for (cycle = 0; cycle < {cycles}; cycle++) begin
@@ -234,7 +260,7 @@ def bench(top, design, clocks, levels, width, cycles):
       #{half} shift_clock = 1'b0;
       #{SHIFT_PERIOD_NS - half - 2} $fwrite(record, "%b\\n", scan_out);
     end
-    $fclose(record);
+    $fclose(record);{closing}
     $finish;
   end""")
     lines.append("endmodule")
@@ -363,6 +389,7 @@ def main():
                    *arguments.block, arguments.netlist, work / "scan_shift_tb.sv"]
         (work / "files.f").write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
         (work / "scan_out.txt").unlink(missing_ok=True)
+        (work / "sample_changes.txt").unlink(missing_ok=True)
         command = arguments.simulator.format(files="files.f", top="scan_shift_tb")
         run = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True)
         (work / "simulation.log").write_text(run.stdout + run.stderr)
@@ -371,6 +398,17 @@ def main():
             failures.append(f"the simulation stopped after {len(words)} of {cycles} cycles,"
                             f" see {work / 'simulation.log'}")
         else:
+            if frontend_of(design):
+                changes = (work / "sample_changes.txt").read_text().split() \
+                    if (work / "sample_changes.txt").exists() else []
+                if len(changes) != len(SAMPLE_OUTPUTS):
+                    failures.append("the simulation wrote no count of the front-end's sample changes")
+                else:
+                    print("front-end sample changes during the shift: " +
+                          ", ".join(f"{output} {count}" for output, count in zip(SAMPLE_OUTPUTS, changes)))
+                    for output, count in zip(SAMPLE_OUTPUTS, changes):
+                        if int(count) == 0:
+                            failures.append(f"the front-end's {output} never changed during the shift")
             for chain in chains:
                 received = received_bits(words, chain.index)
                 wrong, total = wrong_bits(sent[chain.index], received, cycles, chain.length,

@@ -207,6 +207,13 @@ if {$sdc_mode eq "shift"} {
   set_max_delay $idle_bound -ignore_clock_latency -to   $idle_outputs
   set_false_path -hold -from $idle_inputs
   set_false_path -hold -to   $idle_outputs
+
+  # The front-end macro runs on while the chains shift, and its samples
+  # reach only the capture registers' data pins, which the scan enable
+  # deselects.  The shift simulation of the routed top changes them all
+  # through the shift and still receives every chain's pattern.
+  set idle_samples [get_pins {u_frontend/sample_i[*] u_frontend/sample_q[*] u_frontend/sample_strobe}]
+  set_false_path -hold -through $idle_samples
 }
 
 # ===========================================================================

@@ -93,9 +93,20 @@ OPEN_SIMULATOR = ("verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
                   " -Wno-TIMESCALEMOD -f {files} --top-module {top} --Mdir obj > build.log && obj/V{top}")
 
 
-def scan_block(second_enable="scan_en", third_input="q1n", third_clock="clk"):
+def scan_block(second_enable="scan_en", third_input="q1n", third_clock="clk", frontend=False):
     """Two chains: three flops across a clock gate with an inverter between
-    them, and two flops with a buffer and a lockup latch between them."""
+    them, and two flops with a buffer and a lockup latch between them.  With
+    a front-end macro, its samples feed the first flop's data pin."""
+    macro = ""
+    first_data = "data_in"
+    if frontend:
+        macro = """
+ wire fe_clk;
+ wire [1:0] fe_i;
+ wire [1:0] fe_q;
+ wire fe_strobe;
+ rf_frontend u_frontend (.clk_out(fe_clk), .sample_i(fe_i), .sample_q(fe_q), .sample_strobe(fe_strobe), .gain(6'b0));"""
+        first_data = "fe_i[0]"
     return f"""module scan_block (clk, ring_clk, rst_n, test_mode, scan_en, data_in, scan_in, scan_out);
  input clk;
  input ring_clk;
@@ -114,10 +125,10 @@ def scan_block(second_enable="scan_en", third_input="q1n", third_clock="clk"):
  wire q3;
  wire q3b;
  wire l0;
- wire q4;
+ wire q4;{macro}
 
  ICGx1_ASAP7_75t_R gate (.CLK(clk), .ENA(rst_n), .SE(test_mode), .GCLK(gclk));
- SDFHx1_ASAP7_75t_R f0 (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
+ SDFHx1_ASAP7_75t_R f0 (.CLK(clk), .D({first_data}), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
  SDFHx1_ASAP7_75t_L f1 (.CLK(gclk), .D(data_in), .SE({second_enable}), .SI(q0), .QN(q1));
  INVx1_ASAP7_75t_R i0 (.A(q1), .Y(q1n));
  SDFHx1_ASAP7_75t_R f2 (.CLK({third_clock}), .D(data_in), .SE(scan_en), .SI({third_input}), .QN(q2));
@@ -131,12 +142,24 @@ endmodule
 """
 
 
-def run_scan_shift(tmp_path, netlist):
+# A front-end whose samples never change, as one that is held in reset.
+STILL_FRONTEND = """module rf_frontend (output logic clk_out, output logic [1:0] sample_i, output logic [1:0] sample_q,
+                   output logic sample_strobe, input logic [5:0] gain);
+  assign clk_out = 1'b0;
+  assign sample_i = 2'b00;
+  assign sample_q = 2'b00;
+  assign sample_strobe = 1'b0;
+endmodule
+"""
+
+
+def run_scan_shift(tmp_path, netlist, models=()):
     (tmp_path / "block.v").write_text(netlist)
     (tmp_path / "design.json").write_text(
         json.dumps({"clocks": [{"port": "clk"}, {"port": "ring_clk"}], "reset": {"port": "rst_n", "active": "low"}}))
+    model_options = [option for model in models for option in ("--model", model)]
     return run_check("scan_shift.py", tmp_path / "block.v", "--design", tmp_path / "design.json",
-                     "--work", tmp_path / "run", "--simulator", OPEN_SIMULATOR)
+                     "--work", tmp_path / "run", "--simulator", OPEN_SIMULATOR, *model_options)
 
 
 def test_scan_shift_passes_on_good_chains(tmp_path):
@@ -158,6 +181,22 @@ def test_scan_shift_fails_on_chain_across_clocks(tmp_path):
     code, output = run_scan_shift(tmp_path, scan_block(third_clock="ring_clk"))
     assert code == 1
     assert "FAIL chain 0 changes clock inside scan_block: clk, ring_clk" in output
+
+
+def test_scan_shift_passes_with_changing_frontend_samples(tmp_path):
+    models = [ROOT / "tb" / "frontend_pkg.sv", ROOT / "sim" / "rf_frontend.sv"]
+    code, output = run_scan_shift(tmp_path, scan_block(frontend=True), models)
+    assert code == 0, output
+    assert "front-end sample changes during the shift: sample_i[0] " in output
+    assert "PASS, 2 chains of 2 to 3 flops" in output
+
+
+def test_scan_shift_fails_when_frontend_samples_stand_still(tmp_path):
+    (tmp_path / "still_frontend.sv").write_text(STILL_FRONTEND)
+    models = [ROOT / "tb" / "frontend_pkg.sv", tmp_path / "still_frontend.sv"]
+    code, output = run_scan_shift(tmp_path, scan_block(frontend=True), models)
+    assert code == 1
+    assert "FAIL the front-end's sample_i[0] never changed during the shift" in output
 
 
 def test_scan_shift_fails_on_broken_chain(tmp_path):
