@@ -57,10 +57,10 @@ ci-model:
 
 # The slice is tested where it stands in the top's bench.
 ci-top-bench:
-	signoff run signoff/lindyhop_acq.toml --only lock,design,bench,mutants --out $(CI_DIR)/lindyhop_acq
+	signoff run signoff/lindyhop_acq.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lindyhop_acq
 
 ci-slice-design:
-	signoff run signoff/acq_slice.toml --only lock,design --out $(CI_DIR)/acq_slice
+	signoff run signoff/acq_slice.toml --only lock,design,coverage --out $(CI_DIR)/acq_slice
 
 # ============================================================================
 # Slice layout
