@@ -95,8 +95,10 @@ set delay_cell_vt      LVT
 # Timing repair
 # ============================================================================
 
+# Sign-off read hold from the capture registers at FF about 10 ps worse
+# than the flow's own timer, so hold keeps 15 ps.
 set setup_margin       10.0
-set hold_margin        5.0
+set hold_margin        15.0
 
 # Options of hold repair that only the router in use takes come from its
 # hook file.
