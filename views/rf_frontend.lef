@@ -19,7 +19,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 104.364 150.000 104.436 ;
+        RECT 149.000 104.388 150.000 104.412 ;
     END
   END sample_strobe
   PIN sample_i[1]
@@ -27,7 +27,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 103.164 150.000 103.236 ;
+        RECT 149.000 103.188 150.000 103.212 ;
     END
   END sample_i[1]
   PIN sample_i[0]
@@ -35,7 +35,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 101.964 150.000 102.036 ;
+        RECT 149.000 101.988 150.000 102.012 ;
     END
   END sample_i[0]
   PIN sample_q[1]
@@ -43,7 +43,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 100.764 150.000 100.836 ;
+        RECT 149.000 100.788 150.000 100.812 ;
     END
   END sample_q[1]
   PIN sample_q[0]
@@ -51,7 +51,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 99.564 150.000 99.636 ;
+        RECT 149.000 99.588 150.000 99.612 ;
     END
   END sample_q[0]
   PIN clk_out
@@ -59,7 +59,7 @@ MACRO rf_frontend
     USE CLOCK ;
     PORT
       LAYER M4 ;
-        RECT 149.000 97.164 150.000 97.236 ;
+        RECT 149.000 97.188 150.000 97.212 ;
     END
   END clk_out
   PIN gain[5]
@@ -67,7 +67,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 94.764 150.000 94.836 ;
+        RECT 149.000 94.788 150.000 94.812 ;
     END
   END gain[5]
   PIN gain[4]
@@ -75,7 +75,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 93.564 150.000 93.636 ;
+        RECT 149.000 93.588 150.000 93.612 ;
     END
   END gain[4]
   PIN gain[3]
@@ -83,7 +83,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 92.364 150.000 92.436 ;
+        RECT 149.000 92.388 150.000 92.412 ;
     END
   END gain[3]
   PIN gain[2]
@@ -91,7 +91,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 91.164 150.000 91.236 ;
+        RECT 149.000 91.188 150.000 91.212 ;
     END
   END gain[2]
   PIN gain[1]
@@ -99,7 +99,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 89.964 150.000 90.036 ;
+        RECT 149.000 89.988 150.000 90.012 ;
     END
   END gain[1]
   PIN gain[0]
@@ -107,7 +107,7 @@ MACRO rf_frontend
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 149.000 88.764 150.000 88.836 ;
+        RECT 149.000 88.788 150.000 88.812 ;
     END
   END gain[0]
 
