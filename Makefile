@@ -337,7 +337,7 @@ $(TOP_LEF): $(TOP_DIR)/abstract.stamp
 
 include tools/ci.mk
 include tools/checks.mk
--include tools/flat.mk
+include tools/flat.mk
 
 # ============================================================================
 # Hand-off views
