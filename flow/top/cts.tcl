@@ -238,6 +238,37 @@ foreach {port buffer} $forwarded {
     estimate_parasitics -placement
     puts $report [format "%-10s %10.1f %10.1f  %s" $port [port_arrival $port $slow_corner] $core_mean [$best getName]]
 }
+
+# A port that its best tap still leaves early gets clock buffers ahead of
+# its forwarding buffer, one at a time, while each brings it nearer the
+# mean.  The tree ends short of the north edge, so the time mark's port
+# was some 50 ps early at SS with its tap alone.
+foreach {port buffer} $forwarded {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]
+    set added 0
+    while {1} {
+        set gap [expr {abs($core_mean - [port_arrival $port $slow_corner])}]
+        set delay [insert_buffer -buffer_cell $forward_buffer$cell_tag \
+            -load_pins [list [$buffer getName]/A] -location $location \
+            -buffer_name forward_delay -net_name forward_delay]
+        set delay [$block findInst [get_full_name $delay]]
+        estimate_parasitics -placement
+        if {abs($core_mean - [port_arrival $port $slow_corner]) >= $gap} {
+            set input  [[$delay findITerm A] getNet]
+            set output [[$delay findITerm Y] getNet]
+            odb::dbInst_destroy $delay
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $input
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
+            break
+        }
+        incr added
+    }
+    puts $report [format "%-10s %10.1f %10.1f  %d delay buffers" $port [port_arrival $port $slow_corner] \
+        $core_mean $added]
+}
 close $report
 
 # ============================================================================

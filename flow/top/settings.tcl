@@ -88,6 +88,7 @@ set interface_vt       LVT
 set interface_buffer   BUFx4
 set forward_tap_reach  250.0
 set forward_wire_cost  0.1
+set forward_buffer     BUFx2
 set delay_cell         HB4xp67
 set delay_cell_vt      LVT
 
