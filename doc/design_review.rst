@@ -113,9 +113,11 @@ following table.
      - Seven core chains and one ring chain per slice, a lockup latch at each
        slice's scan output, test_mode and scan_en left free in the flow's
        constraints.
-     - checks/scan_shift.py through every chain of both levels (runs/R09
-       netlists).  Flat shift-mode hold is *open*; the top has one lockup
-       latch per chain, toward slice 0, and none at each slice's scan_out.
+     - checks/scan_shift.py through every chain of both levels on the
+       routed netlists (runs/R11: eight chains of 913 to 5,987 flops, seven
+       lockup latches each).  Flat shift-mode timing across both levels
+       (flow/flat_timing.tcl, runs/R11): hold +32.8 ps at SS and +10.1 ps
+       at FF, the scan hops between levels +87.7 and +28.8 ps.
    * - R9
      - Ring bytes leave slices 3 to 5 with ring_out_valid high after the top
        has reset, and a packet accepted right after release reaches a slice
@@ -165,16 +167,17 @@ following table.
      - Medium
      - A two-entry queue beside each slice column and a registered chain
        along the spine.
-     - runs/R09: the top routes with no overflow and no router violation.
+     - runs/R09 and R11: the top routes with no overflow and no router
+       marker.
    * - R13
      - The gain path budget left out the derate: 1.05 x (200 + 93 + 1) =
        308.7 ps against 304.6 ps.
      - Medium
      - Both interface budgets carry the derate; interface insertion about
        100 ps at SS; LVT interface registers.
-     - runs/R09: interface branch 71 ps at SS; the gain and sample paths
-       pass at SS and FF in functional mode by the views.  Flat timing
-       across both levels is *open*.
+     - runs/R11: interface branch 70.8 ps at SS; flat timing across both
+       levels reads the front-end group at +126.2 ps setup and +21.7 ps
+       hold at SS, and +211.3 and +33.2 ps at FF.
    * - R14
      - NUM_PHASES cannot move the cell count; the fake SRAMs' 50 ps input
        hold would need some 5,000 buffers per slice; the top's units are far
@@ -183,14 +186,17 @@ following table.
      - SRAM clocks about 50 ps early in the slice tree; counts recorded at
        NUM_PHASES 24 and 32 at the first synthesis and the planned sizes
        corrected.
-     - runs/R01 (counts at 24 and 32 phases) and R04 (1,537 hold buffers
-       after the slice tree, with SRAM clocks 38 to 58 ps early).
+     - runs/R01 (counts at 24 and 32 phases), R04 (1,537 hold buffers
+       after the slice tree, with SRAM clocks 38 to 58 ps early) and R10
+       (1,822 hold buffers with a 12 ps margin, SRAM clocks 49 to 67 ps
+       early).
    * - R15
      - The IR split did not follow where the drop arises.
      - Low
      - 2.5% for the top and 0.5% for a slice.
-     - runs/R08: the slice reads 0.778% against its 0.5% at the register
-       file (*open*); the top's run is *open*.
+     - runs/R10: the slice reads 0.335% (VDD) and 0.360% (VSS) against its
+       0.5% once the register file has its own M5 straps (0.778% in R08).
+       The top's drop and the sum of both levels: runs/R12.
 
 5. Second reading
 =================
