@@ -77,6 +77,70 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1_ASAP7_75t_R) closing each top scan segment and each slice's part of a chain"
 
 # ===========================================================================
+# Scan added in the layout
+# ===========================================================================
+
+# Scan flops, chains and lockup latches are added after synthesis, so the
+# layout is compared with the RTL with scan_en held low.  The chains and
+# their lockup latches then reach only the slices' scan_in pins, which a
+# slice reads only while its scan_en is high (its own sign-off proves it
+# equal to its RTL, which leaves scan_in unread), so those pins are held
+# low on both sides.
+[[inserted]]
+hold   = { scan_en = 0, "u_slice*/scan_in" = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains with their lockup latches are stitched after global placement"
+
+# ===========================================================================
+# Clock and reset crossings
+# ===========================================================================
+
+# reset synchronizers of both domains
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_clock_reset.u_ring_reset_sync.sync_stage1", "u_clock_reset.u_ring_reset_sync.sync_stage2"]
+modes  = ["func"]
+reason = "the ring reset asserts at once and releases through two stages"
+
+# reset synchronizers of both domains
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clock_reset.u_core_reset_sync.sync_stage1", "u_clock_reset.u_core_reset_sync.sync_stage2"]
+modes  = ["func"]
+reason = "the core reset asserts at once and releases through two stages"
+
+# core reset pin into the test bypass
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "the pin reaches the core registers only through the reset synchronizer's test bypass (rtl/reset_sync.sv), which test_mode = 0 turns off in this mode; synthesis merged that mux into each register's reset gating, and the rtl and equiv checks prove the layout equal to the RTL"
+
+# settings handshake between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_regs.load_request", "u_top_regs.load_ack", "u_top_regs.load_needed"]
+modes  = ["func"]
+reason = "request, acknowledge and reload levels of the settings handshake, one synchronizer each"
+
+# settings word taken by the core
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_regs.held_settings"]
+modes  = ["func"]
+reason = "held copy of the ring settings, taken by the core when the synchronized request is seen and held until the acknowledge returns"
+
+# constant report bit from the slices
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.rpt_data[60]"]
+modes  = ["func"]
+reason = "bit 60 of a slice's report is 0 by the report format, and the slice's timing view has no arc for a constant pin"
+
+# ===========================================================================
 # Power
 # ===========================================================================
 
