@@ -25,4 +25,7 @@ R06    8cde832  both        CI, early checks   -         -        -       -     
 R07    73e25f7  both        bench (sign-off)   -         -        -       -         -      -
 R08    73e25f7  acq_slice   whole sign-off     +30.1     0        +5.6    0         0      29,898 core
 R09    02515bd  lindyhop    final, sign-off    +13.5     0        -177    0         -      273,083 die
+R10    be8846e  acq_slice   whole sign-off     +35.6     0        +10.0   0         0      29,898 core
+R11    fcf8c44  lindyhop    final, flat        +19.8     0        +10.1   0         0      273,083 die
+R12    a317a48  both        whole sign-off     +37.2     0        +2.6    0         0      273,083 die
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
