@@ -196,7 +196,9 @@ following table.
      - 2.5% for the top and 0.5% for a slice.
      - runs/R10: the slice reads 0.335% (VDD) and 0.360% (VSS) against its
        0.5% once the register file has its own M5 straps (0.778% in R08).
-       The top's drop and the sum of both levels: runs/R12.
+       runs/R12: the top reads 2.165% on VDD and 3.651% on VSS against its
+       2.5%, and the sum of both levels 2.499% and 4.012% against 3%
+       (checks/ir_total.py); VSS is *open*.
 
 5. Second reading
 =================
@@ -222,7 +224,9 @@ stands, are listed in the following table.
        main branch.  The port budgets stay against the mean clock arrival,
        which the forwarded clocks match within the port skew limit.
      - Testbench samples the link and drives tmark from the forwarded
-       clocks; timing of the forwarded clocks (*open*).
+       clocks.  runs/R11: in a session at SS alone link_clk reaches its
+       port 6 ps and mark_clk 13 ps before the mean arrival at the top's
+       registers, against the 47.7 ps port skew limit.
    * - S2
      - A core reset after the core took a start but before the acknowledge
        reached the ring leaves the request high, and the aborted search

@@ -566,6 +566,16 @@ through the top's own segment and then through chain k of slices 0 to 5,
 with a lockup latch at each slice's ``scan_out``.  Clock gates are ICG cells
 with their test enable tied to ``test_mode``.
 
+The top's segment of each chain ends in a lockup latch at slice 0's
+``scan_in``, and each slice's ``scan_out`` has its own, clocked from the
+net that clocks that slice's part of the chain: seven latches a chain, 56
+in all.  In shift mode the front-end macro runs on, but its samples reach
+only the capture registers' data pins, which the scan enable deselects, so
+their hold is not checked in that mode.  The shift simulation of the routed
+top sends random samples from the front-end model all through the shift,
+counts the changes of each sample output, and still receives every chain's
+pattern bit for bit.
+
 9. Verification
 ===============
 
@@ -575,3 +585,36 @@ tests/cases/.  The top-level testbench (tb/) drives the front-end model and
 the ring, and checks every link word and every ring read.  Short epochs of
 64 samples keep each run within a few seconds.  The runs are listed in
 tb/README.rst.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 34dd88b, its last change, which gated each FFT
+lane's clock once and advanced the lane by enables.  The layout and
+sign-off runs since then (runs/R04 to R12) changed no RTL file.  A later
+change needs a reason from a report, a review finding or a failing test,
+and names it in its commit.
+
+The final counts and areas are listed in the following table.  Synthesis
+counts come from the sign-off command's size and levels checks, which
+leave out the macros; layout counts are the instances of the routed
+netlists without fill and tap cells, the SRAMs, the slices and the
+front-end macro included (runs/R12).
+
+=============  ===========  ===========  =====================  ===============
+Level          Synthesis    Layout       Outline (um)           Area (um2)
+=============  ===========  ===========  =====================  ===============
+acq_slice      39,781       43,877       core 154.66 x 193.32,  core 29,898,
+                                         die 155.74 x 194.40    die 30,275
+lindyhop_acq   3,339        4,865        die 676.08 x 403.92    die 273,083
+whole block    241,187      268,121      die 676.08 x 403.92    die 273,083
+=============  ===========  ===========  =====================  ===============
+
+The slice's core is sized for 52% utilization at the floorplan and has an
+aspect of 1.25; its die adds a 0.54 um margin on every side.  The top's die
+follows from three slice columns, the 170 um west column, 10.15 um channels
+and the 10.80 um spine, with an aspect of 1.674.  These outlines are the
+ones to add to the locked limits.  The layout counts include the scan
+swap, the clock trees, the hold buffers and, at the top, the 56 lockup
+latches and the capture padding.
+
