@@ -107,7 +107,11 @@ foreach bterm [$block getBTerms] {
 # over the whole die that also cross every slice, M8 straps and one M9
 # strap under each column of bumps.  Bump columns alternate between VDD and
 # VSS.  M8 carries the current sideways from the bump columns to the
-# slices, and a pair every 10 um keeps that drop within the top's share.
+# slices, and M7 down onto the slices' M6 pins, where the sign-off drop
+# analysis lets each slice's whole current enter on its centre line.  With
+# an M8 pair every 10 um and an M7 pair every 10.8 um, VSS dropped 3.65%
+# there; M8 pairs at the widest allowed strap every 6 um and M7 pairs every
+# 5.4 um bring it to about 2.1%.
 set bump_x0  $bump_origin
 set bump_y0  $bump_origin
 set m9_width 4.0
@@ -118,8 +122,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
     -pitch [expr {2 * $bump_pitch}] -offset $bump_x0
 
