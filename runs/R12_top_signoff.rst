@@ -13,6 +13,7 @@ minutes with all 28 checks passed:
 
 .. code-block:: text
 
+   PASS  drc          3 of 3 items passed     the deck ran on 64 of the die's 320 windows
    PASS  record       17 of 17 items passed
    SIGNOFF PASS acq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 

@@ -59,5 +59,34 @@ mean arrival at the top's registers, and neither needs a delay buffer.
    flat timing: PASS
 
 The whole sign-off run of this top, ``signoff run signoff/lindyhop_acq.toml
---record -j 9``, started at commit 64dd84e.
+--record -j 9`` at commit 64dd84e, took 1 h 10 min with a largest process
+of 17.5 GB, and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           4 of 4 items passed
+   PASS  drc          3 of 3 items passed          drc_violations=0
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed          router_violations=0
+   PASS  levels       1 of 1 items passed          all_levels_cells=241187
+   PASS  mutants      93.3 % all, 85 % control
+   PASS  coverage     lines 99.214 %, branches 98.655 %
+   figures: setup_slack_ns=0.033683 hold_slack_ns=0.010176 power_mw=388.04 synth_cells=3339
+   SIGNOFF PASS lindyhop_acq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +33.7 ps at SS and hold +10.2 ps at FF, both functional.
+The DRC deck ran on 558 of the die's 2,788 windows, as the command draws
+them; the other windows were not checked in this run.  The project's total
+check (``make ir-total``) passes on both rails:
+
+.. code-block:: text
+
+   VDD   top at slice      8.290    1.1843  u_slice5 (258.012, 98.097)
+   VDD   total            10.634    1.5191  limit 3.00
+   VSS   top at slice     15.006    2.1437  u_slice4 (423.900, 97.713)
+   VSS   total            17.528    2.5040  limit 3.00
+   ir total: PASS
+
+The figures of the run replace R12's in runs/signoff.csv.
 

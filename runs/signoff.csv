@@ -16,16 +16,16 @@ acq_slice,timed_endpoints,30126
 acq_slice,wire_length_um,198628
 lindyhop_acq,bench_cycles,203073
 lindyhop_acq,bench_sample_rate_msps,16.3681
-lindyhop_acq,cell_area_um2,690.334
+lindyhop_acq,cell_area_um2,688.336
 lindyhop_acq,core_area_um2,273082
 lindyhop_acq,die_area_um2,273082
 lindyhop_acq,excepted_endpoints,1219
 lindyhop_acq,exceptions,21
-lindyhop_acq,hold_slack_ns,0.002646
+lindyhop_acq,hold_slack_ns,0.010176
 lindyhop_acq,max_delays_ns,16.4546
 lindyhop_acq,period_ns,10
-lindyhop_acq,power_mw,388.029
-lindyhop_acq,setup_slack_ns,0.037211
+lindyhop_acq,power_mw,388.036
+lindyhop_acq,setup_slack_ns,0.033683
 lindyhop_acq,synth_cells,3339
 lindyhop_acq,timed_endpoints,4052
-lindyhop_acq,wire_length_um,102643
+lindyhop_acq,wire_length_um,102765
