@@ -116,8 +116,8 @@ following table.
      - checks/scan_shift.py through every chain of both levels on the
        routed netlists (runs/R11: eight chains of 913 to 5,987 flops, seven
        lockup latches each).  Flat shift-mode timing across both levels
-       (flow/flat_timing.tcl, runs/R11): hold +32.8 ps at SS and +10.1 ps
-       at FF, the scan hops between levels +87.7 and +28.8 ps.
+       (flow/flat_timing.tcl, runs/R13): hold +32.8 ps at SS and +10.1 ps
+       at FF, the scan hops between levels +86.3 and +32.4 ps.
    * - R9
      - Ring bytes leave slices 3 to 5 with ring_out_valid high after the top
        has reset, and a packet accepted right after release reaches a slice
@@ -175,9 +175,9 @@ following table.
      - Medium
      - Both interface budgets carry the derate; interface insertion about
        100 ps at SS; LVT interface registers.
-     - runs/R11: interface branch 70.8 ps at SS; flat timing across both
-       levels reads the front-end group at +126.2 ps setup and +21.7 ps
-       hold at SS, and +211.3 and +33.2 ps at FF.
+     - runs/R13: interface branch 67.9 ps at SS; flat timing across both
+       levels reads the front-end group at +117.5 ps setup and +24.8 ps
+       hold at SS, and +205.5 and +36.7 ps at FF.
    * - R14
      - NUM_PHASES cannot move the cell count; the fake SRAMs' 50 ps input
        hold would need some 5,000 buffers per slice; the top's units are far
@@ -196,9 +196,10 @@ following table.
      - 2.5% for the top and 0.5% for a slice.
      - runs/R10: the slice reads 0.335% (VDD) and 0.360% (VSS) against its
        0.5% once the register file has its own M5 straps (0.778% in R08).
-       runs/R12: the top reads 2.165% on VDD and 3.651% on VSS against its
-       2.5%, and the sum of both levels 2.499% and 4.012% against 3%
-       (checks/ir_total.py); VSS is *open*.
+       runs/R12 read the top at 3.651% on VSS against its 2.5%; with M8
+       straps of 2 um every 6 um and M7 pairs every 5.4 um, runs/R13 reads
+       1.184% (VDD) and 2.144% (VSS), and the sum of both levels 1.519% and
+       2.504% against 3% (checks/ir_total.py).
 
 5. Second reading
 =================
@@ -224,9 +225,9 @@ stands, are listed in the following table.
        main branch.  The port budgets stay against the mean clock arrival,
        which the forwarded clocks match within the port skew limit.
      - Testbench samples the link and drives tmark from the forwarded
-       clocks.  runs/R11: in a session at SS alone link_clk reaches its
-       port 6 ps and mark_clk 13 ps before the mean arrival at the top's
-       registers, against the 47.7 ps port skew limit.
+       clocks.  runs/R13: in a session at SS alone link_clk reaches its
+       port 12.9 ps and mark_clk 0.6 ps before the mean arrival at the
+       top's registers, against the 47.7 ps port skew limit.
    * - S2
      - A core reset after the core took a start but before the acknowledge
        reached the ring leaves the request high, and the aborted search

@@ -591,7 +591,7 @@ tb/README.rst.
 
 The RTL is frozen at commit 34dd88b, its last change, which gated each FFT
 lane's clock once and advanced the lane by enables.  The layout and
-sign-off runs since then (runs/R04 to R12) changed no RTL file.  A later
+sign-off runs since then (runs/R04 to R13) changed no RTL file.  A later
 change needs a reason from a report, a review finding or a failing test,
 and names it in its commit.
 
@@ -599,15 +599,15 @@ The final counts and areas are listed in the following table.  Synthesis
 counts come from the sign-off command's size and levels checks, which
 leave out the macros; layout counts are the instances of the routed
 netlists without fill and tap cells, the SRAMs, the slices and the
-front-end macro included (runs/R12).
+front-end macro included (runs/R12 and R13).
 
 =============  ===========  ===========  =====================  ===============
 Level          Synthesis    Layout       Outline (um)           Area (um2)
 =============  ===========  ===========  =====================  ===============
 acq_slice      39,781       43,877       core 154.66 x 193.32,  core 29,898,
                                          die 155.74 x 194.40    die 30,275
-lindyhop_acq   3,339        4,865        die 676.08 x 403.92    die 273,083
-whole block    241,187      268,121      die 676.08 x 403.92    die 273,083
+lindyhop_acq   3,339        4,867        die 676.08 x 403.92    die 273,083
+whole block    241,187      268,123      die 676.08 x 403.92    die 273,083
 =============  ===========  ===========  =====================  ===============
 
 The slice's core is sized for 52% utilization at the floorplan and has an
