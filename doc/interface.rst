@@ -60,9 +60,20 @@ clk_out          out   1      core clock root
 sample_i         out   2      changes 120 ps or more, valid 620 ps at most after clk_out
 sample_q         out   2      as sample_i
 sample_strobe    out   1      as sample_i, high one cycle in 64, exactly 64 apart
-gain             in    6      620 ps setup, 30 ps hold to clk_out
+gain             in    6      620 ps setup and 30 ps hold to clk_out, 32 in test mode
 AVDD, AVSS       -     -      analog supply, M9 pins under four dedicated bumps
 ===============  ====  =====  =====================================================
+
+In functional mode the gain pins carry the gain register, which is clocked
+on the interface clock branch.  While ``test_mode`` is 1 every gain pin is
+held at its bit of 32, the reset value of the gain word, whatever the scan
+chains shift or capture.  The macro's clock keeps running and ``test_mode``
+is not synchronized to it, so at each change of ``test_mode`` the macro can
+take one word that mixes the old and the new gain for one cycle.
+``core_rst_n`` must be low before ``test_mode`` falls and stay low for at
+least four core cycles after it.  The gain register is then reset at the
+first core edge after ``test_mode`` falls, so the macro sees at most one
+cycle of the register's scan value before 32.
 
 3. Register ring
 ================

@@ -42,13 +42,14 @@ section 2.1.
 
 The clocks of the block are listed in the following table.
 
-=============  ===========  ==========================  ==================================
-Clock          Period       Source                      Reaches
-=============  ===========  ==========================  ==================================
-``clk_core``   954.6 ps     ``u_frontend/clk_out``      every core register, six slices
-``clk_ring``   10 ns        port ``ring_clk``           ring nodes in the top and slices
-``clk_scan``   10 ns        port ``scan_clk``           every register, shift mode only
-=============  ===========  ==========================  ==================================
+================  ===========  ==========================  ==================================
+Clock             Period       Source                      Reaches
+================  ===========  ==========================  ==================================
+``clk_core``      954.6 ps     ``u_frontend/clk_out``      every core register, six slices
+``clk_ring``      10 ns        port ``ring_clk``           ring nodes in the top and slices
+``clk_scan``      10 ns        port ``scan_clk``           every register, shift mode only
+``clk_frontend``  954.6 ps     ``u_frontend/clk_out``      the macro alone, shift mode only
+================  ===========  ==========================  ==================================
 
 The core and ring clocks are asynchronous.  The core clock is not a port of
 the top.  It leaves the block only as the forwarded clocks ``link_clk`` (east
@@ -60,7 +61,9 @@ which are taken from the main branch of the core tree.
 
 Two modes are timed.  In ``func``, ``test_mode`` and ``scan_en`` are 0.  In
 ``shift``, both are 1 and ``clk_scan`` reaches every register through one
-clock mux at each tree root of the top.  At the slice, ``clk_scan`` is
+clock mux at each tree root of the top.  The macro's own clock runs on in
+shift as ``clk_frontend``, asynchronous to ``clk_scan``, and reaches only the
+macro.  At the slice, ``clk_scan`` is
 created on both ``clk`` and ``ring_clk`` in shift mode, because the top's
 muxes feed the one scan clock into both trees.  The flow's constraints leave
 ``test_mode`` and ``scan_en`` free so that gated registers and shift paths
@@ -107,7 +110,8 @@ ports on the east edge.  The top's units are listed in the following table.
 Unit              Function
 ================  =========================================================
 ``fe_capture``    registers the macro's samples and strobe at its pins and
-                  drives its gain word, on the interface clock branch
+                  drives its gain word, on the interface clock branch.  It
+                  holds the gain pins at 32 while ``test_mode`` is 1
 ``agc``           counts magnitude bits over a period of 2^P samples and
                   steps the gain word toward a target, or holds the manual
                   gain
@@ -475,7 +479,8 @@ Check                      Condition                                    Conseque
 =========================  ===========================================  ======================================
 gain setup at the macro    1.05 (L + t_cq + w) <= T - 620 - 30          L + t_cq + w <= 290 ps at SS; with the
                            = 304.6 ps                                   flop and its output inverter at about
-                                                                        160 ps, L <= 135 ps
+                                                                        130 ps and the test hold gate at about
+                                                                        50 ps, L <= 110 ps
 gain hold at the macro     0.95 (L + t_cq + w) >= 30 + 10 = 40 ps       met by the flop alone (t_cq about
                                                                         37 ps at FF)
 sample setup               682 + 1.05 w + t_su <= T - 30 + 0.95 L       met with more than 200 ps to spare
@@ -484,7 +489,7 @@ sample hold                108 + 0.95 w >= 1.05 L + t_hold + 10         L <= 90 
 
 The sample hold check binds, and it binds at SS, where L is largest while
 the macro's 108 ps stays the same.  The interface insertion is therefore
-held to 90 ps at SS, which also leaves the gain setup check 45 ps to spare.
+held to 90 ps at SS, which also leaves the gain setup check 20 ps to spare.
 The scan mux and the branch buffer take 62 ps at SS in RVT and 42 ps in LVT,
 so they stand next to the macro pins, and the interface branch is a tree of
 its own that is not balanced against the main branch.
@@ -575,6 +580,33 @@ their hold is not checked in that mode.  The shift simulation of the routed
 top sends random samples from the front-end model all through the shift,
 counts the changes of each sample output, and still receives every chain's
 pattern bit for bit.
+
+The gain register is a scan flop like any other, so during shift and after
+capture its output carries pattern bits.  The macro's gain pins are
+analog controls, and they must not follow the chains.  While ``test_mode``
+is 1 each gain pin is therefore held at its bit of 32, the gain word's reset
+value, by one gate between the gain register and the pin: an OR2 on bit 5
+and an AND2 with the inverted ``test_mode`` on bits 4 to 0.  The gates are
+kit cells instantiated by name in ``rtl/test_hold.sv``, as the clock
+wrappers are, and are placed with the capture registers beside the macro
+pins.  In functional mode they pass the register's output and add one cell
+delay to the gain setup path (section 7.1).  In shift mode the gain pins are
+constant and are not timed.
+
+``test_mode`` changes only between test sessions, while the scan clock is
+stopped and the core reset is asserted.  The macro's clock keeps running, so
+each change is asynchronous to it, and the macro can take one word that
+mixes the old and the new gain for one cycle.  ``core_rst_n`` must be low
+before ``test_mode`` falls and stay low for at least four core cycles after
+it.  The reset synchronizer passes the raw reset in test mode, so the gain
+register is reset at the first core edge after ``test_mode`` falls, and the
+macro sees at most one cycle of the register's scan value before 32.
+
+The shift simulation of the routed top asserts that no gain pin changes
+while ``test_mode`` is 1, and a testbench run holds ``test_mode`` at 1 while
+the core runs and checks the gain at the pins.  Capture with the scan enable
+low is covered by that run and by the gates' structure, since the shift
+simulation has no capture pulse.
 
 9. Verification
 ===============
