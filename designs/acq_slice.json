@@ -55,6 +55,7 @@
       "sim/rf_frontend.sv",
       "rtl/clock_buffer.sv",
       "rtl/clock_mux.sv",
+      "rtl/test_hold.sv",
       "rtl/reset_sync.sv",
       "rtl/top/agc.sv",
       "rtl/top/broadcast.sv",

@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_buffer.sv",
     "rtl/clock_mux.sv",
+    "rtl/test_hold.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/ram_1r1w_64x64.sv",

@@ -5,6 +5,7 @@
 module fe_capture (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic [1:0] pin_sample_i,
   input  logic [1:0] pin_sample_q,
   input  logic       pin_sample_strobe,
@@ -31,11 +32,24 @@ module fe_capture (
   end
 
   // Gain drive
+  logic [5:0] gain_register;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      pin_gain <= GAIN_RESET;
+      gain_register <= GAIN_RESET;
     else
-      pin_gain <= gain_word;
+      gain_register <= gain_word;
   end
+
+  // The gain register is in a scan chain, so in test mode the pins take
+  // the reset value instead and the macro's analog controls stay still.
+  test_hold #(
+    .WIDTH      (6),
+    .HOLD_VALUE (GAIN_RESET)
+  ) u_gain_hold (
+    .test_mode  (test_mode),
+    .functional (gain_register),
+    .held       (pin_gain)
+  );
 
 endmodule

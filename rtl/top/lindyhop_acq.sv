@@ -121,6 +121,7 @@ module lindyhop_acq (
   fe_capture u_fe_capture (
     .clk               (interface_clk),
     .rst_n             (core_sync_rst_n),
+    .test_mode         (test_mode),
     .pin_sample_i      (pin_sample_i),
     .pin_sample_q      (pin_sample_q),
     .pin_sample_strobe (pin_sample_strobe),
