@@ -12,7 +12,7 @@ export TMPDIR       ?= /tmp
 PYTHON_EXE          ?= python3
 OPENROAD            ?= openroad
 
-.PHONY: all slice-synth slice-place slice-cts slice-global-route slice-route slice-final slice-gds slice-picture slice-views slice-views-placed FORCE
+.PHONY: all slice-synth slice-place slice-cts slice-global-route slice-route slice-eco slice-final slice-gds slice-picture slice-views slice-views-placed FORCE
 .DELETE_ON_ERROR:
 all: slice-place
 
@@ -59,6 +59,7 @@ slice-place: $(SLICE_DIR)/detail_place.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-global-route: $(SLICE_DIR)/global_route.odb
 slice-route: $(SLICE_DIR)/route.odb
+slice-eco: $(SLICE_DIR)/eco.odb
 slice-final: $(SLICE_DIR)/final.odb
 slice-gds: $(SLICE_DIR)/$(SLICE_TOP).gds
 slice-picture: doc/images/$(SLICE_TOP).png
@@ -137,9 +138,17 @@ $(SLICE_DIR)/route.stamp: $(SLICE_DIR)/global_route.odb $(SLICE_SDCS) flow/slice
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.stamp
 	SLICE_CORNERS="ss ff" $(SLICE_STAGE) flow/slice/route.tcl > $(SLICE_DIR)/route.log 2>&1
 
+# Timing repair on extracted parasitics, and its routing
+
+$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/route.odb $(SLICE_SDCS) flow/slice/eco.tcl $(SLICE_HOOKS) $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.stamp
+	SLICE_CORNERS="ss ff" $(SLICE_STAGE) flow/slice/eco.tcl > $(SLICE_DIR)/eco.log 2>&1
+
 # Fillers, final database, netlist and parasitics
 
-$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/route.odb $(SLICE_SDCS) flow/slice/final.tcl flow/slice/timing_report.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/eco.odb $(SLICE_SDCS) flow/slice/final.tcl flow/slice/timing_report.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.stamp
@@ -211,12 +220,13 @@ export TOP_RESULTS := $(TOP_DIR)
 
 include tools/top.mk
 
-.PHONY: top-synth top-place top-cts top-global-route top-route top-final top-gds top-picture top-abstract
+.PHONY: top-synth top-place top-cts top-global-route top-route top-eco top-final top-gds top-picture top-abstract
 top-synth: $(TOP_NETLIST)
 top-place: $(TOP_DIR)/detail_place.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/$(TOP_TOP).gds
 top-picture: doc/images/$(TOP_TOP).png
@@ -292,9 +302,17 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb $(TOP_SDC) flow/top/route.tc
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	TOP_CORNERS="$(TOP_CORNERS)" $(TOP_STAGE) flow/top/route.tcl > $(TOP_DIR)/route.log 2>&1
 
+# Timing repair on extracted parasitics, and its routing
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) flow/top/eco.tcl $(TOP_HOOKS) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	TOP_CORNERS="$(TOP_CORNERS)" $(TOP_STAGE) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1
+
 # Fillers, final database, netlist and parasitics
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) flow/top/final.tcl $(TOP_REPORT) $(TOP_HOOKS) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb $(TOP_SDC) flow/top/final.tcl $(TOP_REPORT) $(TOP_HOOKS) $(TOP_FLOW) $(TOP_VIEWS) $(TOP_FAST_LIBS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp

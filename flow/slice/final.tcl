@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 set_thread_count $thread_count
 
 set results $::env(SLICE_RESULTS)
-read_db $results/route.odb
+read_db $results/eco.odb
 source $flow_dir/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)

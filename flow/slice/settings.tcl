@@ -67,9 +67,21 @@ set sram_tap_reach     120.0
 set setup_margin       10.0
 set hold_margin        12.0
 
+# Options of hold repair that only the router in use takes come from its
+# hook file.
+set hold_options       {}
+
 # ============================================================================
 # Routing and fill
 # ============================================================================
 
 set route_time_limit   3600
 set filler_cells       {FILLER FILLERxp5}
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Detailed routing that stops on a pin without access runs at most this
+# many times, each time with the wires of those pins' nets destroyed.
+set eco_route_attempts 3

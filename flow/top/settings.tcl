@@ -111,3 +111,11 @@ set hold_options       {}
 
 set route_time_limit   3600
 set filler_cells       {FILLER FILLERxp5}
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Detailed routing that stops on a pin without access runs at most this
+# many times, each time with the wires of those pins' nets destroyed.
+set eco_route_attempts 3
