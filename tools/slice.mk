@@ -6,3 +6,6 @@ SLICE_SYNTH = gatesyn tools/synth.tcl -top $(SLICE_TOP) -sdc $(SLICE_SDC) -out $
               -param NUM_PHASES=$(NUM_PHASES) -vt "$(SLICE_VT)" -threads $(THREADS) $(SLICE_RTL)
 
 SLICE_STAGE = laypnr -exit
+
+# Settings of the router's own, which the slice's ECO stage sources.
+export SLICE_HOOKS := tools/slice_hooks.tcl
