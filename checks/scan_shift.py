@@ -214,8 +214,9 @@ def frontend_of(design):
 def bench(top, design, clocks, levels, width, cycles):
     """Bench: clocks together, test_mode and scan_en high, resets released,
     every other input low, one pattern word a cycle in and one scan_out word
-    out.  A front-end macro sends random samples all through the shift, and
-    the changes of each of its sample outputs are counted."""
+    out.  A front-end macro sends random samples all through the shift, the
+    changes of each of its sample outputs are counted, and its gain input is
+    recorded once the inputs are driven, with every later change counted."""
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", f"  logic [{width - 1}:0] pattern [0:{cycles - 1}];",
              "  logic shift_clock = 1'b0;", "  integer cycle;", "  integer record;"]
     frontend = frontend_of(design)
@@ -224,6 +225,18 @@ def bench(top, design, clocks, levels, width, cycles):
         lines.append(f"  integer sample_changes [0:{len(SAMPLE_OUTPUTS) - 1}] = '{{default: 0}};")
         for index, output in enumerate(SAMPLE_OUTPUTS):
             lines.append(f"  always @(dut.{frontend}.{output}) if ($time > 0) sample_changes[{index}]++;")
+        # The model records the gain that it takes at each of its edges,
+        # which are counted from the first shift edge on.
+        lines.append("  integer gain_changes = 0;")
+        lines.append("  integer gain_edges = 0;")
+        lines.append("  logic [5:0] gain_first;")
+        lines.append("  logic [5:0] gain_last;")
+        lines.append("  always @(frontend_pkg::edge_count) if ($time >= 2) begin\n"
+                     "    if (gain_edges == 0) gain_first = frontend_pkg::gain_observed;\n"
+                     "    else if (frontend_pkg::gain_observed !== gain_last) gain_changes++;\n"
+                     "    gain_last = frontend_pkg::gain_observed;\n"
+                     "    gain_edges++;\n"
+                     "  end")
         samples = f"""
     for (cycle = 0; cycle < {cycles}; cycle++) frontend_pkg::sample_codes[cycle] = $urandom;
     frontend_pkg::sample_count = {cycles};
@@ -233,6 +246,9 @@ def bench(top, design, clocks, levels, width, cycles):
         closing = f"""
     record = $fopen("sample_changes.txt", "w");
     $fwrite(record, "{counts}\\n", {arguments});
+    $fclose(record);
+    record = $fopen("gain.txt", "w");
+    $fwrite(record, "%b %b %0d %0d\\n", gain_first, gain_last, gain_changes, gain_edges);
     $fclose(record);"""
     else:
         closing = ""
@@ -305,6 +321,31 @@ def best_lag(sent, received, cycles):
 # Main
 # -----------------------------------------------------------------------------
 
+def gain_failures(record, expected):
+    """The gain that the front-end takes at its clock edges must read
+    `expected` from the first edge of the shift to the last, with no change
+    in between."""
+    fields = record.read_text().split() if record.exists() else []
+    if len(fields) != 4:
+        return ["the simulation wrote no record of the front-end's gain"]
+    first, last, changes, edges = fields
+    print(f"front-end gain during the shift: {first} at the first of {edges} edges, {last} at the last,"
+          f" {changes} changes")
+    failures = []
+    if int(edges) < 2:
+        failures.append(f"the front-end took its gain at {edges} edges during the shift")
+    if expected is None:
+        failures.append("no gain in test mode was given (--gain-in-test) for a level with a front-end")
+        return failures
+    wanted = format(expected, "06b")
+    for moment, value in (("first", first), ("last", last)):
+        if value != wanted:
+            failures.append(f"the front-end's gain reads {value} at the {moment} edge of the shift, not {wanted}")
+    if int(changes):
+        failures.append(f"the front-end's gain changed {changes} times during the shift")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="netlist of the level")
@@ -315,6 +356,8 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs {top} from the file list {files}")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--gain-in-test", type=int,
+                        help="value that the front-end's gain input must hold in test mode")
     arguments = parser.parse_args()
 
     work = Path(arguments.work)
@@ -390,6 +433,7 @@ def main():
         (work / "files.f").write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
         (work / "scan_out.txt").unlink(missing_ok=True)
         (work / "sample_changes.txt").unlink(missing_ok=True)
+        (work / "gain.txt").unlink(missing_ok=True)
         command = arguments.simulator.format(files="files.f", top="scan_shift_tb")
         run = subprocess.run(command, shell=True, cwd=work, capture_output=True, text=True)
         (work / "simulation.log").write_text(run.stdout + run.stderr)
@@ -409,6 +453,7 @@ def main():
                     for output, count in zip(SAMPLE_OUTPUTS, changes):
                         if int(count) == 0:
                             failures.append(f"the front-end's {output} never changed during the shift")
+                failures.extend(gain_failures(work / "gain.txt", arguments.gain_in_test))
             for chain in chains:
                 received = received_bits(words, chain.index)
                 wrong, total = wrong_bits(sent[chain.index], received, cycles, chain.length,

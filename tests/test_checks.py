@@ -93,19 +93,20 @@ OPEN_SIMULATOR = ("verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
                   " -Wno-TIMESCALEMOD -f {files} --top-module {top} --Mdir obj > build.log && obj/V{top}")
 
 
-def scan_block(second_enable="scan_en", third_input="q1n", third_clock="clk", frontend=False):
+def scan_block(second_enable="scan_en", third_input="q1n", third_clock="clk", frontend=False,
+               gain="6'b100000"):
     """Two chains: three flops across a clock gate with an inverter between
     them, and two flops with a buffer and a lockup latch between them.  With
     a front-end macro, its samples feed the first flop's data pin."""
     macro = ""
     first_data = "data_in"
     if frontend:
-        macro = """
+        macro = f"""
  wire fe_clk;
  wire [1:0] fe_i;
  wire [1:0] fe_q;
  wire fe_strobe;
- rf_frontend u_frontend (.clk_out(fe_clk), .sample_i(fe_i), .sample_q(fe_q), .sample_strobe(fe_strobe), .gain(6'b0));"""
+ rf_frontend u_frontend (.clk_out(fe_clk), .sample_i(fe_i), .sample_q(fe_q), .sample_strobe(fe_strobe), .gain({gain}));"""
         first_data = "fe_i[0]"
     return f"""module scan_block (clk, ring_clk, rst_n, test_mode, scan_en, data_in, scan_in, scan_out);
  input clk;
@@ -153,13 +154,15 @@ endmodule
 """
 
 
-def run_scan_shift(tmp_path, netlist, models=()):
+def run_scan_shift(tmp_path, netlist, models=(), gain_in_test=32):
     (tmp_path / "block.v").write_text(netlist)
     (tmp_path / "design.json").write_text(
         json.dumps({"clocks": [{"port": "clk"}, {"port": "ring_clk"}], "reset": {"port": "rst_n", "active": "low"}}))
     model_options = [option for model in models for option in ("--model", model)]
+    gain_options = ["--gain-in-test", gain_in_test] if gain_in_test is not None else []
     return run_check("scan_shift.py", tmp_path / "block.v", "--design", tmp_path / "design.json",
-                     "--work", tmp_path / "run", "--simulator", OPEN_SIMULATOR, *model_options)
+                     "--work", tmp_path / "run", "--simulator", OPEN_SIMULATOR, *model_options,
+                     *gain_options)
 
 
 def test_scan_shift_passes_on_good_chains(tmp_path):
@@ -188,6 +191,8 @@ def test_scan_shift_passes_with_changing_frontend_samples(tmp_path):
     code, output = run_scan_shift(tmp_path, scan_block(frontend=True), models)
     assert code == 0, output
     assert "front-end sample changes during the shift: sample_i[0] " in output
+    assert "front-end gain during the shift: 100000 at the first of " in output
+    assert ", 100000 at the last, 0 changes" in output
     assert "PASS, 2 chains of 2 to 3 flops" in output
 
 
@@ -481,3 +486,25 @@ def test_slvt_share_fails_without_slice_instances(tmp_path):
     code, output = run_check("slvt_share.py", tmp_path / "top.v", tmp_path / "slice.v")
     assert code == 1
     assert "FAIL the top holds no instance of acq_slice" in output
+
+
+def test_scan_shift_fails_when_gain_follows_the_chain(tmp_path):
+    models = [ROOT / "tb" / "frontend_pkg.sv", ROOT / "sim" / "rf_frontend.sv"]
+    netlist = scan_block(frontend=True, gain="{ 1'b1, 3'b000, q1, q0 }")
+    code, output = run_scan_shift(tmp_path, netlist, models)
+    assert code == 1
+    assert "FAIL the front-end's gain changed" in output
+
+
+def test_scan_shift_fails_on_another_gain_in_test(tmp_path):
+    models = [ROOT / "tb" / "frontend_pkg.sv", ROOT / "sim" / "rf_frontend.sv"]
+    code, output = run_scan_shift(tmp_path, scan_block(frontend=True, gain="6'b000000"), models)
+    assert code == 1
+    assert "FAIL the front-end's gain reads 000000 at the first edge of the shift, not 100000" in output
+
+
+def test_scan_shift_fails_without_gain_in_test(tmp_path):
+    models = [ROOT / "tb" / "frontend_pkg.sv", ROOT / "sim" / "rf_frontend.sv"]
+    code, output = run_scan_shift(tmp_path, scan_block(frontend=True), models, gain_in_test=None)
+    assert code == 1
+    assert "FAIL no gain in test mode was given" in output
