@@ -68,7 +68,7 @@ checks-scan-slice: $(CHECKS_SLICE_NETLIST) checks/scan_shift.py
 
 checks-scan-top: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) checks/scan_shift.py
 	python3 checks/scan_shift.py $(CHECKS_TOP_NETLIST) --block $(CHECKS_SLICE_NETLIST) \
-	    --design designs/$(TOP_TOP).json $(addprefix --model ,$(CHECKS_MODELS)) \
+	    --design designs/$(TOP_TOP).json $(addprefix --model ,$(CHECKS_MODELS)) --gain-in-test 32 \
 	    --simulator '$(CHECKS_SIMULATOR)' --work $(CHECKS_DIR)/scan_$(TOP_TOP)
 
 # ============================================================================
