@@ -361,7 +361,16 @@ include tools/flat.mk
 # Hand-off views
 # ============================================================================
 
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
+HANDOFF_WORK    := $(BUILD_DIR)/handoff_work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+
+TOP_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/$(TOP_TOP)_$(corner).lib)
+
+# Sign-off writes the parasitics of each level as parasitics/SS.spef and
+# so on; the kit has one set of extraction rules, so the three are equal.
+handoff_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2)))).spef
 
 # Each hand-off file and the build product or committed file that it
 # copies.  The netlists are those that the checks write from the final
@@ -371,15 +380,19 @@ HANDOFF_COPIES := $(SLICE_TOP).gds=$(SLICE_DIR)/$(SLICE_TOP).gds \
                   $(SLICE_TOP).lef=$(SLICE_LEF) \
                   $(foreach lib,$(SLICE_LIBS),$(notdir $(lib))=$(lib)) \
                   $(SLICE_TOP).v=$(CHECKS_DIR)/$(SLICE_TOP)_final.v \
-                  $(SLICE_TOP).spef=$(SLICE_DIR)/final.spef \
-                  $(foreach sdc,$(wildcard constraints/$(SLICE_TOP)*.sdc),$(notdir $(sdc))=$(sdc)) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_TOP)_$(corner).spef=$(call handoff_spef,$(SLICE_TOP),$(corner))) \
                   $(TOP_TOP).gds=$(TOP_DIR)/$(TOP_TOP).gds \
                   $(TOP_TOP).lef=$(TOP_LEF) \
+                  $(foreach lib,$(TOP_TIMING_VIEWS),$(notdir $(lib))=$(lib)) \
                   $(TOP_TOP).v=$(CHECKS_DIR)/$(TOP_TOP)_final.v \
-                  $(TOP_TOP).spef=$(TOP_DIR)/final.spef \
-                  $(TOP_TOP).sdc=$(TOP_SDC)
+                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_$(corner).spef=$(call handoff_spef,$(TOP_TOP),$(corner))) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_ports_$(corner).txt=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt)
 
-HANDOFF_FILES  := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_DIR)/$(firstword $(subst =, ,$(copy))))
+# The SDC files are written out by mode, with every value of the sign-off
+# procedures resolved, so that they read nothing outside this folder.
+HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(SLICE_TOP)_$(mode).sdc $(HANDOFF_DIR)/$(TOP_TOP)_$(mode).sdc)
+HANDOFF_FILES  := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_DIR)/$(firstword $(subst =, ,$(copy)))) \
+                  $(HANDOFF_SDCS) $(HANDOFF_DIR)/sdc_readback.rpt $(HANDOFF_DIR)/view_timing.rpt
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST
@@ -391,6 +404,104 @@ $(HANDOFF_DIR)/$(firstword $(subst =, ,$(1))): $(lastword $(subst =, ,$(1)))
 endef
 
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(copy))))
+
+# Timing views of the whole block, each corner in a session of its own
+
+$(TOP_DIR)/timing_views.stamp: $(TOP_DIR)/final.odb $(TOP_SDC) flow/top/timing_view.tcl $(TOP_FLOW) $(TOP_VIEWS) $(SLICE_LIBS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/$(TOP_TOP)_%.lib: $(TOP_DIR)/timing_views.stamp
+	TOP_CORNERS=$* TOP_VIEW_SPEF=$(TOP_DIR)/final.spef $(TOP_STAGE) flow/top/timing_view.tcl > $(TOP_DIR)/timing_view_$*.log 2>&1
+
+# Port timing of each routed level, against the clocks at its ports
+
+$(HANDOFF_WORK)/$(SLICE_TOP)_%_ports.txt: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_SDCS) flow/interface_timing.tcl
+	@mkdir -p $(@D)
+	INTERFACE_LEVEL=slice SLICE_CORNERS=$* INTERFACE_DB=$< INTERFACE_SDC=$(SLICE_SDC) INTERFACE_SPEF=$(SLICE_DIR)/final.spef \
+	    INTERFACE_REPORT=$@ $(SLICE_STAGE) flow/interface_timing.tcl > $(basename $@).log 2>&1
+
+$(HANDOFF_WORK)/$(TOP_TOP)_%_ports.txt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(SLICE_DIR)/$(SLICE_TOP)_%.lib flow/interface_timing.tcl
+	@mkdir -p $(@D)
+	INTERFACE_LEVEL=top TOP_CORNERS=$* INTERFACE_DB=$< INTERFACE_SDC=$(TOP_SDC) INTERFACE_SPEF=$(TOP_DIR)/final.spef \
+	    INTERFACE_REPORT=$@ $(TOP_STAGE) flow/interface_timing.tcl > $(basename $@).log 2>&1
+
+# Liberty views against the routed levels
+
+HANDOFF_VIEW_PAIRS := $(foreach corner,$(HANDOFF_CORNERS),\
+                        $(SLICE_DIR)/$(SLICE_TOP)_$(corner).lib=$(HANDOFF_WORK)/$(SLICE_TOP)_$(corner)_ports.txt \
+                        $(TOP_DIR)/$(TOP_TOP)_$(corner).lib=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt)
+
+# An arc may lie 10 ps or 5% from the routed block.  The views leave out the
+# wire between a port's last buffer and its pin, 16 ps on the slice's
+# scan_out[2] at SS (4%); the flat timing of both levels reads those wires.
+$(HANDOFF_DIR)/view_timing.rpt: checks/view_timing.py $(subst =, ,$(HANDOFF_VIEW_PAIRS))
+	@mkdir -p $(@D)
+	python3 checks/view_timing.py $(HANDOFF_VIEW_PAIRS) --tolerance 10 --tolerance-pct 5 \
+	    --report $(HANDOFF_WORK)/view_timing.rpt
+	cp $(HANDOFF_WORK)/view_timing.rpt $@
+
+# SDC of each level and mode, written out
+
+# The port budgets follow the mean clock arrival, which the session finds
+# with the sign-off parasitics of the slow corner.
+$(HANDOFF_DIR)/$(SLICE_TOP)_%.sdc: $(SLICE_DIR)/final.odb $(HANDOFF_DIR)/$(SLICE_TOP)_ss.spef $(SLICE_SDCS) constraints/$(SLICE_TOP)_%.sdc flow/mode_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	MODE_SDC_LEVEL=slice SLICE_CORNERS=ss MODE_SDC_DB=$< MODE_SDC_SPEF=$(HANDOFF_DIR)/$(SLICE_TOP)_ss.spef MODE_SDC_MODE=$* \
+	    MODE_SDC_SOURCE=constraints/$(SLICE_TOP)_$*.sdc MODE_SDC_FILE=$@ \
+	    $(SLICE_STAGE) flow/mode_sdc.tcl > $(HANDOFF_WORK)/$(SLICE_TOP)_$*_sdc.log 2>&1
+
+$(HANDOFF_DIR)/$(TOP_TOP)_%.sdc: $(TOP_DIR)/final.odb $(HANDOFF_DIR)/$(TOP_TOP)_ss.spef $(TOP_SDC) $(SLICE_LIB) flow/mode_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	MODE_SDC_LEVEL=top TOP_CORNERS=ss MODE_SDC_DB=$< MODE_SDC_SPEF=$(HANDOFF_DIR)/$(TOP_TOP)_ss.spef MODE_SDC_MODE=$* \
+	    MODE_SDC_SOURCE=$(TOP_SDC) MODE_SDC_FILE=$@ \
+	    $(TOP_STAGE) flow/mode_sdc.tcl > $(HANDOFF_WORK)/$(TOP_TOP)_$*_sdc.log 2>&1
+
+# Each written SDC is read in a fresh session with only the hand-off
+# netlist, SPEF and views, and must give the same worst slack as the
+# project's SDC.  A warning that names the SDC fails the read.
+HANDOFF_NLDM       := $(PLATFORM_DIR)/lib/NLDM
+HANDOFF_KIT_LIBS   := $(foreach vt,$(sort $(SLICE_VT) $(TOP_VT)),\
+                        $(HANDOFF_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                        $(foreach group,AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120,\
+                          $(HANDOFF_NLDM)/asap7sc7p5t_$(firstword $(subst _, ,$(group)))_$(vt)_SS_nldm_$(lastword $(subst _, ,$(group))).lib.gz))
+HANDOFF_SLICE_LIBS := $(HANDOFF_KIT_LIBS) $(foreach sram,fakeregfile_64x64 fakeram_256x64 fakeram_256x128,$(HANDOFF_NLDM)/$(sram).lib)
+HANDOFF_TOP_LIBS   := $(HANDOFF_KIT_LIBS) views/rf_frontend_ss.lib $(HANDOFF_DIR)/$(SLICE_TOP)_ss.lib
+
+$(HANDOFF_DIR)/sdc_readback.rpt: SHELL := /bin/bash
+$(HANDOFF_DIR)/sdc_readback.rpt: $(HANDOFF_SDCS) flow/sdc_readback.tcl \
+                                 $(foreach design,$(SLICE_TOP) $(TOP_TOP),$(HANDOFF_DIR)/$(design).v $(HANDOFF_DIR)/$(design)_ss.spef) \
+                                 $(HANDOFF_DIR)/$(SLICE_TOP)_ss.lib
+	@mkdir -p $(HANDOFF_WORK); failed=0; \
+	{ echo "Worst slack at SS of each hand-off netlist with its SS parasitics, under the"; \
+	  echo "project's SDC (original) and the written hand-off SDC (written), in ps."; echo; } > $(HANDOFF_WORK)/sdc_readback.rpt; \
+	for design in $(SLICE_TOP) $(TOP_TOP); do \
+	    libs="$(HANDOFF_SLICE_LIBS)"; \
+	    if [ $$design = $(TOP_TOP) ]; then libs="$(HANDOFF_TOP_LIBS)"; fi; \
+	    for mode in $(HANDOFF_MODES); do \
+	        original=constraints/$${design}_$$mode.sdc; \
+	        if [ $$design = $(TOP_TOP) ]; then original=$(TOP_SDC); fi; \
+	        for kind in original written; do \
+	            sdc=$$original; \
+	            if [ $$kind = written ]; then sdc=$(HANDOFF_DIR)/$${design}_$$mode.sdc; fi; \
+	            result=$(HANDOFF_WORK)/readback_$${design}_$${mode}_$$kind.txt; \
+	            rm -f $$result; \
+	            READBACK_THREADS=$(THREADS) READBACK_LIBS="$$libs" READBACK_NETLIST=$(HANDOFF_DIR)/$$design.v \
+	            READBACK_DESIGN=$$design READBACK_SPEF=$(HANDOFF_DIR)/$${design}_ss.spef READBACK_SDC=$$sdc \
+	            READBACK_MODE=$$mode READBACK_REPORT=$$result \
+	            $(TOP_STAGE) flow/sdc_readback.tcl > $$result.log 2>&1 || { echo "FAIL $$design $$mode $$kind: session ended with an error, see $$result.log"; failed=1; }; \
+	            if [ $$kind = written ] && grep -q "WARNING.*$$(basename $$sdc)" $$result.log; then \
+	                echo "FAIL $$design $$mode: the written SDC reads with warnings, see $$result.log"; failed=1; \
+	            fi; \
+	            printf '%-14s %-6s %-9s %s\n' $$design $$mode $$kind "$$(paste -sd' ' $$result 2>/dev/null)" >> $(HANDOFF_WORK)/sdc_readback.rpt; \
+	        done; \
+	        if ! cmp -s $(HANDOFF_WORK)/readback_$${design}_$${mode}_original.txt $(HANDOFF_WORK)/readback_$${design}_$${mode}_written.txt; then \
+	            echo "FAIL $$design $$mode: worst slack differs between the two SDC files"; failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	cat $(HANDOFF_WORK)/sdc_readback.rpt; \
+	test $$failed -eq 0
+	cp $(HANDOFF_WORK)/sdc_readback.rpt $@
 
 # The checksums are in the format that sha256sum -c reads.
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) FORCE
