@@ -345,6 +345,21 @@ doc/images/$(TOP_TOP).png: $(TOP_DIR)/picture.stamp
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
+# Picture of the assembled block from its merged GDS.  M2 and M3 show the
+# logic, the SRAMs stand out as empty, and the cell frames mark the slices.
+TOP_GDS_PICTURE := doc/images/$(TOP_TOP)_assembled.png
+
+$(TOP_DIR)/gds_picture.stamp: $(TOP_DIR)/$(TOP_TOP).gds flow/gds_picture.py FORCE
+	$(call content_stamp,$(TOP_DIR)/$(TOP_TOP).gds flow/gds_picture.py)
+
+$(TOP_GDS_PICTURE): $(TOP_DIR)/gds_picture.stamp
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/gds_picture.py --gds $(TOP_DIR)/$(TOP_TOP).gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    --width 640 --show M2 --show M3 --show BOUNDARY --show Die --out $@ > $(TOP_DIR)/gds_picture.log 2>&1
+
+.PHONY: top-gds-picture
+top-gds-picture: $(TOP_GDS_PICTURE)
+
 # Abstract for chip integration
 
 $(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb flow/top/abstract.tcl $(TOP_FLOW) FORCE
