@@ -4,7 +4,9 @@
 # -----------------------------------------------------------------------------
 """Reads the flat timing report of every mode and corner and fails on a
 negative slack, a group without endpoints, a slice exception that matched
-nothing, and a report that is missing, cut short or unreadable."""
+nothing, and a report that is missing, cut short or unreadable.  In shift
+mode the front-end group must time nothing, since the macro's clock runs
+apart from the scan clock and its gain pins are held."""
 
 import argparse
 import sys
@@ -16,6 +18,7 @@ GROUPS = ("overall", "frontend", "broadcast", "merge", "scan", "slices")
 CHECKS = ("setup", "hold")
 FIELDS = tuple(f"{check}_{item}" for check in CHECKS for item in ("ps", "failing", "endpoints"))
 OUTCOMES = ("applied", "unmatched", "unsupported", "error")
+UNTIMED = {("shift", "frontend")}
 
 
 # -----------------------------------------------------------------------------
@@ -96,7 +99,11 @@ def read_report(path, mode, corner):
         values = groups[group]
         for check in CHECKS:
             slack = values[f"{check}_ps"]
-            if values[f"{check}_endpoints"] == 0:
+            if (mode, group) in UNTIMED:
+                if values[f"{check}_endpoints"]:
+                    failures.append(f"{name}: group {group} timed {values[f'{check}_endpoints']} {check} "
+                                    f"endpoints, where it should time none")
+            elif values[f"{check}_endpoints"] == 0:
                 failures.append(f"{name}: group {group} timed no {check} endpoint")
             elif slack < 0:
                 failures.append(f"{name}: group {group} {check} slack {slack:.2f} ps, "

@@ -28,7 +28,11 @@ def report(mode, corner, groups=GROUPS, changes=None, extra=()):
     lines = [f"flat_timing mode {mode} corner {corner}",
              "exception u_slice0 acq_slice_common.sdc:9 applied",
              "exception u_slice1 acq_slice_common.sdc:9 applied"]
-    lines += [changes.get(group, group_line(group)) for group in groups]
+    # The front-end times nothing in shift mode.
+    defaults = {group: group_line(group) for group in groups}
+    if mode == "shift" and "frontend" in defaults:
+        defaults["frontend"] = group_line("frontend", setup="none", hold="none")
+    lines += [changes.get(group, defaults[group]) for group in groups]
     lines += list(extra)
     lines.append("end")
     return "\n".join(lines) + "\n"
@@ -68,10 +72,10 @@ def test_passes_on_good_reports(tmp_path):
 # -----------------------------------------------------------------------------
 
 def test_fails_on_negative_slack(tmp_path):
-    write_reports(tmp_path, changes={"frontend": group_line("frontend", hold="-3.25")})
+    write_reports(tmp_path, changes={"broadcast": group_line("broadcast", hold="-3.25")})
     code, output = run_check(tmp_path)
     assert code == 1
-    assert "FAIL shift/ff: group frontend hold slack -3.25 ps, 1 failing endpoints" in output
+    assert "FAIL shift/ff: group broadcast hold slack -3.25 ps, 1 failing endpoints" in output
     assert output.splitlines()[-1] == "flat timing: FAIL"
 
 
@@ -131,3 +135,10 @@ def test_fails_on_empty_folder(tmp_path):
     code, output = run_check(tmp_path / "absent")
     assert code == 1
     assert output.count("missing report") == 4
+
+
+def test_fails_on_frontend_timed_in_shift(tmp_path):
+    write_reports(tmp_path, changes={"frontend": group_line("frontend")})
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "FAIL shift/ff: group frontend timed 40 setup endpoints, where it should time none" in output
