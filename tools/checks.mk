@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR         := $(BUILD_DIR)/checks
-CHECKS_STEPS       := scan-slice scan-top startup floorplan-top slvt-share
+CHECKS_STEPS       := scan-slice scan-top startup floorplan-top slvt-share broadcast-latency
 
 # The slice is checked routed and the top at its last stage so far.
 CHECKS_SLICE_STAGE ?= final
@@ -97,6 +97,9 @@ checks-floorplan-top: $(TOP_DIR)/$(CHECKS_TOP_STAGE).odb checks/floorplan_top.py
 
 checks-slvt-share: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) checks/slvt_share.py
 	python3 checks/slvt_share.py $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)
+
+checks-broadcast-latency: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) checks/broadcast_latency.py
+	python3 checks/broadcast_latency.py $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)
 
 # ============================================================================
 # Tests of the checks
