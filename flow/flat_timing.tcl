@@ -8,6 +8,7 @@ set platform      $::env(PLATFORM_DIR)
 set top_design    $::env(FLAT_TOP)
 set slice_design  $::env(SLICE_TOP)
 set views_dir     [file normalize [file dirname [info script]]/../views]
+set interfaces    [file normalize [file dirname [info script]]/flat_interfaces.tcl]
 set slice_sdc_dir [file dirname [file normalize $::env(SLICE_SDC)]]
 set modes         {func shift}
 set groups        {overall frontend broadcast merge scan slices}
@@ -568,4 +569,7 @@ foreach mode $modes {
     puts $report "end"
     close $report
     close $paths
+
+    # interface figures, with the link ports moved onto the forwarded clocks
+    source $interfaces
 }
