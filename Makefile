@@ -401,7 +401,9 @@ HANDOFF_COPIES := $(SLICE_TOP).gds=$(SLICE_DIR)/$(SLICE_TOP).gds \
                   $(foreach lib,$(TOP_TIMING_VIEWS),$(notdir $(lib))=$(lib)) \
                   $(TOP_TOP).v=$(CHECKS_DIR)/$(TOP_TOP)_final.v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_$(corner).spef=$(call handoff_spef,$(TOP_TOP),$(corner))) \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_ports_$(corner).txt=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt)
+                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_ports_$(corner).txt=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt) \
+                  interfaces.rst=$(FLAT_DIR)/interfaces.rst \
+                  $(foreach report,$(FLAT_INTERFACES),$(notdir $(report))=$(report))
 
 # The SDC files are written out by mode, with every value of the sign-off
 # procedures resolved, so that they read nothing outside this folder.
@@ -532,7 +534,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) FORCE
 SIGNOFF_DIR   := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_ARGS  ?=
-SIGNOFF_STEPS := slice-gds slice-views top-gds slice-signoff top-signoff checks flat-timing ir-total
+SIGNOFF_STEPS := slice-gds slice-views top-gds slice-signoff top-signoff checks flat-timing flat-reports ir-total
 
 .PHONY: signoff slice-signoff top-signoff ir-total
 
