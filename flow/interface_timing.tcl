@@ -92,7 +92,9 @@ proc port_figures {port clock} {
             set arrival [$end data_arrival_time]
             set capture [$end target_clk_arrival]
             set edge    [$end target_clk_time]
-            set crpr    [$end check_crpr]
+            # The timer gives the reconvergence credit of a hold check with
+            # a negative sign, so its size is taken for both checks.
+            set crpr    [expr {abs([$end check_crpr])}]
             set margin  [$end margin]
             if {$input} {
                 if {![related $clock [get_name [$end target_clk]]]} continue
