@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=bit_edge +ready=70 +seed=2",
-      "+test=two_dwells +ready=50 +seed=3",
+      "+test=two_dwells +case=two_dwells,many_dwells +ready=50 +seed=3",
       "+test=saturation +gaps=0 +seed=4",
       "+test=tmark +ready=85 +seed=5",
       "+test=backpressure +seed=6",

@@ -741,11 +741,53 @@ def one_window():
 
 
 # -----------------------------------------------------------------------------
+# many_dwells
+# -----------------------------------------------------------------------------
+
+def many_dwells():
+    case = CaseBuilder("many_dwells", mark=250, noise_seed=110)
+    abort = case.window(4) + acq_model.REPORT_SPREAD + 30
+    case.note("Slice 0 searches PRN 10 in nine dwells of two windows.  Every setting")
+    case.note("is written with another value once the search is running, which must not")
+    case.note("change it, so the second dwell again has two windows.  Slice 0 still")
+    case.note(f"reads busy after its first report, and the core reset at {abort}")
+    case.note("aborts the search after its second report.")
+
+    settings = search_settings(10, 300, 1500, dump_shift=3, power_shift=5, windows=2,
+                               dwells=9)
+    satellite = case.add(place(settings, case.mark, 9, 1, 6, 61.0, data_bits=(1,)))
+    settings.code_rate = matched_code_rate(satellite)
+    case.configure(0, settings)
+    request = case.start(0, 0)
+
+    changed = search_settings(27, 777, -3500, dump_shift=5, power_shift=9, windows=1,
+                              dwells=2, code_half=1)
+    changed.code_rate = settings.code_rate ^ 0x00010000
+    case.cursor = request + acq_model.ACK_SAMPLES + acq_model.SETTLE_SAMPLES + 10
+    case.configure(0, changed)
+    for address in (0x02, 0x04, 0x0C, 0x11, 0x12, 0x13):
+        case.read(1, address)
+
+    case.read(1, 0x01, sample=case.window(2) + acq_model.REPORT_SPREAD + 40)
+    case.core_reset(abort, 32)
+    case.read(1, 0x01, sample=abort + 60)
+
+    case.run(abort + 200)
+    record = case.engine.nodes[0].searches[0]
+    require(record.settings == settings, "many_dwells settings of the search")
+    require(len(record.result.dwells) == 2, "many_dwells dwells before the reset")
+    for dwell in range(2):
+        found = case.report(0, dwell=dwell)
+        require((found.phase, found.fine_bin) == (9, 6), f"many_dwells dwell {dwell} peak {found}")
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 CASE_BUILDERS = [workload, bit_edge, two_dwells, saturation, tmark, backpressure, ring,
-                 resets, one_window]
+                 resets, one_window, many_dwells]
 
 
 def build_all():
