@@ -43,11 +43,14 @@ if {$sdc_mode eq "flow"} {
   create_clock -name clk_scan -period $scan_period [get_ports scan_clk]
 }
 if {$sdc_mode eq "shift"} {
-  # The macro's own clock runs on during shift, but no mux passes it and
-  # nothing it exchanges with the chains is read.  Naming its clock pin as
-  # a second source of the scan clock keeps the macro's pins clocked.
-  create_clock -name clk_scan -period $scan_period \
-    [concat [get_ports scan_clk] [get_pins u_frontend/clk_out]]
+  create_clock -name clk_scan -period $scan_period [get_ports scan_clk]
+}
+
+# front-end clock in shift
+if {$sdc_mode eq "shift"} {
+  # The macro's own clock runs on while the chains shift, and no mux
+  # passes it.  It is asynchronous to the scan clock.
+  create_clock -name clk_frontend -period $core_period [get_pins u_frontend/clk_out]
 }
 
 # forwarded clocks
@@ -96,7 +99,8 @@ if {$sdc_mode eq "shift"} {
 }
 
 if {$sdc_mode eq "flow"} {
-  # test_mode changes only between test sessions, with every clock stopped.
+  # test_mode changes only between test sessions, with the scan clock
+  # stopped and the core reset asserted.
   set_false_path -from [get_ports test_mode]
 }
 
@@ -207,13 +211,18 @@ if {$sdc_mode eq "shift"} {
   set_max_delay $idle_bound -ignore_clock_latency -to   $idle_outputs
   set_false_path -hold -from $idle_inputs
   set_false_path -hold -to   $idle_outputs
+}
 
-  # The front-end macro runs on while the chains shift, and its samples
-  # reach only the capture registers' data pins, which the scan enable
-  # deselects.  The shift simulation of the routed top changes them all
-  # through the shift and still receives every chain's pattern.
-  set idle_samples [get_pins {u_frontend/sample_i[*] u_frontend/sample_q[*] u_frontend/sample_strobe}]
-  set_false_path -hold -through $idle_samples
+if {$sdc_mode eq "shift"} {
+  # The macro's samples cross into the scan clock at the capture registers'
+  # data pins, which the scan enable deselects, and its gain pins are held
+  # while test_mode is 1.  The crossing keeps the bound of the functional
+  # crossings, one core period, without a hold check.  The shift simulation
+  # of the routed top changes the samples all through the shift, still
+  # receives every chain's pattern, and sees no gain pin change.
+  set_max_delay $core_period -ignore_clock_latency \
+    -from [get_clocks clk_frontend] -to [get_clocks clk_scan]
+  set_false_path -hold -from [get_clocks clk_frontend] -to [get_clocks clk_scan]
 }
 
 # ===========================================================================

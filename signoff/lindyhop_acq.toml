@@ -26,6 +26,17 @@ name = "shift"
 sdc  = ["constraints/lindyhop_acq.sdc"]
 
 # ===========================================================================
+# Clocks without a locked entry
+# ===========================================================================
+
+# front-end macro's own clock, running on in shift, asynchronous to the scan clock
+[[timing.clock]]
+name = "clk_frontend"
+modes = ["shift"]
+period_ns = 0.9546
+uncertainty_ns = [0.010, 0.030]
+
+# ===========================================================================
 # Ports without a locked budget
 # ===========================================================================
 
