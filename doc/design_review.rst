@@ -260,3 +260,73 @@ stands, are listed in the following table.
        valid and tmark stay low until then.
      - ``test=reset_core`` and ``test=reset_ring``, each with the release
        just before and just after a clock edge.
+
+6. Review of the landed design
+==============================
+
+A reading of the design after both levels had passed sign-off gave five
+findings (F1 to F5).  F1 changed the RTL after its freeze; its specification
+was read once against the requirements and the changed sections before the
+RTL was written.  The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The gain register is in a scan chain, and nothing holds the macro's
+       gain pins in test mode, so during shift they follow the scan data and
+       after capture they hold a pattern's bits while the macro's clock runs.
+     - Major
+     - While ``test_mode`` is 1 the gain pins read 32, the gain word's reset
+       value, through one kit gate a pin (``rtl/test_hold.sv``, instantiated
+       in ``fe_capture``).  The core reset is held across the fall of
+       ``test_mode`` (doc/plan.rst section 8, doc/interface.rst section 2).
+     - The routed top's shift check asserts that the gain taken at every
+       macro edge reads 32 with no change (checks/scan_shift.py); on the
+       routed netlist before the change it failed with 6,056 changes.
+       ``test=test_mode`` checks the pins in test mode at RTL.  Flat timing
+       of the gain path at SS and FF.
+   * - F2
+     - Shift mode named ``clk_scan`` at ``u_frontend/clk_out``, where the
+       hardware has the macro's free-running clock.
+     - Minor
+     - Shift mode creates ``clk_frontend`` at the macro's clock pin,
+       asynchronous to ``clk_scan``.  The gain pins are constant there, and
+       the samples' hold exception gives way to the clock groups.
+     - Sign-off timing and crossings in shift mode accept the clock, listed
+       under ``[[timing.clock]]`` of the top's configuration.
+   * - F3
+     - Neither level had an ECO stage: the last repair ran at global route
+       and the routed database was taken as final.
+     - Major
+     - ``flow/slice/eco.tcl`` and ``flow/top/eco.tcl`` between detailed
+       routing and the final stage: repair at SS and FF on extracted
+       parasitics, incremental routing of the touched nets, and ``eco.rpt``
+       with every change.
+     - ``eco.rpt`` of each level in the release run.
+   * - F4
+     - Surviving mutants had no test that could see them: a dwell count of
+       9 or more (search_ctrl.sv:187), a ring reset within one core cycle
+       of the start take (search_ctrl.sv:98), a lane clock gate held open
+       (clock_gate.sv:12), peak_tracker.sv:80 and search_ctrl.sv:197.
+     - Major
+     - The case ``many_dwells`` (9 dwells of 2 windows, settings rewritten
+       during the search, a core reset after the second report) joins the
+       ``two_dwells`` run, and a test-mode part ends the ``agc`` run.  The
+       sign-off command takes at most twelve runs, so both ride on existing
+       runs.  Each mutant was applied by hand to a copy of the RTL.
+     - ``two_dwells`` fails with search_ctrl.sv:187 and :197.  The three
+       others change no port or register that the specification defines;
+       their reasons stand in full in tb/README.rst section 5.
+   * - F5
+     - The README opened with the slice's picture.
+     - Minor
+     - The README opens with the assembled block drawn from its merged GDS
+       (``make top-gds-picture``); the slice's picture stays in doc/images.
+     - The picture of the release build.

@@ -1,0 +1,510 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst   chip integration notes for Lindyhop-ACQ
+.. ---------------------------------------------------------------------------
+
+==============================
+Lindyhop-ACQ integration notes
+==============================
+
+1. Overview
+===========
+
+Lindyhop-ACQ is handed to chip integration as the hardened block
+``lindyhop_acq``.  It holds six placed copies of the hardened slice
+``acq_slice`` and the RF team's front-end macro ``rf_frontend`` (instance
+``u_frontend``), whose clock output is the root of the 1.0476 GHz core
+clock.  The block reports to the tracking manager on its east edge, and takes
+the time mark, the register ring, the resets and the test controls on its
+north edge.  The core supply enters only at M9 bump pins.  Both levels ended
+SIGNOFF PASS in their whole sign-off runs, the slice in R12 on the files of
+R10 and the top in R13.
+
+Every figure below names the run that made it, in the text or in a Run
+column.  A figure marked *interim flat* was made by ``make flat-reports``
+on the R13 build, and one marked *interim hand-off* by ``make handoff`` on
+the same build.  Neither of these was a recorded run.  Times are in ps at the
+block's pins and distances in um from the block's southwest corner.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The block's outline and layers are listed in the following table (R13).
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+outline                    676.08 x 403.92 um (273,083 um2), aspect 1.674
+signal routing             M1 to M7
+supply                     M8 and M9, bump pins on M9
+abstract obstructions      M1 to M9 over the whole outline
+slices                     north row ``u_slice0`` to ``u_slice2`` (MX), south
+                           row ``u_slice5`` to ``u_slice3`` (R0), west to east
+front-end macro            ``u_frontend``, R0, at (10, 10)
+=========================  ==================================================
+
+The block must be placed with its southwest corner toward the RF balls of the
+package, because the front-end macro sits in that corner.  No chip wire may
+cross the block on M1 to M9.
+
+2.2 Pins
+--------
+
+Every signal pin lies on the east or the north edge, as listed in the
+following table (R13).  Each pin is 0.024 um wide and 0.084 um deep, and the
+positions are those of the pin centres along the edge.  Neighbouring pins
+stand 0.096 um apart in the order given.  The south and west edges have no
+pin.
+
+=====  =====  =======================================================  ====================
+Edge   Layer  Pins, in order                                           Position (um)
+=====  =====  =======================================================  ====================
+east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 198.832 to 205.168
+              ``trk_data[0]`` to ``trk_data[63]`` (67 pins)
+north  M5     ``scan_clk``, ``test_mode``, ``scan_en``,                x 49.260 to 50.988
+              ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+              (19 pins)
+north  M5     ``core_rst_n``                                           x 61.164
+north  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,         x 127.308 to 129.132
+              ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``,
+              ``ring_out_data[0]`` to ``[7]`` (20 pins)
+north  M5     ``mark_clk``, ``tmark``                                  x 146.028, 146.124
+=====  =====  =======================================================  ====================
+
+The function of each port is given in doc/interface.rst, section 1.
+
+3. Front-end macro and keep-out
+===============================
+
+The front-end macro is 150 x 110 um and stands at (10, 10) to (160, 120).  It
+blocks M1 to M7, and its interface pins lie on M4 at the north end of its
+east edge.  A keep-out of 10 um surrounds it inside the block.  The region
+from (0, 0) to (170, 130) holds no standard cell, no VDD or VSS shape and no
+net other than the twelve interface nets of the macro, which leave through M4
+corridors in the east strip of the keep-out to the capture registers just
+outside it.  The floorplan check of the R13 build found no
+cell, no supply shape and no foreign net in the keep-out.
+
+The macro's analog supply and ground come only from four dedicated bumps.
+Their M9 pins are 16 x 16 um pads of the macro itself, brought out as pins of
+the block, and are listed in the following table (R13).
+
+=======  ==================  ======================
+Net      Bump centre (um)    Pin
+=======  ==================  ======================
+AVSS     (65, 25)            M9, 16 x 16 um
+AVDD     (105, 25)           M9, 16 x 16 um
+AVDD     (65, 65)            M9, 16 x 16 um
+AVSS     (105, 65)           M9, 16 x 16 um
+=======  ==================  ======================
+
+Over the keep-out the chip may place only these four bumps, each on its own
+net.  It must place no VDD or VSS bump there, and no other bump, strap or
+wire.  The eight other sites of the 40 um bump grid that fall over the
+keep-out, at x = 25, 65, 105, 145 and y = 25, 65, 105 um, stay empty.
+Inside the outline of the block, AVDD and AVSS reach nothing but these
+bumps, and the chip must not join them to any other net over the block.
+
+4. Supply
+=========
+
+4.1 Bumps
+---------
+
+VDD and VSS enter the block only at bump pins on M9, on a 40 um grid that
+starts at (25, 25).  Bump columns alternate between VDD and VSS, and each pin
+is a 4 x 16 um piece of the M9 strap under a 16 um pad.  The array is
+listed in the following table (R13).
+
+=====  =====  ===================================  ==============
+Net    Bumps  Columns (bump centre x, um)          Rows (y, um)
+=====  =====  ===================================  ==============
+VDD    84     25, 105, 185 ... 665, every 80 um     25 to 385
+VSS    74     65, 145, 225 ... 625, every 80 um     25 to 385
+=====  =====  ===================================  ==============
+
+Of the 170 grid sites, 158 carry a core bump, four carry the analog bumps of
+section 3 and eight stay empty.  The M9 straps of the west columns begin just
+above the keep-out.  From M9 the core supply runs down through M8 strap pairs
+of 2 um every 6 um and M7 pairs every 5.4 um to the M6 strap pins of the
+slices and the rails of the top.  The drop figures of section 4.2 assume that
+every one of the 158 core bumps is connected.
+
+4.2 IR drop
+-----------
+
+The requirements allow 3% static IR drop per rail, of 0.7 V, shared between
+the levels because their drops add: 2.5% for the top, from the bumps to the
+slice pins and the top's cells, and 0.5% inside a slice.  The top's drop is
+computed with ideal supplies at three points under each bump, and the drop of
+a slice from its M6 strap pins.  Both take the power of the workload (section
+8) and the SRAM power that the requirements assume (4 mW per 256x128, 2.5 mW
+per 256x64, 3 mW per 64x64).  Drop in the package and in the bump connections
+of the chip is not included.  The figures are listed in the following table.
+
+=======  ===================================  ======================  ======================
+Rail     Top, limit 2.5%                      Slice, limit 0.5%       Total, limit 3%
+=======  ===================================  ======================  ======================
+VDD      1.184%, 8.29 mV at u_slice5 (R13)    0.335%, 2.34 mV (R10)   1.519%, 10.63 mV (R13)
+VSS      2.144%, 15.01 mV at u_slice4 (R13)   0.360%, 2.52 mV (R10)   2.504%, 17.53 mV (R13)
+AVDD     0% (R13)                             none                    0% (R13)
+AVSS     0% (R13)                             none                    0% (R13)
+=======  ===================================  ======================  ======================
+
+``make ir-total`` adds the worst drop inside a slice to the top's drop at
+each slice.  The block thus takes 1.519% of the 3% on VDD and 2.504% on VSS.
+AVDD and AVSS read 0% because the views of the macro state no current
+(section 9.2).
+
+5. Clocks and port timing
+=========================
+
+5.1 Clocks
+----------
+
+The clocks seen at the block's ports are listed in the following table.
+
+============  =====  ===========  ========================================================
+Clock         Port   Period       Relation
+============  =====  ===========  ========================================================
+clk_core      none   954.6 ps     root at ``u_frontend/clk_out``, reaches every core
+                                  register
+link_clk      out    954.6 ps     clk_core forwarded from the main branch of the core tree,
+                                  times ``trk_valid``, ``trk_data`` and ``trk_ready``
+mark_clk      out    954.6 ps     clk_core forwarded in the same way, times ``tmark``
+ring_clk      in     10 ns        asynchronous to clk_core, times the ring ports
+scan_clk      in     10 ns        reaches every register while test_mode is 1, times
+                                  the scan ports
+============  =====  ===========  ========================================================
+
+The core clock is no port of the block.  A neighbour on the link or the time
+mark times its transfers from link_clk or mark_clk at the pin of the block.
+Both clocks leave at the mean arrival of the core clock at the registers,
+against which the budgets of the link and the time mark are set.  In the flat
+timing at SS, link_clk reaches its pin 424.29 ps (early) to 479.09 ps (late)
+after the edge at ``clk_out``, and 260.48 to 294.05 ps at FF (interim flat).
+The core, ring and scan clocks are asynchronous, and no path between them is
+timed at the ports.  In shift mode the muxes at the tree roots select
+scan_clk, which link_clk and mark_clk then carry, while the clock of the macro
+(clk_frontend) runs on inside it.
+
+5.2 Link and time mark
+----------------------
+
+The link has budgets of 380 ps in and out, and the time mark 480 ps in.  For an
+output, the budget is the share of the period that the neighbour takes after
+the data is valid.  ``trk_valid`` and ``trk_data`` must therefore be valid no
+later than T - 380 - 30 = 544.6 ps after the link_clk edge at the pin, with
+the 30 ps setup uncertainty, and change no earlier than the 10 ps hold
+uncertainty after it.  The output window measured in the flat timing of both
+levels is listed in the following table (65 ports, func mode).
+
+===================================  ==============  ========  ========  ===============
+Figure                               Limit           SS        FF        Run
+===================================  ==============  ========  ========  ===============
+valid after the link_clk edge        at most 544.6   490.20    286.07    interim flat
+changes after the link_clk edge      at least 10     138.29    72.11     interim flat
+setup margin                                         54.40     258.53    interim flat
+hold margin                                          128.29    62.11     interim flat
+setup slack, mean arrival (SDC)                      72.25     275.15    interim flat
+hold slack, mean arrival (SDC)                       80.05     26.47     interim flat
+===================================  ==============  ========  ========  ===============
+
+For an input, the neighbour may take its budget after the forwarded edge
+and may change the input at that edge.  The block then needs the setup and
+hold at its pin that are listed in the following table (func mode).  The
+setup may be at most the period less the budget, 574.6 ps for ``trk_ready``
+and 474.6 ps for ``tmark``.  A negative hold means that the input may change
+that long before the edge.
+
+=========================  =========  ========  =======  ========  ========  ============
+Figure                     Port       Clock     Limit    SS        FF        Run
+=========================  =========  ========  =======  ========  ========  ============
+setup needed at the pin    trk_ready  link_clk  574.6    227.99    121.31    interim flat
+hold needed at the pin     trk_ready  link_clk  0        -112.46   -40.98    interim flat
+setup margin               trk_ready  link_clk           346.61    453.29    interim flat
+hold margin                trk_ready  link_clk           112.46    40.98     interim flat
+setup needed at the pin    tmark      mark_clk  474.6    230.87    130.64    interim flat
+hold needed at the pin     tmark      mark_clk  0        -86.28    -41.16    interim flat
+setup margin               tmark      mark_clk           243.73    343.96    interim flat
+hold margin                tmark      mark_clk           86.28     41.16     interim flat
+=========================  =========  ========  =======  ========  ========  ============
+
+Against the mean arrival, as the SDC sets the budgets, ``trk_ready`` has
+270.88 ps of setup slack and 84.20 ps of hold slack at SS, and ``tmark``
+188.69 and 54.05 ps (interim flat).  In shift mode the link and the time
+mark are idle and keep only a bound of 5.5 ns without a hold check.  The
+Liberty views of the block carry no arc of these ports against link_clk or
+mark_clk.  The chip times them from the figures above or from the netlists,
+parasitics and SDC (section 9).
+
+5.3 Ring and scan ports
+-----------------------
+
+The ring ports have budgets of 4.5 ns in and out against ring_clk, and the
+scan ports 4.5 ns against scan_clk in shift mode, both set against the mean
+arrival of their clock at the block's registers.  The ring and scan clocks
+enter at their own pins and cross a clock tree of the block before they
+reach a register.  The inputs therefore need a long hold after the clock
+edge at the pin.  The
+figures against each clock at its own pin are listed in the following table,
+with derates and reconvergence credit but without clock uncertainty
+(interim hand-off).  ``scan_out`` changes after the falling edge of
+scan_clk.
+
+=====================================  ==========  ==========  ========  ========  ========
+Figure                                 Clock       SS          TT        FF        Ports
+=====================================  ==========  ==========  ========  ========  ========
+setup needed at the pin                ring_clk    113.04      36.69     0.02      ring_in
+hold needed at the pin                 ring_clk    281.78      226.53    193.72    ring_in
+valid after the edge                   ring_clk    1104.28     782.24    602.24    ring_out
+changes after the edge                 ring_clk    788.59      566.24    438.23    ring_out
+setup needed at the pin                scan_clk    98.39       24.49     -4.62     scan_in
+hold needed at the pin                 scan_clk    463.72      354.83    299.37    scan_in
+setup needed at the pin                scan_clk    1104.86     679.35    466.42    scan_en
+hold needed at the pin                 scan_clk    384.85      301.63    251.83    scan_en
+valid after the falling edge           scan_clk    1042.15     772.41    621.00    scan_out
+changes after the falling edge         scan_clk    857.14      638.45    513.78    scan_out
+=====================================  ==========  ==========  ========  ========  ========
+
+In the ring rows, ring_in stands for ``ring_in_data`` and ``ring_in_valid``
+and ring_out for ``ring_out_data`` and ``ring_out_valid``.  Against the
+budgets, the flat timing at SS leaves 4,783.06 ps of setup slack on the ring
+inputs and 4,865.80 ps on the ring outputs in func mode, and 4,588.78 ps on
+``scan_in`` and 74.27 ps on ``scan_out`` in shift mode (interim flat).
+
+6. Resets
+=========
+
+The core and ring domains have their own reset inputs, ``core_rst_n`` and
+``ring_rst_n``, both active low.  Each is asserted asynchronously and
+released through a two-stage synchronizer, which releases after two edges of
+its clock, or three when its first stage resolves late.  A reset input needs
+no timing against any clock at the pin.  What each reset does is listed in
+the following table.
+
+==============  ======================================  ======================================
+Reset           While asserted                          After release
+==============  ======================================  ======================================
+core_rst_n      every search aborts, held reports,      the merge leaves reset three cycles
+                queues and overflow flags clear,        after the slices, the top's shadows
+                ``trk_valid`` falls at once through     reload from the ring registers, and a
+                a path without a clock, ring            slice's ``core_ready`` reads 1 once
+                registers keep their values             its core side accepts a start
+ring_rst_n      ring registers return to their reset    the reset travels round the ring, one
+                values, start requests clear,           node per ring cycle, and
+                ``ring_out_valid`` falls at once,       ``ring_out_valid`` stays low until it
+                running searches finish and report      has passed all seven nodes
+==============  ======================================  ======================================
+
+A port takes its first transfer at the fourth edge of its clock after its
+reset input rises, counted from the first edge after the release:
+``tmark`` and ``trk_ready`` on the core clock, as seen on mark_clk and
+link_clk, and ``ring_in_data`` and ``ring_in_valid`` on ring_clk.
+``tmark`` and ``ring_in_valid`` must stay low until then.  After a core
+reset the epoch timer restarts by itself at the first sample after the
+first shadow load, so a time mark sent before that load changes nothing.
+``trk_data`` has no reset and is unknown until the first report.  The
+effect of each reset alone, and the ring packet framing after a ring reset,
+are given in doc/interface.rst, sections 3 and 5.
+
+7. Test
+=======
+
+7.1 Modes
+---------
+
+Two modes are timed, func and shift.  The test controls select the states
+listed in the following table.
+
+=========  ===========  =========  ============================================  ============
+State      test_mode    scan_en    Clocks at the registers                       Gain pins
+=========  ===========  =========  ============================================  ============
+function   0            0          core clock from the macro, ring_clk           gain register
+shift      1            1          scan_clk everywhere, at most 100 MHz          32
+capture    1            0          scan_clk everywhere                           32
+=========  ===========  =========  ============================================  ============
+
+``test_mode`` changes only between test sessions, while scan_clk is stopped
+and ``core_rst_n`` is asserted.  To leave test mode, ``core_rst_n`` must be
+low before ``test_mode`` falls and stay low for at least four core cycles
+after it.  The clock of the macro keeps running, and at each change of
+``test_mode`` the macro can take, for one cycle, a gain word that mixes the
+old and the new value.  A shift leaves pattern bits in every register.  The
+core registers are reset on the way out of test mode, but the ring registers
+keep their pattern bits until a ring reset or until they are written again.
+The shift simulation has no capture pulse, and capture is not timed as a
+mode of its own.
+
+7.2 Chains
+----------
+
+The block has eight chains, seven in the core domain and one in the ring
+domain.  Chain k runs from ``scan_in[k]`` through the top's segment and then
+chain k of slices 0 to 5 to ``scan_out[k]``, with a lockup latch at the end
+of the top's segment and one after each slice, seven a chain and 56 in all.
+The chains are listed in the following table (R13).
+
+=====  ======  ===========  =========  ===========  =======  =========
+Chain  Domain  Top segment  Per slice  Flops        Latches  Output
+=====  ======  ===========  =========  ===========  =======  =========
+0      core    106          979        5,980        7        true
+1      core    107          980        5,987        7        inverted
+2      core    106          980        5,986        7        true
+3      core    107          980        5,987        7        inverted
+4      core    106          980        5,986        7        true
+5      core    107          980        5,987        7        inverted
+6      core    107          980        5,987        7        inverted
+7      ring    109          134        913          7        inverted
+=====  ======  ===========  =========  ===========  =======  =========
+
+The chains hold 42,813 scan flops.  A chain whose output is inverted
+delivers the complement of the bits shifted in.  At 100 MHz the longest
+chain takes 59.87 us to load.  The shift simulation of the routed top of R13
+sent a pattern through every chain while the front-end model changed its
+samples all through the shift, and received every chain's pattern bit for
+bit.
+
+7.3 Gain word in test mode
+--------------------------
+
+The gain register is a scan flop, and during shift and after capture it
+carries pattern bits.  The gain pins of the macro are analog controls.
+While ``test_mode`` is 1 each pin is therefore held at its bit of 32, the
+reset value of the gain word, by one kit gate between the register and the
+pin, as listed in the following table.
+
+========  ========================================  ==================
+Bits      Gate                                      Value in test mode
+========  ========================================  ==================
+5         OR2 of the register bit and test_mode      1
+4 to 0    AND2 of the register bit and the           0
+          inverse of test_mode
+========  ========================================  ==================
+
+In function the gates pass the register.  The gain register is reset at the
+first core edge after ``test_mode`` falls, so the macro sees at most one
+cycle of the register's scan value before 32.  The R13 build predates these
+gates, and no figure of this document includes them.
+
+8. Power
+========
+
+The power of the block at the workload is listed in the following table.
+The workload is the testbench run with all six slices searching (one dwell
+of two windows each), in func mode at TT, with the core clock at 954.6 ps
+and ring_clk at 10 ns, over 193.85 us.  The activity comes from a
+simulation without cell delays, which leaves glitch power out.
+
+======================================  ===========  =====
+Part                                    Power (mW)   Run
+======================================  ===========  =====
+whole block                             388.04       R13
+six slices, 64.35 each                  386.12       R10
+of which the slices' SRAMs, 59.85 each  359.09       R10
+the top's own cells                     1.91         R13
+front-end macro                         not counted  R13
+======================================  ===========  =====
+
+The figure of the block counts each slice with the power of its own run.
+At 0.7 V the 388.04 mW is a supply current of about 554 mA, 92 mA of it in
+each slice.  The energy of the workload is 75.22 uJ (R13).  The views of the
+macro state no power and leave it out of the total.  Every figure of this
+section is an estimate, because the SRAM power comes from views of one
+typical corner.
+
+9. Views
+========
+
+9.1 Files
+---------
+
+``make handoff`` writes the hand-off files into ``build/handoff/``, beside a
+``MANIFEST`` of their SHA-256 checksums, which ``sha256sum -c MANIFEST``
+verifies.  The files are listed in the following table.
+
+=========================================  ====================================================
+File                                       Contents
+=========================================  ====================================================
+``lindyhop_acq.gds``                       block layout with the six slices merged, front-end
+                                           macro and SRAM cells empty
+``lindyhop_acq.lef``                       block abstract (section 2)
+``lindyhop_acq_{ss,tt,ff}.lib``            block timing views, ring, scan and reset arcs
+``lindyhop_acq.v``                         routed top netlist, slices as cells, without fill
+                                           and tap cells
+``lindyhop_acq_{ss,tt,ff}.spef``           top parasitics, slices excluded
+``lindyhop_acq_{func,shift}.sdc``          top constraints of each mode, every value resolved
+``lindyhop_acq_ports_{ss,tt,ff}.txt``      port timing of the routed top against each clock at
+                                           its pin, without clock uncertainty
+``acq_slice.gds``                          slice layout, SRAM cells empty
+``acq_slice.lef``                          slice abstract, M1 to M6 blocked over the slice
+``acq_slice_{ss,tt,ff}.lib``               slice timing views
+``acq_slice.v``                            routed slice netlist, without fill and tap cells
+``acq_slice_{ss,tt,ff}.spef``              slice parasitics
+``acq_slice_{func,shift}.sdc``             slice constraints of each mode, every value resolved
+``interfaces.rst``                         summary of the interface timing across both levels
+``interfaces_{func,shift}_{ss,ff}.rpt``    interface timing of each mode and corner
+``sdc_readback.rpt``                       worst slack under the written and the project's SDC
+``view_timing.rpt``                        Liberty views against the routed levels
+=========================================  ====================================================
+
+The three parasitics files of a level are equal, because the kit has one
+set of extraction rules.  The following figures are interim hand-off.  The
+written SDC files gave the same worst slack as the project's SDC on the
+hand-off netlists at SS in both modes.  Every Liberty arc lies within 10 ps
+or 5% of the routed level that it stands for.  The largest difference is on
+``scan_out[2]`` of the slice, whose clock-to-output in the view is 17.32 ps
+(4.1%) short of the routed slice at SS, because the view leaves out the wire
+from the last buffer to the pin.  The flat timing reads that wire.
+
+9.2 Estimates
+-------------
+
+The SRAMs of the slice are represented by views of one typical corner
+(0.7 V, 25 C), which the SS and FF timing reuse.  The following figures rest
+on them and are estimates:
+
+- the slice's timing at SS and FF through the SRAM pins, and with it the
+  slice's Liberty views and every slack of the sign-off and flat timing that
+  passes an SRAM
+- the power of section 8
+- the IR drop of section 4.2, which takes the SRAM power that the
+  requirements assume
+
+The front-end macro's abstract and timing views were written from the
+requirements (150 x 110 um, M1 to M7 blocked, pins on the east side, samples
+changing after 120 ps and valid by 620 ps, gain setup 620 ps and hold
+30 ps), with the same figures at every corner.  The following figures rest on
+them and are estimates:
+
+- the timing of the front-end pins, where the flat timing of R13 measured
+  +117.5 ps on the gain setup and +24.8 ps on the sample hold at SS
+- every clock insertion measured from ``u_frontend/clk_out``, where the core
+  clock is defined, such as the link_clk figures of section 5.1
+- the macro's power, which the views leave out, and the 0% drop on AVDD and
+  AVSS
+- the keep-out's pin corridors, which follow the abstract's pin positions
+
+The port figures of section 5 run between the block's pins and registers of
+the top or of the slices' ring and scan nodes, and rest on neither model.
+
+10. Open items
+==============
+
+The items that remain open are the following:
+
+- The locked limits set the planned sizes at 50,000 cells for the slice and
+  26,000 for the top, twice the requirements' estimates of 25,000 and
+  13,000.  Against the figure of the requirements, the 39,781 synthesized
+  cells of the slice would exceed the 1.5 times that synthesis may hold.
+  The item stays open until the limit is settled.
+- The testbench's twelve runs take 40 to 47 s together, slightly over the
+  40 s that the sign-off command advises for gate-level runs and mutants.
+- The DRC deck of the sign-off command runs on a sample of windows that it
+  draws, 558 of the 2,788 of the top in R13 and 64 of the 320 of the slice
+  in R12.  The other windows were not checked.
+- The R13 build predates the gain hold gates of section 7.3 and the ECO
+  stage of the layout flow, so the figures of this document come from a
+  layout without them.
