@@ -5,8 +5,9 @@
 """Reads the flat timing report of every mode and corner and fails on a
 negative slack, a group without endpoints, a slice exception that matched
 nothing, and a report that is missing, cut short or unreadable.  In shift
-mode the front-end group must time nothing, since the macro's clock runs
-apart from the scan clock and its gain pins are held."""
+mode the front-end group must time no hold check, since the macro's clock
+runs apart from the scan clock and its gain pins are held; its samples keep
+a setup bound."""
 
 import argparse
 import sys
@@ -18,7 +19,7 @@ GROUPS = ("overall", "frontend", "broadcast", "merge", "scan", "slices")
 CHECKS = ("setup", "hold")
 FIELDS = tuple(f"{check}_{item}" for check in CHECKS for item in ("ps", "failing", "endpoints"))
 OUTCOMES = ("applied", "unmatched", "unsupported", "error")
-UNTIMED = {("shift", "frontend")}
+UNTIMED = {("shift", "frontend", "hold")}
 
 
 # -----------------------------------------------------------------------------
@@ -99,7 +100,7 @@ def read_report(path, mode, corner):
         values = groups[group]
         for check in CHECKS:
             slack = values[f"{check}_ps"]
-            if (mode, group) in UNTIMED:
+            if (mode, group, check) in UNTIMED:
                 if values[f"{check}_endpoints"]:
                     failures.append(f"{name}: group {group} timed {values[f'{check}_endpoints']} {check} "
                                     f"endpoints, where it should time none")

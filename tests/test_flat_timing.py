@@ -28,10 +28,10 @@ def report(mode, corner, groups=GROUPS, changes=None, extra=()):
     lines = [f"flat_timing mode {mode} corner {corner}",
              "exception u_slice0 acq_slice_common.sdc:9 applied",
              "exception u_slice1 acq_slice_common.sdc:9 applied"]
-    # The front-end times nothing in shift mode.
+    # The front-end times no hold check in shift mode.
     defaults = {group: group_line(group) for group in groups}
     if mode == "shift" and "frontend" in defaults:
-        defaults["frontend"] = group_line("frontend", setup="none", hold="none")
+        defaults["frontend"] = group_line("frontend", hold="none", endpoints=5)
     lines += [changes.get(group, defaults[group]) for group in groups]
     lines += list(extra)
     lines.append("end")
@@ -137,8 +137,15 @@ def test_fails_on_empty_folder(tmp_path):
     assert output.count("missing report") == 4
 
 
-def test_fails_on_frontend_timed_in_shift(tmp_path):
+def test_fails_on_frontend_hold_timed_in_shift(tmp_path):
     write_reports(tmp_path, changes={"frontend": group_line("frontend")})
     code, output = run_check(tmp_path)
     assert code == 1
-    assert "FAIL shift/ff: group frontend timed 40 setup endpoints, where it should time none" in output
+    assert "FAIL shift/ff: group frontend timed 40 hold endpoints, where it should time none" in output
+
+
+def test_fails_on_frontend_without_setup_bound_in_shift(tmp_path):
+    write_reports(tmp_path, changes={"frontend": group_line("frontend", setup="none", hold="none")})
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "FAIL shift/ff: group frontend timed no setup endpoint" in output
