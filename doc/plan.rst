@@ -621,25 +621,27 @@ tb/README.rst.
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit 34dd88b, its last change, which gated each FFT
-lane's clock once and advanced the lane by enables.  The layout and
-sign-off runs since then (runs/R04 to R13) changed no RTL file.  A later
-change needs a reason from a report, a review finding or a failing test,
-and names it in its commit.
+The RTL was frozen at commit 34dd88b, which gated each FFT lane's clock once
+and advanced the lane by enables.  The layout and sign-off runs R04 to R13
+changed no RTL file.  One change followed, for review finding F1
+(doc/design_review.rst section 6): commit 52c9b97 holds the front-end's gain
+pins at 32 in test mode through ``rtl/test_hold.sv`` in ``fe_capture``, and
+changes nothing else.  A later change needs a reason from a report, a review
+finding or a failing test, and names it in its commit.
 
 The final counts and areas are listed in the following table.  Synthesis
 counts come from the sign-off command's size and levels checks, which
 leave out the macros; layout counts are the instances of the routed
 netlists without fill and tap cells, the SRAMs, the slices and the
-front-end macro included (runs/R12 and R13).
+front-end macro included (runs/R14).
 
 =============  ===========  ===========  =====================  ===============
 Level          Synthesis    Layout       Outline (um)           Area (um2)
 =============  ===========  ===========  =====================  ===============
-acq_slice      39,781       43,877       core 154.66 x 193.32,  core 29,898,
+acq_slice      39,781       43,929       core 154.66 x 193.32,  core 29,898,
                                          die 155.74 x 194.40    die 30,275
-lindyhop_acq   3,339        4,867        die 676.08 x 403.92    die 273,083
-whole block    241,187      268,123      die 676.08 x 403.92    die 273,083
+lindyhop_acq   3,317        4,740        die 676.08 x 403.92    die 273,083
+whole block    242,003      268,314      die 676.08 x 403.92    die 273,083
 =============  ===========  ===========  =====================  ===============
 
 The slice's core is sized for 52% utilization at the floorplan and has an
@@ -647,6 +649,7 @@ aspect of 1.25; its die adds a 0.54 um margin on every side.  The top's die
 follows from three slice columns, the 170 um west column, 10.15 um channels
 and the 10.80 um spine, with an aspect of 1.674.  These outlines are the
 ones to add to the locked limits.  The layout counts include the scan
-swap, the clock trees, the hold buffers and, at the top, the 56 lockup
-latches and the capture padding.
+swap, the clock trees, the hold buffers, the ECO stage's hold buffers (61
+in the slice, 7 in the top) and, at the top, the 56 lockup latches and the
+capture padding.
 
