@@ -346,7 +346,7 @@ doc/images/$(TOP_TOP).png: $(TOP_DIR)/picture.stamp
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # Picture of the assembled block from its merged GDS.  M2 and M3 show the
-# logic, and the SRAMs and the macro's corner stand out as empty.
+# logic, the SRAMs stand out as empty, and the cell frames mark the slices.
 TOP_GDS_PICTURE := doc/images/$(TOP_TOP)_assembled.png
 
 $(TOP_DIR)/gds_picture.stamp: $(TOP_DIR)/$(TOP_TOP).gds flow/gds_picture.py FORCE

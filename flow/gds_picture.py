@@ -23,7 +23,6 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    view.set_config("cell-box-visible", "false")
     index = view.load_layout(args.gds, True)
     view.load_layer_props(args.layers)
     view.max_hier()
