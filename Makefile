@@ -354,8 +354,8 @@ $(TOP_DIR)/gds_picture.stamp: $(TOP_DIR)/$(TOP_TOP).gds flow/gds_picture.py FORC
 
 $(TOP_GDS_PICTURE): $(TOP_DIR)/gds_picture.stamp
 	@mkdir -p $(dir $@)
-	$(PYTHON_EXE) flow/gds_picture.py --gds $(TOP_DIR)/$(TOP_TOP).gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	    --width 640 --show M2 --show M3 --show BOUNDARY --show Die --out $@ > $(TOP_DIR)/gds_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_picture.py --gds $(TOP_DIR)/$(TOP_TOP).gds --width 640 \
+	    --layer M2=20/0:#7090ff --layer M3=30/0:#40b040 --layer M4=40/0:#e05050 --out $@ > $(TOP_DIR)/gds_picture.log 2>&1
 
 .PHONY: top-gds-picture
 top-gds-picture: $(TOP_GDS_PICTURE)
