@@ -289,9 +289,11 @@ RTL was written.  The findings are listed in the following table.
        ``test_mode`` (doc/plan.rst section 8, doc/interface.rst section 2).
      - The routed top's shift check asserts that the gain taken at every
        macro edge reads 32 with no change (checks/scan_shift.py); on the
-       routed netlist before the change it failed with 6,056 changes.
-       ``test=test_mode`` checks the pins in test mode at RTL.  Flat timing
-       of the gain path at SS and FF.
+       routed netlist before the change it failed with 6,056 changes; in
+       R14 it read 100000 at all 65,398 edges with 0 changes.  The
+       test-mode part of the ``agc`` run checks the pins at RTL.  Flat
+       timing of the front-end group in R14: func +96.0 ps setup and
+       +21.2 ps hold at SS, +196.6 and +48.7 ps at FF, no violation.
    * - F2
      - Shift mode named ``clk_scan`` at ``u_frontend/clk_out``, where the
        hardware has the macro's free-running clock.
@@ -300,7 +302,9 @@ RTL was written.  The findings are listed in the following table.
        asynchronous to ``clk_scan``.  The gain pins are constant there, and
        the samples' hold exception gives way to the clock groups.
      - Sign-off timing and crossings in shift mode accept the clock, listed
-       under ``[[timing.clock]]`` of the top's configuration.
+       under ``[[timing.clock]]`` of the top's configuration (R14, SIGNOFF
+       PASS).  Flat timing in shift mode keeps the samples' setup bound
+       (+227.5 ps at SS in R14) and times no hold there.
    * - F3
      - Neither level had an ECO stage: the last repair ran at global route
        and the routed database was taken as final.
@@ -309,7 +313,10 @@ RTL was written.  The findings are listed in the following table.
        routing and the final stage: repair at SS and FF on extracted
        parasitics, incremental routing of the touched nets, and ``eco.rpt``
        with every change.
-     - ``eco.rpt`` of each level in the release run.
+     - ``eco.rpt`` of each level in R14: the slice added 61 BUFx2 and
+       rerouted 122 nets (FF hold 10.1 to 12.0 ps), the top added 7 and
+       resized 1, rerouted 16 nets (FF hold 12.9 to 15.1 ps); 0 router
+       violations at both levels.
    * - F4
      - Surviving mutants had no test that could see them: a dwell count of
        9 or more (search_ctrl.sv:187), a ring reset within one core cycle
@@ -329,4 +336,5 @@ RTL was written.  The findings are listed in the following table.
      - Minor
      - The README opens with the assembled block drawn from its merged GDS
        (``make top-gds-picture``); the slice's picture stays in doc/images.
-     - The picture of the release build.
+     - doc/images/lindyhop_acq_assembled.png, drawn from R14's merged
+       GDS.
