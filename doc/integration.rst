@@ -16,14 +16,17 @@ Lindyhop-ACQ is handed to chip integration as the hardened block
 clock.  The block reports to the tracking manager on its east edge, and takes
 the time mark, the register ring, the resets and the test controls on its
 north edge.  The core supply enters only at M9 bump pins.  Both levels ended
-SIGNOFF PASS in their whole sign-off runs, the slice in R12 on the files of
-R10 and the top in R13.
+SIGNOFF PASS under the release bars in run R14, release 1.0, from a fresh
+clone of commit 0811f67.
 
 Every figure below names the run that made it, in the text or in a Run
-column.  A figure marked *interim flat* was made by ``make flat-reports``
-on the R13 build, and one marked *interim hand-off* by ``make handoff`` on
-the same build.  Neither of these was a recorded run.  Times are in ps at the
-block's pins and distances in um from the block's southwest corner.
+column.  The flat interface figures come from the ``flat-reports`` step of
+R14, and the hand-off figures from ``make handoff`` on the R14 build, after
+its sign-off.  Outline, pin and floorplan figures marked R13 were read on
+the R13 build; R14's floorplan check gave the same outline, channels and
+keep-out, and its pin and bump positions were not read again.  Times
+are in ps at the block's pins and distances in um from the block's
+southwest corner.
 
 2. Outline and pins
 ===================
@@ -84,8 +87,9 @@ east edge.  A keep-out of 10 um surrounds it inside the block.  The region
 from (0, 0) to (170, 130) holds no standard cell, no VDD or VSS shape and no
 net other than the twelve interface nets of the macro, which leave through M4
 corridors in the east strip of the keep-out to the capture registers just
-outside it.  The floorplan check of the R13 build found no
-cell, no supply shape and no foreign net in the keep-out.
+outside it.  The floorplan check of the R14 build found no
+cell, no supply shape and no foreign net among 190,053 signal shapes in the
+keep-out.
 
 The macro's analog supply and ground come only from four dedicated bumps.
 Their M9 pins are 16 x 16 um pads of the macro itself, brought out as pins of
@@ -147,10 +151,10 @@ of the chip is not included.  The figures are listed in the following table.
 =======  ===================================  ======================  ======================
 Rail     Top, limit 2.5%                      Slice, limit 0.5%       Total, limit 3%
 =======  ===================================  ======================  ======================
-VDD      1.184%, 8.29 mV at u_slice5 (R13)    0.335%, 2.34 mV (R10)   1.519%, 10.63 mV (R13)
-VSS      2.144%, 15.01 mV at u_slice4 (R13)   0.360%, 2.52 mV (R10)   2.504%, 17.53 mV (R13)
-AVDD     0% (R13)                             none                    0% (R13)
-AVSS     0% (R13)                             none                    0% (R13)
+VDD      1.184%, 8.29 mV at u_slice5 (R14)    0.335%, 2.34 mV (R14)   1.519%, 10.63 mV (R14)
+VSS      2.144%, 15.01 mV at u_slice4 (R14)   0.360%, 2.52 mV (R14)   2.504%, 17.53 mV (R14)
+AVDD     0% (R14)                             none                    0% (R14)
+AVSS     0% (R14)                             none                    0% (R14)
 =======  ===================================  ======================  ======================
 
 ``make ir-total`` adds the worst drop inside a slice to the top's drop at
@@ -183,8 +187,8 @@ The core clock is no port of the block.  A neighbour on the link or the time
 mark times its transfers from link_clk or mark_clk at the pin of the block.
 Both clocks leave at the mean arrival of the core clock at the registers,
 against which the budgets of the link and the time mark are set.  In the flat
-timing at SS, link_clk reaches its pin 424.29 ps (early) to 479.09 ps (late)
-after the edge at ``clk_out``, and 260.48 to 294.05 ps at FF (interim flat).
+timing at SS, link_clk reaches its pin 426.82 ps (early) to 480.64 ps (late)
+after the edge at ``clk_out``, and 257.71 to 290.14 ps at FF (R14).
 The core, ring and scan clocks are asynchronous, and no path between them is
 timed at the ports.  In shift mode the muxes at the tree roots select
 scan_clk, which link_clk and mark_clk then carry, while the clock of the macro
@@ -204,12 +208,12 @@ levels is listed in the following table (65 ports, func mode).
 ===================================  ==============  ========  ========  ===============
 Figure                               Limit           SS        FF        Run
 ===================================  ==============  ========  ========  ===============
-valid after the link_clk edge        at most 544.6   490.20    286.07    interim flat
-changes after the link_clk edge      at least 10     138.29    72.11     interim flat
-setup margin                                         54.40     258.53    interim flat
-hold margin                                          128.29    62.11     interim flat
-setup slack, mean arrival (SDC)                      72.25     275.15    interim flat
-hold slack, mean arrival (SDC)                       80.05     26.47     interim flat
+valid after the link_clk edge        at most 544.6   444.72    271.79    R14
+changes after the link_clk edge      at least 10     144.98    75.33     R14
+setup margin                                         99.88     272.81    R14
+hold margin                                          134.98    65.33     R14
+setup slack, mean arrival (SDC)                      118.79    293.00    R14
+hold slack, mean arrival (SDC)                       78.76     23.10     R14
 ===================================  ==============  ========  ========  ===============
 
 For an input, the neighbour may take its budget after the forwarded edge
@@ -222,19 +226,19 @@ that long before the edge.
 =========================  =========  ========  =======  ========  ========  ============
 Figure                     Port       Clock     Limit    SS        FF        Run
 =========================  =========  ========  =======  ========  ========  ============
-setup needed at the pin    trk_ready  link_clk  574.6    227.99    121.31    interim flat
-hold needed at the pin     trk_ready  link_clk  0        -112.46   -40.98    interim flat
-setup margin               trk_ready  link_clk           346.61    453.29    interim flat
-hold margin                trk_ready  link_clk           112.46    40.98     interim flat
-setup needed at the pin    tmark      mark_clk  474.6    230.87    130.64    interim flat
-hold needed at the pin     tmark      mark_clk  0        -86.28    -41.16    interim flat
-setup margin               tmark      mark_clk           243.73    343.96    interim flat
-hold margin                tmark      mark_clk           86.28     41.16     interim flat
+setup needed at the pin    trk_ready  link_clk  574.6    245.01    130.69    R14
+hold needed at the pin     trk_ready  link_clk  0        -128.08   -48.09    R14
+setup margin               trk_ready  link_clk           329.59    443.91    R14
+hold margin                trk_ready  link_clk           128.08    48.09     R14
+setup needed at the pin    tmark      mark_clk  474.6    255.28    144.23    R14
+hold needed at the pin     tmark      mark_clk  0        -92.10    -43.13    R14
+setup margin               tmark      mark_clk           219.32    330.37    R14
+hold margin                tmark      mark_clk           92.10     43.13     R14
 =========================  =========  ========  =======  ========  ========  ============
 
 Against the mean arrival, as the SDC sets the budgets, ``trk_ready`` has
-270.88 ps of setup slack and 84.20 ps of hold slack at SS, and ``tmark``
-188.69 and 54.05 ps (interim flat).  In shift mode the link and the time
+246.75 ps of setup slack and 107.97 ps of hold slack at SS, and ``tmark``
+151.82 and 91.49 ps (R14).  In shift mode the link and the time
 mark are idle and keep only a bound of 5.5 ns without a hold check.  The
 Liberty views of the block carry no arc of these ports against link_clk or
 mark_clk.  The chip times them from the figures above or from the netlists,
@@ -251,29 +255,30 @@ reach a register.  The inputs therefore need a long hold after the clock
 edge at the pin.  The
 figures against each clock at its own pin are listed in the following table,
 with derates and reconvergence credit but without clock uncertainty
-(interim hand-off).  ``scan_out`` changes after the falling edge of
+(R14 hand-off, ``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of
+each group).  ``scan_out`` changes after the falling edge of
 scan_clk.
 
 =====================================  ==========  ==========  ========  ========  ========
 Figure                                 Clock       SS          TT        FF        Ports
 =====================================  ==========  ==========  ========  ========  ========
-setup needed at the pin                ring_clk    113.04      36.69     0.02      ring_in
-hold needed at the pin                 ring_clk    281.78      226.53    193.72    ring_in
-valid after the edge                   ring_clk    1104.28     782.24    602.24    ring_out
-changes after the edge                 ring_clk    788.59      566.24    438.23    ring_out
-setup needed at the pin                scan_clk    98.39       24.49     -4.62     scan_in
-hold needed at the pin                 scan_clk    463.72      354.83    299.37    scan_in
-setup needed at the pin                scan_clk    1104.86     679.35    466.42    scan_en
-hold needed at the pin                 scan_clk    384.85      301.63    251.83    scan_en
-valid after the falling edge           scan_clk    1042.15     772.41    621.00    scan_out
-changes after the falling edge         scan_clk    857.14      638.45    513.78    scan_out
+setup needed at the pin                ring_clk    75.19       18.82     -9.05     ring_in
+hold needed at the pin                 ring_clk    318.95      249.94    210.92    ring_in
+valid after the edge                   ring_clk    1139.47     801.83    609.67    ring_out
+changes after the edge                 ring_clk    829.84      595.02    457.92    ring_out
+setup needed at the pin                scan_clk    148.61      46.92     -0.21     scan_in
+hold needed at the pin                 scan_clk    488.33      370.07    305.98    scan_in
+setup needed at the pin                scan_clk    831.58      503.25    342.62    scan_en
+hold needed at the pin                 scan_clk    440.67      336.91    278.35    scan_en
+valid after the falling edge           scan_clk    1055.27     779.77    627.30    scan_out
+changes after the falling edge         scan_clk    873.96      652.00    524.85    scan_out
 =====================================  ==========  ==========  ========  ========  ========
 
 In the ring rows, ring_in stands for ``ring_in_data`` and ``ring_in_valid``
 and ring_out for ``ring_out_data`` and ``ring_out_valid``.  Against the
-budgets, the flat timing at SS leaves 4,783.06 ps of setup slack on the ring
-inputs and 4,865.80 ps on the ring outputs in func mode, and 4,588.78 ps on
-``scan_in`` and 74.27 ps on ``scan_out`` in shift mode (interim flat).
+budgets, the flat timing at SS leaves 4,820.81 ps of setup slack on the ring
+inputs and 4,831.21 ps on the ring outputs in func mode, and 4,571.42 ps on
+``scan_in`` and 69.94 ps on ``scan_out`` in shift mode (R14).
 
 6. Resets
 =========
@@ -345,7 +350,7 @@ The block has eight chains, seven in the core domain and one in the ring
 domain.  Chain k runs from ``scan_in[k]`` through the top's segment and then
 chain k of slices 0 to 5 to ``scan_out[k]``, with a lockup latch at the end
 of the top's segment and one after each slice, seven a chain and 56 in all.
-The chains are listed in the following table (R13).
+The chains are listed in the following table (R14).
 
 =====  ======  ===========  =========  ===========  =======  =========
 Chain  Domain  Top segment  Per slice  Flops        Latches  Output
@@ -362,10 +367,11 @@ Chain  Domain  Top segment  Per slice  Flops        Latches  Output
 
 The chains hold 42,813 scan flops.  A chain whose output is inverted
 delivers the complement of the bits shifted in.  At 100 MHz the longest
-chain takes 59.87 us to load.  The shift simulation of the routed top of R13
+chain takes 59.87 us to load.  The shift simulation of the routed top of R14
 sent a pattern through every chain while the front-end model changed its
 samples all through the shift, and received every chain's pattern bit for
-bit.
+bit, while the gain taken at each of the macro's 65,398 edges read 100000
+(32) with no change.
 
 7.3 Gain word in test mode
 --------------------------
@@ -386,8 +392,9 @@ Bits      Gate                                      Value in test mode
 
 In function the gates pass the register.  The gain register is reset at the
 first core edge after ``test_mode`` falls, so the macro sees at most one
-cycle of the register's scan value before 32.  The R13 build predates these
-gates, and no figure of this document includes them.
+cycle of the register's scan value before 32.  The R14 build holds these
+gates; the gain path's flat timing in R14 leaves +96.04 ps of setup and
++123.85 ps of hold at SS, and +196.62 and +48.72 ps at FF, in func mode.
 
 8. Power
 ========
@@ -401,16 +408,16 @@ simulation without cell delays, which leaves glitch power out.
 ======================================  ===========  =====
 Part                                    Power (mW)   Run
 ======================================  ===========  =====
-whole block                             388.04       R13
-six slices, 64.35 each                  386.12       R10
-of which the slices' SRAMs, 59.85 each  359.09       R10
-the top's own cells                     1.91         R13
-front-end macro                         not counted  R13
+whole block                             388.03       R14
+six slices, 64.36 each                  386.13       R14
+of which the slices' SRAMs, 59.85 each  359.09       R14
+the top's own cells                     1.90         R14
+front-end macro                         not counted  R14
 ======================================  ===========  =====
 
 The figure of the block counts each slice with the power of its own run.
-At 0.7 V the 388.04 mW is a supply current of about 554 mA, 92 mA of it in
-each slice.  The energy of the workload is 75.22 uJ (R13).  The views of the
+At 0.7 V the 388.03 mW is a supply current of about 554 mA, 92 mA of it in
+each slice.  The energy of the workload is 75.22 uJ (R14).  The views of the
 macro state no power and leave it out of the total.  Every figure of this
 section is an estimate, because the SRAM power comes from views of one
 typical corner.
@@ -451,13 +458,16 @@ File                                       Contents
 =========================================  ====================================================
 
 The three parasitics files of a level are equal, because the kit has one
-set of extraction rules.  The following figures are interim hand-off.  The
-written SDC files gave the same worst slack as the project's SDC on the
-hand-off netlists at SS in both modes.  Every Liberty arc lies within 10 ps
-or 5% of the routed level that it stands for.  The largest difference is on
-``scan_out[2]`` of the slice, whose clock-to-output in the view is 17.32 ps
-(4.1%) short of the routed slice at SS, because the view leaves out the wire
-from the last buffer to the pin.  The flat timing reads that wire.
+set of extraction rules.  The following figures come from ``make handoff``
+on the R14 build.  The written SDC files gave the same worst slack as the
+project's SDC on the hand-off netlists at SS in both modes
+(``sdc_readback.rpt``).  Every Liberty arc lies within 10 ps or 5% of the
+routed level that it stands for (``view_timing.rpt``, 0 faults).  The
+largest difference is on ``scan_out[2]`` of the slice, whose clock-to-output
+in the view is 17.31 ps (4.1%) short of the routed slice at SS, because the
+view leaves out the wire from the last buffer to the pin; at the top it is
+``ring_out_data[0]``, 10.64 ps (0.8%) short at SS.  The flat timing reads
+those wires.  ``sha256sum -c MANIFEST`` passed on all 32 files.
 
 9.2 Estimates
 -------------
@@ -479,8 +489,8 @@ changing after 120 ps and valid by 620 ps, gain setup 620 ps and hold
 30 ps), with the same figures at every corner.  The following figures rest on
 them and are estimates:
 
-- the timing of the front-end pins, where the flat timing of R13 measured
-  +117.5 ps on the gain setup and +24.8 ps on the sample hold at SS
+- the timing of the front-end pins, where the flat timing of R14 measured
+  +96.0 ps on the gain setup and +21.2 ps on the sample hold at SS
 - every clock insertion measured from ``u_frontend/clk_out``, where the core
   clock is defined, such as the link_clk figures of section 5.1
 - the macro's power, which the views leave out, and the 0% drop on AVDD and
@@ -495,16 +505,13 @@ the top or of the slices' ring and scan nodes, and rest on neither model.
 
 The items that remain open are the following:
 
-- The locked limits set the planned sizes at 50,000 cells for the slice and
-  26,000 for the top, twice the requirements' estimates of 25,000 and
-  13,000.  Against the figure of the requirements, the 39,781 synthesized
-  cells of the slice would exceed the 1.5 times that synthesis may hold.
-  The item stays open until the limit is settled.
-- The testbench's twelve runs take 40 to 47 s together, slightly over the
-  40 s that the sign-off command advises for gate-level runs and mutants.
+- The testbench's twelve runs took 54 s together at each level in R14,
+  over the 40 s that the sign-off command advises for gate-level runs and
+  mutants.
 - The DRC deck of the sign-off command runs on a sample of windows that it
-  draws, 558 of the 2,788 of the top in R13 and 64 of the 320 of the slice
-  in R12.  The other windows were not checked.
-- The R13 build predates the gain hold gates of section 7.3 and the ECO
-  stage of the layout flow, so the figures of this document come from a
-  layout without them.
+  draws, 558 of the 2,788 of the top and 64 of the 320 of the slice in R14.
+  The other windows were not checked.
+- The block's Liberty views carry no arc of the link and time-mark ports
+  against link_clk and mark_clk (section 5.2); the port tables and the
+  flat figures of section 5 stand in for them.
+- The SRAM and front-end views are estimates (section 9.2).
