@@ -138,3 +138,17 @@ there.  The total drop (``make ir-total``):
 
 The merged GDS of this build gave doc/images/lindyhop_acq_assembled.png
 (``make top-gds-picture``).
+
+Hand-off
+========
+
+``make handoff`` on the R14 build, after its sign-off, wrote the 32 files of
+``build/handoff/`` and their ``MANIFEST``, which ``sha256sum -c MANIFEST``
+passed.  ``view_timing.rpt`` found 0 faults against 10 ps or 5%: the
+largest difference is the slice's ``scan_out[2]``, whose clock-to-output in
+the SS view is 17.31 ps short of the routed slice, and at the top
+``ring_out_data[0]``, 10.64 ps short at SS; 184 arcs against link_clk and
+mark_clk are not in the block's views.  ``sdc_readback.rpt`` gave the same
+worst slack under the written and the project's SDC at SS in both modes at
+both levels (slice func +35.52 ps setup, top func +43.65 ps setup, on the
+hand-off netlists and SPEF).
