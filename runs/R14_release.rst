@@ -29,7 +29,14 @@ flows and the shift-mode clock of the macro.  The run started at
 
 Both sign-off runs applied the release bars, under which every recorded
 figure must lie within 2% of runs/signoff.csv, and both met the die-area
-goals of the locked limits.
+goals of the locked limits.  runs/signoff.csv was recorded by ``--record``
+runs on an earlier build of the same files, and R14 gave the same values
+(slice setup 0.035607 ns, hold 0.011413 ns, 39,781 synthesized cells; top
+setup 0.049457 ns, hold 0.008428 ns, 3,317 cells; the top's power 388.03
+against 388.036 mW, which the earlier record took from R13's whole-block
+run).  With the thread count pinned, the flow and the sign-off command
+repeated these figures exactly; the run-to-run noise seen is zero, and the
+release bars allow 2%.
 
 Slice
 =====
