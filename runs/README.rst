@@ -30,4 +30,5 @@ R11    fcf8c44  lindyhop    final, flat        +19.8     0        +10.1   0     
 R12    a317a48  both        whole sign-off     +37.2     0        +2.6    0         0      273,083 die
 R13    64dd84e  lindyhop    whole sign-off     +33.7     0        +10.2   0         0      273,083 die
 R14    0811f67  both        release sign-off   +35.6     0        +8.4    0         0      273,083 die
+R15    8142c0e  acq_slice   power (sign-off)   -         -        -       -         -      30,275 die
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
