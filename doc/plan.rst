@@ -559,7 +559,70 @@ crossing.  These paths are bounded to one core period with
 
 The fake SRAMs need 50 ps of input hold at every corner.  Their clock pins
 hang on the slice tree about 50 ps ahead of the registers that drive them,
-so the hold is met by skew instead of by thousands of delay buffers.
+so the hold is met by skew instead of by thousands of delay buffers.  Each
+SRAM's branch is one clock buffer at its clock pin, or the RAM's clock gate
+and then that buffer (section 7.6), and the branch's input is tapped from the
+tree net whose arrival gives the pin the nearest lead to 50 ps, the gate's
+delay included.
+
+7.6 SRAM clock gates
+--------------------
+
+The eight single-port RAMs of a slice, the three 256x64 of the corner turn
+and the 256x128 of each lane, are accessed in few cycles.  Over the
+workload run their chip enables are high in 0.38% of the cycles for each
+power RAM, and in 1.26%, 1.26% and 0.63% for the three corner-turn RAMs
+(runs/R15).  Their views give each clock edge the same energy whether the
+RAM is enabled or not, so in release 1.0 about 22.5 mW of a slice's 64.36 mW
+at TT (runs/R14) were clock edges at idle RAMs.  Each of these RAMs
+therefore takes its clock through a clock gate of its own:
+
+- The gate is an ICG cell behind the ``clock_gate`` wrapper, as the lanes'
+  gates are, instantiated in the RAM wrappers ``rtl/ram_sp_256x64.sv`` and
+  ``rtl/ram_sp_256x128.sv``.  Its enable is the RAM's chip enable of the
+  cycle, the same signal that reaches the RAM's ``ce_in``, and its test
+  enable is ``test_mode``, which reaches the corner turn through a port of
+  its own.
+- The RAM's access, address and data are those of release 1.0, cycle for
+  cycle.  A cycle with the chip enable high gives the RAM its clock edge as
+  before; a cycle without it gives none, where the RAM did nothing at that
+  edge in 1.0.  The read data holds its last read word either way, since
+  the RAM changes ``rd_out`` only on a read.
+- The gate's latch is open while the clock is low and holds the enable
+  through the high phase.  The enable must therefore settle before the
+  rising edge at the gate's clock pin, as ``ce_in`` had to at the RAM's pin:
+  the clock-gating setup check of the gate, timed at SS with OCV and
+  uncertainty like any register input.  The gate's clock pin leads the
+  registers by the RAM's lead, the RAM's clock buffer and the gate itself,
+  about 125 ps at SS, and the gate asks about 60 ps of setup, so an enable
+  path has about 740 ps of the 954.6 ps period, some 90 ps less than the
+  same path had to ``ce_in`` in 1.0.  The corner turn's enables are its
+  write and fetch selects, a few gates from registers; a lane's is its
+  advance flag and slot flags, a 13-bit count compare of about 300 ps.  The
+  layout's slack on these paths is in runs/R16.  A reset or any other input
+  that changes the enable while the clock is high acts at the next edge
+  only, so no clock pulse at a RAM is cut short.
+- In ``test_mode`` the gates pass every edge, so in shift and capture the
+  RAMs see the scan clock as in release 1.0.
+- Each gate stands at its RAM's clock pin, ahead of the RAM's clock buffer
+  (section 7.5).  The slice's clock tree script takes the gate's clock pin
+  off the tree before the tree is built and taps it afterwards, as it does
+  with an ungated RAM's buffer, so the RAM's clock pin keeps its lead of
+  about 50 ps and the RAMs' read and write paths keep the margins that they
+  had in 1.0.
+- The 64x64 accumulator RAM is read and written in every cycle of the
+  correlator, so a gate would save nothing there; it stays on the free
+  clock.
+
+Without the idle edges a slice should draw about 42 mW at TT on the
+workload and the block about 253 mW (runs/R17 gives the sign-off figures).
+These figures, like every SRAM power figure of the block, are estimates:
+they rest on the fake SRAM views, which charge the same energy to every
+clock edge, and on the assumed SRAM power of the requirements, which the
+sign-off configuration adds to each instance whatever its activity.  A real
+macro's energy for an edge without an access is not known here.  Nothing
+seen at the ports or registers changes, so doc/interface.rst is unchanged;
+the power figures of doc/integration.rst section 8 change with the layout.
 
 8. Scan and test
 ================
@@ -628,6 +691,13 @@ changed no RTL file.  One change followed, for review finding F1
 pins at 32 in test mode through ``rtl/test_hold.sv`` in ``fe_capture``, and
 changes nothing else.  A later change needs a reason from a report, a review
 finding or a failing test, and names it in its commit.
+
+Release 1.1 made one such change, for the slice's power report of R14 (22.5
+mW of its 64.36 mW were clock edges at idle RAMs, section 7.6): each
+single-port RAM wrapper gained a clock gate on the RAM's chip enable, with
+``test_mode`` as its test enable, and the corner turn a ``test_mode`` port.
+The RAMs' access, address and data, and every port and register, are as
+in 1.0.  The slice's outline is kept as 1.0's (flow/slice/settings.tcl).
 
 The final counts and areas are listed in the following table.  Synthesis
 counts come from the sign-off command's size and levels checks, which
