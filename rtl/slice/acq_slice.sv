@@ -221,6 +221,7 @@ module acq_slice #(
   ) u_corner_turn (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .search_start  (arm),
     .dump_valid    (dump_valid),
     .dump_word     (dump_word),

@@ -7,6 +7,7 @@ module corner_turn #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        search_start,
   input  logic        dump_valid,
   input  logic [4:0]  dump_word,
@@ -139,12 +140,13 @@ module corner_turn #(
     assign ram_addr  = ram_write ? {write_row, dump_word} : {read_row, read_cell[6:2]};
 
     ram_sp_256x64 u_ram (
-      .clk        (clk),
-      .enable     (ram_write || ram_read),
-      .write      (ram_write),
-      .addr       (ram_addr),
-      .write_data (dump_data),
-      .read_data  (read_data[ram])
+      .clk         (clk),
+      .test_enable (test_mode),
+      .enable      (ram_write || ram_read),
+      .write       (ram_write),
+      .addr        (ram_addr),
+      .write_data  (dump_data),
+      .read_data   (read_data[ram])
     );
   end
 

@@ -314,12 +314,13 @@ module hyp_lane #(
   assign ram_addr = write_slot ? {pw_cell, pw_half} : word_number[7:0];
 
   ram_sp_256x128 u_power_ram (
-    .clk        (clk),
-    .enable     (advance && (ram_read || write_slot)),
-    .write      (write_slot),
-    .addr       (ram_addr),
-    .write_data (pw_data),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (test_mode),
+    .enable      (advance && (ram_read || write_slot)),
+    .write       (write_slot),
+    .addr        (ram_addr),
+    .write_data  (pw_data),
+    .read_data   (read_data)
   );
 
   // ---------------------------------------------------------------------
