@@ -190,6 +190,16 @@ $(SLICE_LEF): $(SLICE_DIR)/views.stamp
 $(SLICE_DIR)/$(SLICE_TOP)_%.lib: $(SLICE_DIR)/views.stamp
 	SLICE_CORNERS=$* $(SLICE_STAGE) flow/slice/timing_view.tcl > $(SLICE_DIR)/timing_view_$*.log 2>&1
 
+# SRAM read, write and clock-gate enable slacks of the final slice, setup at
+# SS and hold at FF, each corner in a session of its own
+
+.PHONY: slice-sram-paths
+slice-sram-paths: $(SLICE_DIR)/sram_paths_ss.rpt $(SLICE_DIR)/sram_paths_ff.rpt
+
+$(SLICE_DIR)/sram_paths_%.rpt: $(SLICE_DIR)/final.odb flow/slice/sram_paths.tcl constraints/acq_slice_func.sdc $(SLICE_SDCS) $(SLICE_FLOW)
+	SLICE_CORNERS=$* SLICE_FUNC_SDC=constraints/acq_slice_func.sdc SRAM_PATHS_REPORT=$@ \
+	    $(SLICE_STAGE) flow/slice/sram_paths.tcl > $(SLICE_DIR)/sram_paths_$*.log 2>&1
+
 # ============================================================================
 # Top level
 # ============================================================================

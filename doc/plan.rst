@@ -561,7 +561,7 @@ The fake SRAMs need 50 ps of input hold at every corner.  Their clock pins
 hang on the slice tree about 50 ps ahead of the registers that drive them,
 so the hold is met by skew instead of by thousands of delay buffers.  Each
 SRAM's branch is one clock buffer at its clock pin, or the RAM's clock gate
-and then that buffer (section 7.6), and the branch's input is tapped from the
+in the buffer's place (section 7.6), and the branch's input is tapped from the
 tree net whose arrival gives the pin the nearest lead to 50 ps, the gate's
 delay included.
 
@@ -593,10 +593,10 @@ therefore takes its clock through a clock gate of its own:
   rising edge at the gate's clock pin, as ``ce_in`` had to at the RAM's pin:
   the clock-gating setup check of the gate, timed at SS with OCV and
   uncertainty like any register input.  The gate's clock pin leads the
-  registers by the RAM's lead, the RAM's clock buffer and the gate itself,
-  about 125 ps at SS, and the gate asks about 60 ps of setup, so an enable
-  path has about 740 ps of the 954.6 ps period, some 90 ps less than the
-  same path had to ``ce_in`` in 1.0.  The corner turn's enables are its
+  registers by the RAM's lead and the gate's own delay, about 75 ps at SS,
+  and the gate asks about 60 ps of setup, so an enable path has about 790
+  ps of the 954.6 ps period, some 40 ps less than the same path had to
+  ``ce_in`` in 1.0.  The corner turn's enables are its
   write and fetch selects, a few gates from registers; a lane's is its
   advance flag and slot flags, a 13-bit count compare of about 300 ps.  The
   layout's slack on these paths is in runs/R16.  A reset or any other input
@@ -604,8 +604,10 @@ therefore takes its clock through a clock gate of its own:
   only, so no clock pulse at a RAM is cut short.
 - In ``test_mode`` the gates pass every edge, so in shift and capture the
   RAMs see the scan clock as in release 1.0.
-- Each gate stands at its RAM's clock pin, ahead of the RAM's clock buffer
-  (section 7.5).  The slice's clock tree script takes the gate's clock pin
+- Each gate stands at its RAM's clock pin in the place of the RAM's clock
+  buffer (section 7.5), and the clock tree script gives it the drive of an
+  ICGx4, which drives the pin as the buffer did, so that a gated branch is
+  no longer than an ungated one.  The script takes the gate's clock pin
   off the tree before the tree is built and taps it afterwards, as it does
   with an ungated RAM's buffer, so the RAM's clock pin keeps its lead of
   about 50 ps and the RAMs' read and write paths keep the margins that they

@@ -26,18 +26,37 @@ set_wire_rc -clock -layer $clock_wire_layer
 # SRAM clock pins off the tree
 # ============================================================================
 
-# The SRAMs need 50 ps of hold on every input.  Their clock pins are taken
-# off the net before the tree is built and hung on the register tree
+# The SRAMs need 50 ps of hold on every input.  Their clock branches are
+# taken off the net before the tree is built and hung on the register tree
 # afterwards, at a point that runs ahead of the registers that drive them.
+# A RAM behind a clock gate keeps its pin on the gate's output, and the
+# gate's clock pin is what is taken off and hung.
+proc clock_gate_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            lappend sram_clock_pins [list $inst $iterm [$iterm getNet]]
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+            continue
+        }
+        set gate [clock_gate_driver [$iterm getNet]]
+        if {$gate eq "NULL"} {
+            lappend sram_clock_pins [list $inst $iterm [$iterm getNet] NULL]
             $iterm disconnect
+        } else {
+            set gate_clock [$gate findITerm CLK]
+            lappend sram_clock_pins [list $inst $iterm [$gate_clock getNet] $gate]
+            $gate_clock disconnect
         }
     }
 }
@@ -162,10 +181,13 @@ puts [format "Ring tree delayed by %d buffers, %.1f ps from the core tree's mean
 # ============================================================================
 
 # Each SRAM gets a buffer of its own at its clock pin, so that the heavy
-# pin does not slow the branch that it is hung on.  The buffer's input is
-# tried on each tree net within reach, and stays on the one whose measured
-# lead comes nearest the target, wire priced in.  A second sweep settles
-# the SRAMs whose registers the later taps have moved.
+# pin does not slow the branch that it is hung on.  A gated RAM's clock gate
+# takes the buffer's place: it is moved to the pin and given the drive of a
+# clock buffer, so that the branch is no longer than an ungated one.  The
+# branch's input (the buffer's, or the gate's clock pin) is tried on each
+# tree net within reach, and stays on the one whose measured lead comes
+# nearest the target, wire and gate priced in.  A second sweep settles the
+# SRAMs whose registers the later taps have moved.
 proc tap_candidates {nets x y} {
     global dbu sram_tap_reach
     set found {}
@@ -192,15 +214,24 @@ proc sram_lead {sram clock_pin} {
 }
 
 set buffer_cell $sram_clock_buffer$cell_tag
+set gate_master [[ord::get_db] findMaster $sram_clock_gate$cell_tag]
+if {$gate_master eq "NULL"} {
+    error "no master $sram_clock_gate$cell_tag"
+}
 set srams {}
+set gates 0
 set index 0
 foreach sram [lsort -unique [lmap entry $sram_clock_pins {lindex $entry 0}]] {
     set pins {}
+    set gate NULL
     foreach entry $sram_clock_pins {
-        lassign $entry owner iterm net
+        lassign $entry owner iterm net entry_gate
         if {$owner eq $sram} {
             lappend pins $iterm
             set port_net $net
+            if {$entry_gate ne "NULL"} {
+                set gate $entry_gate
+            }
         }
     }
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
@@ -208,25 +239,46 @@ foreach sram [lsort -unique [lmap entry $sram_clock_pins {lindex $entry 0}]] {
 
     set load_pins {}
     foreach iterm $pins {
-        $iterm connect [lindex $candidates 0 0]
+        if {$gate eq "NULL"} {
+            $iterm connect [lindex $candidates 0 0]
+        }
         lappend load_pins [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
     }
-    insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
-        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-        -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
-    incr index
-    set buffer_input [[[net_driver [[lindex $pins 0] getNet]] getInst] findITerm A]
-    lappend srams [list $sram [lindex $load_pins 0] $buffer_input $candidates]
+    if {$gate eq "NULL"} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
+            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+            -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+        incr index
+        set tap_pin [[[net_driver [[lindex $pins 0] getNet]] getInst] findITerm A]
+    } else {
+        $gate swapMaster $gate_master
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        set tap_pin [$gate findITerm CLK]
+        $tap_pin connect [lindex $candidates 0 0]
+        incr gates
+    }
+    lappend srams [list $sram [lindex $load_pins 0] $tap_pin $candidates]
 }
+set ram_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_clock_gate* [$inst getName]]} {
+        incr ram_gates
+    }
+}
+if {$gates != $ram_gates} {
+    error "$gates SRAM clock gates moved to their RAMs, against $ram_gates RAM clock gates in the netlist"
+}
+puts "SRAM clock gates moved to their RAMs: $gates"
 
 foreach sweep {1 2} {
     foreach entry $srams {
-        lassign $entry sram clock_pin buffer_input candidates
+        lassign $entry sram clock_pin tap_pin candidates
         set best_cost ""
         foreach candidate $candidates {
             lassign $candidate net distance
-            $buffer_input disconnect
-            $buffer_input connect $net
+            $tap_pin disconnect
+            $tap_pin connect $net
             set lead [sram_lead $sram $clock_pin]
             set cost [expr {abs($lead - $sram_clock_lead) + $sram_tap_wire_cost * $distance}]
             if {$best_cost eq "" || $cost < $best_cost} {
@@ -234,8 +286,8 @@ foreach sweep {1 2} {
                 set best_cost $cost
             }
         }
-        $buffer_input disconnect
-        $buffer_input connect $best
+        $tap_pin disconnect
+        $tap_pin connect $best
     }
 }
 
@@ -243,11 +295,11 @@ estimate_parasitics -placement
 set report [open $results/sram_clocks.rpt w]
 puts $report [format "%-46s %10s %10s %10s  %s" sram registers clock lead tap]
 foreach entry $srams {
-    lassign $entry sram clock_pin buffer_input
+    lassign $entry sram clock_pin tap_pin
     set registers [mean_register_arrival $sram]
     set clock     [late_arrival $clock_pin]
     puts $report [format "%-46s %10.1f %10.1f %10.1f  %s" [$sram getName] \
-        $registers $clock [expr {$registers - $clock}] [[$buffer_input getNet] getName]]
+        $registers $clock [expr {$registers - $clock}] [[$tap_pin getNet] getName]]
 }
 close $report
 

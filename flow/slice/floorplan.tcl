@@ -157,7 +157,8 @@ proc tap_area {} {
 
 # The core is sized so that cells, taps and SRAMs fill the utilization
 # target, at the target aspect, but never lower than the side SRAM columns
-# and the port band above them.  A first pass measures the taps.
+# and the port band above them.  A first pass measures the taps.  Since
+# release 1.0 the outline is frozen in settings.tcl.
 set stack_height [expr {2 * $ram128_height + $macro_gap + $north_band}]
 set tap_share    0.0
 
@@ -165,6 +166,10 @@ foreach pass {1 2} {
     set core_area   [expr {($cell_area + $macro_area) / ($core_utilization / 100.0 - $tap_share)}]
     set core_height [snap [expr {max(sqrt($core_area * $target_aspect), $stack_height)}] 0.27]
     set core_width  [snap [expr {$core_area / $core_height}] 0.216]
+    if {$frozen_core_width > 0} {
+        set core_width  $frozen_core_width
+        set core_height $frozen_core_height
+    }
     if {$pass == 2} {
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock]} {
@@ -181,6 +186,9 @@ foreach pass {1 2} {
 set utilization [expr {100.0 * ($cell_area + $macro_area + [tap_area]) / ($core_width * $core_height)}]
 set aspect      [expr {$core_height / $core_width}]
 puts [format "Core %.3f x %.3f um, utilization %.1f%%, aspect %.2f" $core_width $core_height $utilization $aspect]
+if {$utilization > $core_utilization + 1.0} {
+    error [format "utilization %.1f%% is over %.1f%% in the frozen outline" $utilization [expr {$core_utilization + 1.0}]]
+}
 if {$aspect > $max_aspect} {
     error [format "aspect %.2f is over %.2f" $aspect $max_aspect]
 }

@@ -16,6 +16,12 @@ set back_to_back_gap   0.216
 set tap_distance       25.0
 set north_band         10.0
 
+# The outline of release 1.0, which the top's floorplan and the die-area
+# goal are built on.  A later netlist keeps it, and its utilization then
+# follows from its own cell area.  Zero sizes the core from the utilization.
+set frozen_core_width  154.656
+set frozen_core_height 193.320
+
 # ============================================================================
 # Pins and routing
 # ============================================================================
@@ -55,6 +61,7 @@ set clock_max_skew     30.0
 set ring_delay_buffer  BUFx2
 set sram_clock_lead    50.0
 set sram_clock_buffer  BUFx12
+set sram_clock_gate    ICGx4
 set sram_tap_wire_cost 0.1
 set sram_tap_reach     120.0
 
