@@ -36,7 +36,7 @@ module ram_sp_256x128 (
   // chip enable, or test enable, was high before the edge.  An unknown
   // enable before reset gives unknown edges, which are not judged.
   clock_only_when_accessed : assert property (
-    @(posedge u_macro.clk) disable iff ($isunknown({enable, test_enable}))
+    @(posedge u_macro.clk) disable iff ($isunknown({enable, test_enable, u_macro.clk}))
     enable || test_enable
   ) else $error("ram_sp_256x128: clock edge at the RAM without an access");
 
