@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 """Reads the log of the four-state start-up simulation and fails unless every
 control output of the top and of each slice was watched from the release of
-reset on and never read unknown."""
+reset on and never read unknown, and no assertion of the RTL failed."""
 
 import argparse
 import re
@@ -15,6 +15,7 @@ TOP_CONTROLS = ("trk_valid", "ring_out_valid")
 SLICE_CONTROLS = ("rpt_valid", "ring_out_valid", "ring_out_rst_n")
 SLICES = 6
 WATCH = re.compile(r"^WATCH (\S+) (\S+) samples (\d+) unknown (\d+) first_ns (\S+)", re.M)
+ASSERTION = re.compile(r"^(ERROR|FATAL)\b.*$", re.M)
 END = re.compile(r"^STARTUP reset released at (\S+) ns, (\d+) ring edges, (\d+) ring bytes out, (\d+) core edges",
                  re.M)
 
@@ -59,6 +60,11 @@ def main():
               f" {end.group(3)} ring bytes out")
     else:
         failures.append("the simulation did not reach its end")
+
+    errors = ASSERTION.findall(text)
+    if errors:
+        first = ASSERTION.search(text).group(0)
+        failures.append(f"{len(errors)} error lines in the simulation log, the first: {first}")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -192,3 +192,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched after global placement"
+
+# the SRAM wrappers' assertion that a RAM's clock pin takes an edge only in
+# cycles of its access, or in test mode
+[[fault]]
+patch = "tests/faults/ram_free_clock.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ram_gate_stuck_on.patch"
+fails = "bench"
