@@ -338,3 +338,80 @@ RTL was written.  The findings are listed in the following table.
        (``make top-gds-picture``); the slice's picture stays in doc/images.
      - doc/images/lindyhop_acq_assembled.png, drawn from R14's merged
        GDS.
+
+7. Release 1.1: SRAM clock gates
+================================
+
+Release 1.1 gates the clock of each single-port RAM with its chip enable
+(doc/plan.rst section 7.6), a change after the RTL freeze whose reason is
+the slice's power report (runs/R15).  Its specification was read once
+against the requirements and the changed sections before the RTL was
+written, by working cases through the plan, the wrappers, the SRAM models
+and the slice's clock tree script.  The read found no case in which a RAM's
+access, address, data or read output differs from release 1.0, and six
+faults in the plan and the first drafts:
+
+- G1: the tree script took an SRAM's own clock pin off the tree, so behind
+  a gate it found only the gate's output to tap and the RAM's clock would
+  have come about 75 ps after its registers.  The script now takes the
+  gate's clock pin off and taps it (flow/slice/cts.tcl).
+- G2: the enable's budget at the gate left out the branch's delay.  The
+  plan now derives it; the gate drives the RAM's pin itself as an ICGx4,
+  in the place of the clock buffer, which shortens the branch.
+- G3: the power figures were not marked as estimates on the fake views;
+  the plan now marks them.
+- G4: the plan named a run record before it existed; R15 to R17 now hold
+  the figures.
+- G5: section 10 of the plan did not record the change, and the corner
+  turn's new ``test_mode`` port was not named; both are in the plan now.
+- G6: the wrappers' assertion fired on the unknown edges of a gate whose
+  enable is unknown before reset, in a four-state simulation.  It now
+  leaves out edges at an unknown clock pin, and the start-up check fails
+  on any error line of its log.
+
+The change's failing cases are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - (a) A RAM accessed in the first cycle after an idle stretch gets no
+       clock edge, and its write is lost or its read is stale.
+       (b) The gate's enable comes too late for its setup at the gate,
+       whose clock pin runs ahead of the registers.
+       (c) In test mode and scan shift the RAMs see no clock.
+       (d) A reset during an access cuts a RAM's clock pulse short or
+       drops the access.
+       (e) A RAM takes clock edges in cycles without an access, so the
+       power is not recovered.
+     - Major
+     - Each single-port RAM wrapper gates the RAM's clock with the RAM's
+       own chip enable of the cycle through the ``clock_gate`` wrapper,
+       whose latch holds the enable through the high phase, and takes
+       ``test_mode`` as the test enable.  The gate stands at the RAM's
+       clock pin and is tapped from the tree for the 1.0 lead.  The
+       wrappers assert that no edge reaches a RAM's clock pin without an
+       access or test mode.
+     - (a) Every bench run, whose searches write and read the corner turn
+       and power RAMs after idle stretches between dwells and passes and
+       check every report bit for bit, on the RTL and on the synthesized
+       and final netlists (R16: bench 16 of 16, gatesim 24 of 24).
+       (b) The sign-off slack check, which times the gates' enables at SS
+       and FF with OCV and uncertainty (R16: slice 36 of 36 slack items),
+       and ``make slice-sram-paths``: enable setup 200.2 ps or more at SS.
+       (c) The test-mode part of the ``agc`` run, which runs the core on
+       the scan clock with ``test_mode`` high, and the scan shift check of
+       both levels; the RAMs are in no chain.
+       (d) The ``resets``, ``core_reset`` and ``start_reset`` runs, which
+       reset the core during searches.
+       (e) The wrappers' assertion in every bench run, seen failing with a
+       RAM on the free clock and with a gate enable stuck high (the
+       slice's two faults, R16: 2 of 2); the power check's activity gives
+       each gated RAM's clock pin edges in exactly the share of cycles of
+       its chip enable (runs/R16).
