@@ -405,9 +405,12 @@ The change's failing cases are listed in the following table.
        (b) The sign-off slack check, which times the gates' enables at SS
        and FF with OCV and uncertainty (R16: slice 36 of 36 slack items),
        and ``make slice-sram-paths``: enable setup 200.2 ps or more at SS.
-       (c) The test-mode part of the ``agc`` run, which runs the core on
-       the scan clock with ``test_mode`` high, and the scan shift check of
-       both levels; the RAMs are in no chain.
+       (c) The gates' test enables are ``test_mode`` in the final netlist
+       as in the RTL (equivalence, R16); shift mode, with ``test_mode``
+       held at 1, times the gated branches at SS and FF (slack, R16); the
+       test-mode part of the ``agc`` run drives ``test_mode`` high while
+       the core runs on the scan clock, with no assertion failing.  No run
+       checks a RAM's access in test mode, and the RAMs are in no chain.
        (d) The ``resets``, ``core_reset`` and ``start_reset`` runs, which
        reset the core during searches.
        (e) The wrappers' assertion in every bench run, seen failing with a
