@@ -403,23 +403,40 @@ The power of the block at the workload is listed in the following table.
 The workload is the testbench run with all six slices searching (one dwell
 of two windows each), in func mode at TT, with the core clock at 954.6 ps
 and ring_clk at 10 ns, over 193.85 us.  The activity comes from a
-simulation without cell delays, which leaves glitch power out.
+simulation without cell delays, which leaves glitch power out.  Release
+1.1 gates the clock of each single-port RAM with its chip enable
+(doc/plan.rst section 7.6); the 1.0 figures of R14 stand beside it.
 
-======================================  ===========  =====
-Part                                    Power (mW)   Run
-======================================  ===========  =====
-whole block                             388.03       R14
-six slices, 64.36 each                  386.13       R14
-of which the slices' SRAMs, 59.85 each  359.09       R14
-the top's own cells                     1.90         R14
-front-end macro                         not counted  R14
-======================================  ===========  =====
+==========================================  ===========  ===========
+Part                                        1.1 (mW)     1.0 (mW)
+==========================================  ===========  ===========
+whole block                                 252.73       388.03
+six slices, each                            41.80        64.36
+of which each slice's SRAMs, from views     6.95         29.35
+of which each slice's SRAMs, assumed        30.50        30.50
+the top's own cells                         1.90         1.90
+front-end macro                             not counted  not counted
+==========================================  ===========  ===========
 
-The figure of the block counts each slice with the power of its own run.
-At 0.7 V the 388.03 mW is a supply current of about 554 mA, 92 mA of it in
-each slice.  The energy of the workload is 75.22 uJ (R14).  The views of the
+The 1.1 figures are those of run R17, the 1.0 figures those of R14.  The
+figure of the block counts each slice with the power of its own run.  At
+0.7 V the 252.73 mW is a supply current of about 361 mA, 60 mA of it in
+each slice.  The energy of the workload is 48.99 uJ (75.22 uJ in 1.0).
+
+Each SRAM's power is formed in two parts.  The first is its view's: the
+internal energy of its clock edges, at the rate at which the workload's
+activity gives them at its clock pin, and its leakage.  The views charge
+1.345 pJ to every edge whether or not the RAM is enabled, so a RAM on the
+free clock draws 2.82 mW (the 64x64, with two clock pins, 5.64 mW), and a
+gated RAM draws in proportion to its access duty: 0.011 mW for a lane's
+256x128 at 0.38% and 0.036 mW for a corner-turn 256x64 at 1.26%, with
+0.129 mW of leakage each.  The second is the requirements' assumed power
+of each SRAM, 4 mW a 256x128, 2.5 mW a 256x64 and 3 mW the 64x64, which the
+sign-off configuration adds to each instance whatever its activity
+(``[power] macro_mw`` of the locked limits): 30.5 mW a slice.  The IR drop
+of section 4 is computed from the sum of both.  The views of the front-end
 macro state no power and leave it out of the total.  Every figure of this
-section is an estimate, because the SRAM power comes from views of one
+section is an estimate, because the SRAM power comes from fake views of one
 typical corner.
 
 9. Views
