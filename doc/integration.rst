@@ -15,18 +15,22 @@ Lindyhop-ACQ is handed to chip integration as the hardened block
 ``u_frontend``), whose clock output is the root of the 1.0476 GHz core
 clock.  The block reports to the tracking manager on its east edge, and takes
 the time mark, the register ring, the resets and the test controls on its
-north edge.  The core supply enters only at M9 bump pins.  Both levels ended
-SIGNOFF PASS under the release bars in run R14, release 1.0, from a fresh
-clone of commit 0811f67.
+north edge.  The core supply enters only at M9 bump pins.  Release 1.1 is
+the block of release 1.0 with the clock of each single-port SRAM of the
+slice passed through a clock gate (doc/plan.rst section 7.6).  Both levels
+ended SIGNOFF PASS under the release bars in run R17, release 1.1, from a
+fresh clone of commit 20876cf.
 
 Every figure below names the run that made it, in the text or in a Run
-column.  The flat interface figures come from the ``flat-reports`` step of
-R14, and the hand-off figures from ``make handoff`` on the R14 build, after
-its sign-off.  Outline, pin and floorplan figures marked R13 were read on
-the R13 build; R14's floorplan check gave the same outline, channels and
-keep-out, and its pin and bump positions were not read again.  Times
-are in ps at the block's pins and distances in um from the block's
-southwest corner.
+column.  Outside section 8 every such figure is from R17 and was read on
+its build.  The flat interface figures come from the ``flat-reports`` step
+of R17, the outline, pin and bump figures from the block's abstract and
+floorplan check, and the hand-off figures from ``make handoff`` on the R17
+build, after its sign-off.  Section 8 sets the power of release 1.0 beside
+that of 1.1.  The other figures of release 1.0, from run R14 on commit
+0811f67, are kept in runs/R14_release.rst and in the history of this
+document.  Times are in ps at the block's pins and distances in um from the
+block's southwest corner.
 
 2. Outline and pins
 ===================
@@ -34,12 +38,12 @@ southwest corner.
 2.1 Outline
 -----------
 
-The block's outline and layers are listed in the following table (R13).
+The block's outline and layers are listed in the following table (R17).
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
-outline                    676.08 x 403.92 um (273,083 um2), aspect 1.674
+outline                    676.08 x 403.92 um (273,082 um2), aspect 1.674
 signal routing             M1 to M7
 supply                     M8 and M9, bump pins on M9
 abstract obstructions      M1 to M9 over the whole outline
@@ -56,7 +60,7 @@ cross the block on M1 to M9.
 --------
 
 Every signal pin lies on the east or the north edge, as listed in the
-following table (R13).  Each pin is 0.024 um wide and 0.084 um deep, and the
+following table (R17).  Each pin is 0.024 um wide and 0.084 um deep, and the
 positions are those of the pin centres along the edge.  Neighbouring pins
 stand 0.096 um apart in the order given.  The south and west edges have no
 pin.
@@ -64,7 +68,7 @@ pin.
 =====  =====  =======================================================  ====================
 Edge   Layer  Pins, in order                                           Position (um)
 =====  =====  =======================================================  ====================
-east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 198.832 to 205.168
+east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 199.120 to 205.456
               ``trk_data[0]`` to ``trk_data[63]`` (67 pins)
 north  M5     ``scan_clk``, ``test_mode``, ``scan_en``,                x 49.260 to 50.988
               ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
@@ -87,13 +91,13 @@ east edge.  A keep-out of 10 um surrounds it inside the block.  The region
 from (0, 0) to (170, 130) holds no standard cell, no VDD or VSS shape and no
 net other than the twelve interface nets of the macro, which leave through M4
 corridors in the east strip of the keep-out to the capture registers just
-outside it.  The floorplan check of the R14 build found no
-cell, no supply shape and no foreign net among 190,053 signal shapes in the
-keep-out.
+outside it.  The floorplan check of the R17 build found no cell, no supply
+shape and no foreign net in the keep-out, among all 184,941 signal shapes of
+the top.
 
 The macro's analog supply and ground come only from four dedicated bumps.
 Their M9 pins are 16 x 16 um pads of the macro itself, brought out as pins of
-the block, and are listed in the following table (R13).
+the block, and are listed in the following table (R17).
 
 =======  ==================  ======================
 Net      Bump centre (um)    Pin
@@ -120,7 +124,7 @@ bumps, and the chip must not join them to any other net over the block.
 VDD and VSS enter the block only at bump pins on M9, on a 40 um grid that
 starts at (25, 25).  Bump columns alternate between VDD and VSS, and each pin
 is a 4 x 16 um piece of the M9 strap under a 16 um pad.  The array is
-listed in the following table (R13).
+listed in the following table (R17).
 
 =====  =====  ===================================  ==============
 Net    Bumps  Columns (bump centre x, um)          Rows (y, um)
@@ -151,14 +155,14 @@ of the chip is not included.  The figures are listed in the following table.
 =======  ===================================  ======================  ======================
 Rail     Top, limit 2.5%                      Slice, limit 0.5%       Total, limit 3%
 =======  ===================================  ======================  ======================
-VDD      1.184%, 8.29 mV at u_slice5 (R14)    0.335%, 2.34 mV (R14)   1.519%, 10.63 mV (R14)
-VSS      2.144%, 15.01 mV at u_slice4 (R14)   0.360%, 2.52 mV (R14)   2.504%, 17.53 mV (R14)
-AVDD     0% (R14)                             none                    0% (R14)
-AVSS     0% (R14)                             none                    0% (R14)
+VDD      0.769%, 5.39 mV at u_slice5 (R17)    0.320%, 2.24 mV (R17)   1.090%, 7.63 mV (R17)
+VSS      1.393%, 9.75 mV at u_slice4 (R17)    0.340%, 2.38 mV (R17)   1.733%, 12.13 mV (R17)
+AVDD     0% (R17)                             none                    0% (R17)
+AVSS     0% (R17)                             none                    0% (R17)
 =======  ===================================  ======================  ======================
 
 ``make ir-total`` adds the worst drop inside a slice to the top's drop at
-each slice.  The block thus takes 1.519% of the 3% on VDD and 2.504% on VSS.
+each slice.  The block thus takes 1.090% of the 3% on VDD and 1.733% on VSS.
 AVDD and AVSS read 0% because the views of the macro state no current
 (section 9.2).
 
@@ -187,8 +191,8 @@ The core clock is no port of the block.  A neighbour on the link or the time
 mark times its transfers from link_clk or mark_clk at the pin of the block.
 Both clocks leave at the mean arrival of the core clock at the registers,
 against which the budgets of the link and the time mark are set.  In the flat
-timing at SS, link_clk reaches its pin 426.82 ps (early) to 480.64 ps (late)
-after the edge at ``clk_out``, and 257.71 to 290.14 ps at FF (R14).
+timing at SS, link_clk reaches its pin 433.66 ps (early) to 489.86 ps (late)
+after the edge at ``clk_out``, and 273.08 to 308.45 ps at FF (R17).
 The core, ring and scan clocks are asynchronous, and no path between them is
 timed at the ports.  In shift mode the muxes at the tree roots select
 scan_clk, which link_clk and mark_clk then carry, while the clock of the macro
@@ -208,12 +212,12 @@ levels is listed in the following table (65 ports, func mode).
 ===================================  ==============  ========  ========  ===============
 Figure                               Limit           SS        FF        Run
 ===================================  ==============  ========  ========  ===============
-valid after the link_clk edge        at most 544.6   444.72    271.79    R14
-changes after the link_clk edge      at least 10     144.98    75.33     R14
-setup margin                                         99.88     272.81    R14
-hold margin                                          134.98    65.33     R14
-setup slack, mean arrival (SDC)                      118.79    293.00    R14
-hold slack, mean arrival (SDC)                       78.76     23.10     R14
+valid after the link_clk edge        at most 544.6   432.54    253.32    R17
+changes after the link_clk edge      at least 10     123.62    64.17     R17
+setup margin                                         112.06    291.28    R17
+hold margin                                          113.62    54.17     R17
+setup slack, mean arrival (SDC)                      110.54    288.50    R17
+hold slack, mean arrival (SDC)                       92.99     44.46     R17
 ===================================  ==============  ========  ========  ===============
 
 For an input, the neighbour may take its budget after the forwarded edge
@@ -226,19 +230,19 @@ that long before the edge.
 =========================  =========  ========  =======  ========  ========  ============
 Figure                     Port       Clock     Limit    SS        FF        Run
 =========================  =========  ========  =======  ========  ========  ============
-setup needed at the pin    trk_ready  link_clk  574.6    245.01    130.69    R14
-hold needed at the pin     trk_ready  link_clk  0        -128.08   -48.09    R14
-setup margin               trk_ready  link_clk           329.59    443.91    R14
-hold margin                trk_ready  link_clk           128.08    48.09     R14
-setup needed at the pin    tmark      mark_clk  474.6    255.28    144.23    R14
-hold needed at the pin     tmark      mark_clk  0        -92.10    -43.13    R14
-setup margin               tmark      mark_clk           219.32    330.37    R14
-hold margin                tmark      mark_clk           92.10     43.13     R14
+setup needed at the pin    trk_ready  link_clk  574.6    288.52    150.15    R17
+hold needed at the pin     trk_ready  link_clk  0        -154.82   -59.13    R17
+setup margin               trk_ready  link_clk           286.08    424.45    R17
+hold margin                trk_ready  link_clk           154.82    59.13     R17
+setup needed at the pin    tmark      mark_clk  474.6    258.41    134.54    R17
+hold needed at the pin     tmark      mark_clk  0        -96.36    -35.68    R17
+setup margin               tmark      mark_clk           216.19    340.06    R17
+hold margin                tmark      mark_clk           96.36     35.68     R17
 =========================  =========  ========  =======  ========  ========  ============
 
 Against the mean arrival, as the SDC sets the budgets, ``trk_ready`` has
-246.75 ps of setup slack and 107.97 ps of hold slack at SS, and ``tmark``
-151.82 and 91.49 ps (R14).  In shift mode the link and the time
+236.76 ps of setup slack and 111.16 ps of hold slack at SS, and ``tmark``
+154.41 and 88.57 ps (R17).  In shift mode the link and the time
 mark are idle and keep only a bound of 5.5 ns without a hold check.  The
 Liberty views of the block carry no arc of these ports against link_clk or
 mark_clk.  The chip times them from the figures above or from the netlists,
@@ -255,30 +259,30 @@ reach a register.  The inputs therefore need a long hold after the clock
 edge at the pin.  The
 figures against each clock at its own pin are listed in the following table,
 with derates and reconvergence credit but without clock uncertainty
-(R14 hand-off, ``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of
+(R17 hand-off, ``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of
 each group).  ``scan_out`` changes after the falling edge of
 scan_clk.
 
 =====================================  ==========  ==========  ========  ========  ========
 Figure                                 Clock       SS          TT        FF        Ports
 =====================================  ==========  ==========  ========  ========  ========
-setup needed at the pin                ring_clk    75.19       18.82     -9.05     ring_in
-hold needed at the pin                 ring_clk    318.95      249.94    210.92    ring_in
-valid after the edge                   ring_clk    1139.47     801.83    609.67    ring_out
-changes after the edge                 ring_clk    829.84      595.02    457.92    ring_out
-setup needed at the pin                scan_clk    148.61      46.92     -0.21     scan_in
-hold needed at the pin                 scan_clk    488.33      370.07    305.98    scan_in
-setup needed at the pin                scan_clk    831.58      503.25    342.62    scan_en
-hold needed at the pin                 scan_clk    440.67      336.91    278.35    scan_en
-valid after the falling edge           scan_clk    1055.27     779.77    627.30    scan_out
-changes after the falling edge         scan_clk    873.96      652.00    524.85    scan_out
+setup needed at the pin                ring_clk    45.46       -4.88     -29.51    ring_in
+hold needed at the pin                 ring_clk    396.10      307.06    252.77    ring_in
+valid after the edge                   ring_clk    1132.85     808.57    620.31    ring_out
+changes after the edge                 ring_clk    821.96      593.02    460.78    ring_out
+setup needed at the pin                scan_clk    45.48       -30.36    -65.48    scan_in
+hold needed at the pin                 scan_clk    497.33      382.18    318.42    scan_in
+setup needed at the pin                scan_clk    974.24      600.95    436.18    scan_en
+hold needed at the pin                 scan_clk    492.31      377.07    312.91    scan_en
+valid after the falling edge           scan_clk    1043.45     779.39    633.49    scan_out
+changes after the falling edge         scan_clk    859.83      647.58    526.98    scan_out
 =====================================  ==========  ==========  ========  ========  ========
 
 In the ring rows, ring_in stands for ``ring_in_data`` and ``ring_in_valid``
 and ring_out for ``ring_out_data`` and ``ring_out_valid``.  Against the
-budgets, the flat timing at SS leaves 4,820.81 ps of setup slack on the ring
-inputs and 4,831.21 ps on the ring outputs in func mode, and 4,571.42 ps on
-``scan_in`` and 69.94 ps on ``scan_out`` in shift mode (R14).
+budgets, the flat timing at SS leaves 4,841.49 ps of setup slack on the ring
+inputs and 4,873.35 ps on the ring outputs in func mode, and 4,663.07 ps on
+``scan_in`` and 63.67 ps on ``scan_out`` in shift mode (R17).
 
 6. Resets
 =========
@@ -350,7 +354,7 @@ The block has eight chains, seven in the core domain and one in the ring
 domain.  Chain k runs from ``scan_in[k]`` through the top's segment and then
 chain k of slices 0 to 5 to ``scan_out[k]``, with a lockup latch at the end
 of the top's segment and one after each slice, seven a chain and 56 in all.
-The chains are listed in the following table (R14).
+The chains are listed in the following table (R17).
 
 =====  ======  ===========  =========  ===========  =======  =========
 Chain  Domain  Top segment  Per slice  Flops        Latches  Output
@@ -367,7 +371,7 @@ Chain  Domain  Top segment  Per slice  Flops        Latches  Output
 
 The chains hold 42,813 scan flops.  A chain whose output is inverted
 delivers the complement of the bits shifted in.  At 100 MHz the longest
-chain takes 59.87 us to load.  The shift simulation of the routed top of R14
+chain takes 59.87 us to load.  The shift simulation of the routed top of R17
 sent a pattern through every chain while the front-end model changed its
 samples all through the shift, and received every chain's pattern bit for
 bit, while the gain taken at each of the macro's 65,398 edges read 100000
@@ -392,9 +396,9 @@ Bits      Gate                                      Value in test mode
 
 In function the gates pass the register.  The gain register is reset at the
 first core edge after ``test_mode`` falls, so the macro sees at most one
-cycle of the register's scan value before 32.  The R14 build holds these
-gates; the gain path's flat timing in R14 leaves +96.04 ps of setup and
-+123.85 ps of hold at SS, and +196.62 and +48.72 ps at FF, in func mode.
+cycle of the register's scan value before 32.  The R17 build holds these
+gates, and the gain path's flat timing in R17 leaves +93.42 ps of setup and
++118.87 ps of hold at SS, and +195.10 and +44.81 ps at FF, in func mode.
 
 8. Power
 ========
@@ -476,15 +480,15 @@ File                                       Contents
 
 The three parasitics files of a level are equal, because the kit has one
 set of extraction rules.  The following figures come from ``make handoff``
-on the R14 build.  The written SDC files gave the same worst slack as the
+on the R17 build.  The written SDC files gave the same worst slack as the
 project's SDC on the hand-off netlists at SS in both modes
 (``sdc_readback.rpt``).  Every Liberty arc lies within 10 ps or 5% of the
 routed level that it stands for (``view_timing.rpt``, 0 faults).  The
-largest difference is on ``scan_out[2]`` of the slice, whose clock-to-output
-in the view is 17.31 ps (4.1%) short of the routed slice at SS, because the
-view leaves out the wire from the last buffer to the pin; at the top it is
-``ring_out_data[0]``, 10.64 ps (0.8%) short at SS.  The flat timing reads
-those wires.  ``sha256sum -c MANIFEST`` passed on all 32 files.
+largest difference is on ``scan_out[4]`` of the slice, whose clock-to-output
+in the view is 10.51 ps (2.6%) short of the routed slice at SS, because the
+view leaves out the wire from the last buffer to the pin.  At the top it is
+``ring_out_data[3]`` against scan_clk, 10.33 ps (0.8%) short at SS.  The
+flat timing reads those wires.  ``sha256sum -c MANIFEST`` passed on all 32 files.
 
 9.2 Estimates
 -------------
@@ -506,8 +510,8 @@ changing after 120 ps and valid by 620 ps, gain setup 620 ps and hold
 30 ps), with the same figures at every corner.  The following figures rest on
 them and are estimates:
 
-- the timing of the front-end pins, where the flat timing of R14 measured
-  +96.0 ps on the gain setup and +21.2 ps on the sample hold at SS
+- the timing of the front-end pins, where the flat timing of R17 measured
+  +93.4 ps on the gain setup and +24.2 ps on the sample hold at SS
 - every clock insertion measured from ``u_frontend/clk_out``, where the core
   clock is defined, such as the link_clk figures of section 5.1
 - the macro's power, which the views leave out, and the 0% drop on AVDD and
@@ -522,13 +526,15 @@ the top or of the slices' ring and scan nodes, and rest on neither model.
 
 The items that remain open are the following:
 
-- The testbench's twelve runs took 54 s together at each level in R14,
-  over the 40 s that the sign-off command advises for gate-level runs and
-  mutants.
 - The DRC deck of the sign-off command runs on a sample of windows that it
-  draws, 558 of the 2,788 of the top and 64 of the 320 of the slice in R14.
+  draws, 558 of the 2,788 of the top and 64 of the 320 of the slice in R17.
   The other windows were not checked.
 - The block's Liberty views carry no arc of the link and time-mark ports
   against link_clk and mark_clk (section 5.2); the port tables and the
   flat figures of section 5 stand in for them.
 - The SRAM and front-end views are estimates (section 9.2).
+
+The testbench's twelve runs took 34.9 s at the slice and 33.2 s at the top
+in R17 (``rtl_simulation_s`` of each level's sign-off report), under the
+40 s that the sign-off command advises for gate-level runs and mutants.
+Their run time is therefore no longer open.
