@@ -705,23 +705,26 @@ The final counts and areas are listed in the following table.  Synthesis
 counts come from the sign-off command's size and levels checks, which
 leave out the macros; layout counts are the instances of the routed
 netlists without fill and tap cells, the SRAMs, the slices and the
-front-end macro included (runs/R14).
+front-end macro included (runs/R17, release 1.1; release 1.0's R14 gave
+39,781 and 43,929 for the slice, 3,317 and 4,740 for the top).
 
 =============  ===========  ===========  =====================  ===============
 Level          Synthesis    Layout       Outline (um)           Area (um2)
 =============  ===========  ===========  =====================  ===============
-acq_slice      39,781       43,929       core 154.66 x 193.32,  core 29,898,
+acq_slice      39,678       44,664       core 154.66 x 193.32,  core 29,898,
                                          die 155.74 x 194.40    die 30,275
-lindyhop_acq   3,317        4,740        die 676.08 x 403.92    die 273,083
-whole block    242,003      268,314      die 676.08 x 403.92    die 273,083
+lindyhop_acq   3,375        4,796        die 676.08 x 403.92    die 273,082
+whole block    241,443      272,780      die 676.08 x 403.92    die 273,082
 =============  ===========  ===========  =====================  ===============
 
-The slice's core is sized for 52% utilization at the floorplan and has an
-aspect of 1.25; its die adds a 0.54 um margin on every side.  The top's die
+The slice's core was sized for 52% utilization at the floorplan and has an
+aspect of 1.25; its die adds a 0.54 um margin on every side.  Since release
+1.1 the outline is kept as it was, and the utilization at the floorplan is
+52.0%.  The top's die
 follows from three slice columns, the 170 um west column, 10.15 um channels
 and the 10.80 um spine, with an aspect of 1.674.  These outlines are the
 ones to add to the locked limits.  The layout counts include the scan
-swap, the clock trees, the hold buffers, the ECO stage's hold buffers (61
+swap, the clock trees, the hold buffers, the ECO stage's hold buffers (60
 in the slice, 7 in the top) and, at the top, the 56 lockup latches and the
 capture padding.
 
