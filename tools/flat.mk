@@ -4,15 +4,19 @@
 
 FLAT_DIR     := $(BUILD_DIR)/flat
 FLAT_CORNERS := ss ff
-FLAT_INPUTS   = $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef
+
+# Each level's parasitics are those of its sign-off run, one file a corner.
+FLAT_SPEFS    = $(foreach corner,$(FLAT_CORNERS),\
+                  FLAT_TOP_SPEF_$(corner)=$(call signoff_spef,$(TOP_TOP),$(corner)) \
+                  FLAT_SLICE_SPEF_$(corner)=$(call signoff_spef,$(SLICE_TOP),$(corner)))
+FLAT_INPUTS   = $(TOP_DIR)/final.v $(SLICE_DIR)/final.v $(foreach spef,$(FLAT_SPEFS),$(lastword $(subst =, ,$(spef))))
 
 FLAT_SESSION  = FLAT_DIR=$(FLAT_DIR) \
                 FLAT_TOP=$(TOP_TOP) \
                 FLAT_THREADS=$(THREADS) \
                 FLAT_TOP_NETLIST=$(TOP_DIR)/final.v \
-                FLAT_TOP_SPEF=$(TOP_DIR)/final.spef \
                 FLAT_SLICE_NETLIST=$(SLICE_DIR)/final.v \
-                FLAT_SLICE_SPEF=$(SLICE_DIR)/final.spef \
+                $(FLAT_SPEFS) \
                 laypnr -exit flow/flat_timing.tcl
 
 FLAT_SCRIPTS    = flow/flat_timing.tcl flow/flat_interfaces.tcl checks/flat_timing.py
