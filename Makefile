@@ -378,9 +378,16 @@ $(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb flow/top/abstract.tcl $(TOP_FLOW
 $(TOP_LEF): $(TOP_DIR)/abstract.stamp
 	$(TOP_STAGE) flow/top/abstract.tcl > $(TOP_DIR)/abstract.log 2>&1
 
+# Sign-off writes the parasitics of each level as parasitics/SS.spef and
+# so on.  The kit has one set of extraction rules, so the three files are
+# equal.  Flat timing, the port reports and the hand-off read these, so that
+# their figures rest on the extraction that sign-off judges.
+signoff_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2)))).spef
+
 include tools/ci.mk
 include tools/checks.mk
 include tools/flat.mk
+include tools/correlation.mk
 
 # ============================================================================
 # Hand-off views
@@ -393,10 +400,6 @@ HANDOFF_MODES   := func shift
 
 TOP_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/$(TOP_TOP)_$(corner).lib)
 
-# Sign-off writes the parasitics of each level as parasitics/SS.spef and
-# so on; the kit has one set of extraction rules, so the three are equal.
-handoff_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2)))).spef
-
 # Each hand-off file and the build product or committed file that it
 # copies.  The netlists are those that the checks write from the final
 # databases, because final.v keeps every fill and tap cell, which have no
@@ -405,12 +408,12 @@ HANDOFF_COPIES := $(SLICE_TOP).gds=$(SLICE_DIR)/$(SLICE_TOP).gds \
                   $(SLICE_TOP).lef=$(SLICE_LEF) \
                   $(foreach lib,$(SLICE_LIBS),$(notdir $(lib))=$(lib)) \
                   $(SLICE_TOP).v=$(CHECKS_DIR)/$(SLICE_TOP)_final.v \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_TOP)_$(corner).spef=$(call handoff_spef,$(SLICE_TOP),$(corner))) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_TOP)_$(corner).spef=$(call signoff_spef,$(SLICE_TOP),$(corner))) \
                   $(TOP_TOP).gds=$(TOP_DIR)/$(TOP_TOP).gds \
                   $(TOP_TOP).lef=$(TOP_LEF) \
                   $(foreach lib,$(TOP_TIMING_VIEWS),$(notdir $(lib))=$(lib)) \
                   $(TOP_TOP).v=$(CHECKS_DIR)/$(TOP_TOP)_final.v \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_$(corner).spef=$(call handoff_spef,$(TOP_TOP),$(corner))) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_$(corner).spef=$(call signoff_spef,$(TOP_TOP),$(corner))) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_ports_$(corner).txt=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt) \
                   interfaces.rst=$(FLAT_DIR)/interfaces.rst \
                   $(foreach report,$(FLAT_INTERFACES),$(notdir $(report))=$(report))
@@ -437,19 +440,27 @@ $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(copy))))
 $(TOP_DIR)/timing_views.stamp: $(TOP_DIR)/final.odb $(TOP_SDC) flow/top/timing_view.tcl $(TOP_FLOW) $(TOP_VIEWS) $(SLICE_LIBS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
+# Each view reads the top's sign-off parasitics of its corner, as the port
+# reports that it is checked against do.
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(TOP_DIR)/$(TOP_TOP)_$(corner).lib: $(call signoff_spef,$(TOP_TOP),$(corner))))
+
 $(TOP_DIR)/$(TOP_TOP)_%.lib: $(TOP_DIR)/timing_views.stamp
-	TOP_CORNERS=$* TOP_VIEW_SPEF=$(TOP_DIR)/final.spef $(TOP_STAGE) flow/top/timing_view.tcl > $(TOP_DIR)/timing_view_$*.log 2>&1
+	TOP_CORNERS=$* TOP_VIEW_SPEF=$(call signoff_spef,$(TOP_TOP),$*) $(TOP_STAGE) flow/top/timing_view.tcl > $(TOP_DIR)/timing_view_$*.log 2>&1
 
-# Port timing of each routed level, against the clocks at its ports
+# Port timing of each routed level, against the clocks at its ports, on
+# the parasitics of the level's sign-off run at that corner
 
-$(HANDOFF_WORK)/$(SLICE_TOP)_%_ports.txt: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_SDCS) flow/interface_timing.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_WORK)/$(SLICE_TOP)_$(corner)_ports.txt: $(call signoff_spef,$(SLICE_TOP),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt: $(call signoff_spef,$(TOP_TOP),$(corner))))
+
+$(HANDOFF_WORK)/$(SLICE_TOP)_%_ports.txt: $(SLICE_DIR)/final.odb $(SLICE_SDCS) flow/interface_timing.tcl
 	@mkdir -p $(@D)
-	INTERFACE_LEVEL=slice SLICE_CORNERS=$* INTERFACE_DB=$< INTERFACE_SDC=$(SLICE_SDC) INTERFACE_SPEF=$(SLICE_DIR)/final.spef \
+	INTERFACE_LEVEL=slice SLICE_CORNERS=$* INTERFACE_DB=$< INTERFACE_SDC=$(SLICE_SDC) INTERFACE_SPEF=$(call signoff_spef,$(SLICE_TOP),$*) \
 	    INTERFACE_REPORT=$@ $(SLICE_STAGE) flow/interface_timing.tcl > $(basename $@).log 2>&1
 
-$(HANDOFF_WORK)/$(TOP_TOP)_%_ports.txt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(SLICE_DIR)/$(SLICE_TOP)_%.lib flow/interface_timing.tcl
+$(HANDOFF_WORK)/$(TOP_TOP)_%_ports.txt: $(TOP_DIR)/final.odb $(TOP_SDC) $(SLICE_DIR)/$(SLICE_TOP)_%.lib flow/interface_timing.tcl
 	@mkdir -p $(@D)
-	INTERFACE_LEVEL=top TOP_CORNERS=$* INTERFACE_DB=$< INTERFACE_SDC=$(TOP_SDC) INTERFACE_SPEF=$(TOP_DIR)/final.spef \
+	INTERFACE_LEVEL=top TOP_CORNERS=$* INTERFACE_DB=$< INTERFACE_SDC=$(TOP_SDC) INTERFACE_SPEF=$(call signoff_spef,$(TOP_TOP),$*) \
 	    INTERFACE_REPORT=$@ $(TOP_STAGE) flow/interface_timing.tcl > $(basename $@).log 2>&1
 
 # Liberty views against the routed levels

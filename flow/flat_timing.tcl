@@ -50,14 +50,30 @@ read_liberty $views_dir/rf_frontend_$corner.lib
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_SLICE_NETLIST)
 
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Each level reads the parasitics of its own sign-off run at this corner,
+# so that flat figures rest on the extraction that sign-off judges.  The
+# flow's own extraction read hold at the top 11 ps better (R18).
+set spef_files {}
+foreach level {TOP SLICE} {
+    set variable FLAT_${level}_SPEF_$corner
+    if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+        error "missing sign-off parasitics for $level at $corner ($variable)"
+    }
+    dict set spef_files $level $::env($variable)
+}
+
 # Linking again drops every constraint, so each mode starts from the bare
 # netlist and reads the parasitics anew.
 proc link_flat {} {
     link_design $::top_design
-    read_spef $::env(FLAT_TOP_SPEF)
+    read_spef [dict get $::spef_files TOP]
     set ::slices [get_cells -filter "ref_name == $::slice_design" *]
     foreach instance $::slices {
-        read_spef -path [get_full_name $instance] $::env(FLAT_SLICE_SPEF)
+        read_spef -path [get_full_name $instance] [dict get $::spef_files SLICE]
     }
 }
 

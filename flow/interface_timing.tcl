@@ -29,6 +29,9 @@ foreach command {set_driving_cell set_input_delay set_output_delay} {
     rename sdc_$command $command
 }
 set_propagated_clock [all_clocks]
+if {![file readable $::env(INTERFACE_SPEF)]} {
+    error "missing parasitics $::env(INTERFACE_SPEF)"
+}
 read_spef $::env(INTERFACE_SPEF)
 
 # ============================================================================

@@ -33,4 +33,5 @@ R14    0811f67  both        release sign-off   +35.6     0        +8.4    0     
 R15    8142c0e  acq_slice   power (sign-off)   -         -        -       -         -      30,275 die
 R16    05100ca  both        record (sign-off)  +33.9     0        +3.7    0         0      273,083 die
 R17    20876cf  both        release sign-off   +33.9     0        +3.7    0         0      273,083 die
+R18    20876cf  both        flat, sign-off RC  +29.0     0        +3.7    -         -      273,083 die
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============

@@ -34,6 +34,12 @@ proc extract_routes {spef} {
     foreach corner $::lib_corners {
         read_spef -corner $corner $spef
     }
+
+    # The port budgets take their reference register by its clock arrival
+    # when the constraints are read, so they are read again on the
+    # extracted wires, as sign-off reads them (runs/R18).
+    read_sdc $::env(SLICE_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 # Worst slack, total negative slack and failing endpoints by corner and check

@@ -50,6 +50,8 @@ write_spef $results/final.spef
 foreach corner $lib_corners {
     read_spef -corner $corner $results/final.spef
 }
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
 
 source $flow_dir/timing_report.tcl
 stage_report $results/final.rpt

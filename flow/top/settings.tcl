@@ -96,9 +96,11 @@ set delay_cell_vt      LVT
 # Timing repair
 # ============================================================================
 
-# Sign-off read hold from the capture registers at FF about 10 ps worse
-# than the flow's own timer, so hold keeps 15 ps.
-set setup_margin       10.0
+# The margins cover how much worse sign-off read an endpoint than the
+# flow's timer did on R17's top (runs/R18): 26.9 ps of setup on the long
+# nets to the slices' scan inputs and 14 ps of hold, both from the way
+# sign-off's extraction lumps a long wire's load at its far end.
+set setup_margin       27.0
 set hold_margin        15.0
 
 # Options of hold repair that only the router in use takes come from its
