@@ -418,3 +418,110 @@ The change's failing cases are listed in the following table.
        slice's two faults, R16: 2 of 2); the power check's activity gives
        each gated RAM's clock pin edges in exactly the share of cycles of
        its chip enable (runs/R16).
+
+8. Release 1.2: area recovery and timer correlation
+===================================================
+
+Release 1.2 builds clock gates from the register enables, writes the FFT
+delay lines with every odd tap inverted, and derives both outlines anew
+for the smaller slice (doc/plan.rst sections 6.1, 6.2, 6.3, 7.7 and 10).
+Its specification was read once against the requirements, the
+architecture, the rest of the plan, the RTL and the synthesized netlists
+before the flow change was committed.  The read simulated the 1.1 and 1.2
+delay-line stages side by side for stages 0 to 3 over 200,000 random
+cycles with equal outputs, traced the synchronous resets into the gates'
+enables (27 bits, all in their gates' enables), and found eight faults:
+
+- H1: the plan and the settings still gave the 1.1 outlines.  Sections 6.2,
+  6.3 and 10 now give the 1.2 outlines from the build.
+- H2: the plan said that no enable keeps a multiplexer and that every
+  enable is one or two gates deep.  Section 7.7 now gives the 50 bits that
+  keep one and the depths (306 of 416 one gate, the deepest 3 to 13).
+- H3: the gate counts mixed trial figures with the release's; section 7.7
+  now lists 6,213 of 6,998 bits by clock.
+- H4: no record held the 1.2 layout.  runs/R20 holds it, with the SRAM
+  margins against 1.1's.
+- H5: the plan did not say which check covers the join of the gates' test
+  enables to ``scan_en`` or capture through them.  Section 7.7 now names
+  the shift simulation for the first and states that no simulation covers
+  the second.
+- H6: the claim that every port is as in 1.1 named no run.  Section 10 and
+  F8 name the testbench on the 1.2 RTL and netlists.
+- H7: this section did not exist.
+- H8: style faults, among them a generate block named for the wrong case
+  in ``fft_stage.sv``.
+
+The failing cases of the release are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F7
+     - The flow's own timer reads hold up to 11 ps kinder than sign-off.
+       R17's top read +15.0 ps at FF after its ECO stage and +12.05 ps in
+       the flat timing, where sign-off read +3.7 ps on
+       ``u_peak_merge.u_queue_west`` (``prefer_south`` to
+       ``north_ready``).  Sign-off's extraction lumps a long run's load at
+       its far end, which delays the spine's capture branch by 14.5 ps,
+       and the ECO stage picked the port budgets' reference register
+       before extraction, which read hold from ``trk_ready`` and ``tmark``
+       23 ps kinder.
+     - Major
+     - Flat timing, the hand-off's port reports and the top's timing views
+       read each level's sign-off parasitics of the corner and fail when a
+       file is missing.  The ECO and final stages read the constraints
+       again after extraction.  The top's ECO stage closes setup to 27 ps
+       and hold to 15 ps, which cover the largest differences of R18
+       (26.9 ps of setup on the nets to the slices' scan inputs, 14 ps of
+       hold once the constraints are read again); the slice keeps 10 and
+       12 ps, which cover its 5.0 ps of hold at FF.  ``make
+       timing-correlation`` sets the flow's slack beside sign-off's at
+       every endpoint.
+     - runs/R18: flat timing on R17's build reads +3.70 ps of hold at FF,
+       equal to sign-off, and fails with one sign-off parasitics file
+       removed.  The release run of 1.2 (runs/R21) gives each level's
+       flow and sign-off figures side by side.
+   * - F8
+     - (a) A register that stores its complement comes out of reset or
+       out of the scan chain inverted.
+       (b) A built gate's enable misses its setup at SS, or the gate
+       stays shut in scan shift.
+       (c) A built gate is shut in the cycle of a reset, so its registers
+       keep old values.
+       (d) An equivalence point is left undecided and read as a pass.
+       (e) The smaller slice loses its SRAM margins or does not route.
+       (f) A pin of the top moves against chip integration's notes.
+       (g) The odd delay-line taps change what a stage puts out.
+     - Major
+     - Every register keeps its polarity and every register stays, so
+       that the sign-off register comparison pairs them all; the delay
+       line stores odd taps inverted in the RTL itself.  The gates' test
+       enables are joined to ``scan_en``.  The outline is derived anew for
+       52% and the top follows from it; doc/integration.rst gives the new
+       outline and pins.
+     - (a) The register comparison (rtl) of each level, which compares
+       the final netlist with the RTL register by register from matching
+       reset states, and the scan shift simulation of both routed levels.
+       (b) The sign-off slack check, which times the gates' enables at SS
+       with OCV and uncertainty, and the scan shift simulation, which
+       shifts every chain through the routed slice with the gates' test
+       enables on ``scan_en``.
+       (c) The register comparison, whose next states include the reset
+       cycles, and the gate-level runs of the testbench on the synthesized
+       and final netlists, which start from random states.
+       (d) The equivalence step, which passes only on eqcheck's exit 0,
+       and the sign-off equivalence check, which fails on an undecided
+       point.
+       (e) ``make slice-sram-paths`` (runs/R20) and the routing, DRC and
+       slack checks of the slice.
+       (f) The hand-off's view check and the abstract of the release run,
+       and doc/integration.rst section 2.
+       (g) Every testbench run on the 1.2 RTL and netlists, which checks
+       every report and ring read bit for bit against the reference
+       model, and the side-by-side simulation of the read.

@@ -357,33 +357,41 @@ MANUAL_GAIN.  The gain word resets to 32.
 ---------------
 
 The synthesis of both levels gives the counts in the following table (slow
-corner, LVT and RVT cells, registers kept as written, flip-flops before the
-scan swap).  ``NUM_PHASES`` moves the slice's count by less than the
-synthesis noise, because the five FFT lanes, whose size does not depend on
-it, hold most of the cells.  The two counts differ by 17 cells, less than
-the 176 cells by which two syntheses at 32 phases differed over small lane
-edits (runs/R01), so neither setting comes nearer the estimate.
-``NUM_PHASES`` stays at 32, the planned value, which keeps the full 16-chip
-search window.
+corner, LVT and RVT cells, flip-flops before the scan swap, macros left
+out).  ``NUM_PHASES`` moves the slice's count by less than the synthesis
+noise, because the five FFT lanes, whose size does not depend on it, hold
+most of the cells.  At release 1.0 the counts at 32 and 24 phases differed
+by 17 cells, less than the 176 cells by which two syntheses at 32 phases
+differed over small lane edits (runs/R01), so neither setting comes nearer
+the estimate.  ``NUM_PHASES`` stays at 32, the planned value, which keeps
+the full 16-chip search window.
 
-====================  ==========  =========  ==========================================
-Level                 Cells       Registers  Note
-====================  ==========  =========  ==========================================
-acq_slice, 32 phases  39,790      6,998      each lane about 6,500, tracker 1,400
-acq_slice, 24 phases  39,773      6,990      not used
-lindyhop_acq, own     3,366       862        slices and macro as black boxes
-whole block           242,000                six slices and the top
-====================  ==========  =========  ==========================================
+=============  ==========  ==========  =========  ===================================
+Level          1.1 cells   1.2 cells   Registers  Note
+=============  ==========  ==========  =========  ===================================
+acq_slice      39,678      30,081      6,998      32 phases, 416 clock gates built
+lindyhop_acq   3,375       3,363       862        slices and macro as black boxes
+whole block    241,443     183,849                six slices and the top
+=============  ==========  ==========  =========  ===================================
 
 The planned sizes of about 25,000 cells per slice and 13,000 for the top are
-corrected to 40,000 and 3,400.  Every ASAP7 flip-flop has only an inverted
-output, and keeping each register's polarity as written adds an inverter per
-flip-flop, about 7,000 cells a slice.  Each FFT lane advances its pipeline by
-register enables under one idle clock gate, which costs about 1,150 cells a
-lane against gating every stage's clock, and keeps the RTL simulation fast
-enough for the testbench.  The top's units hold only capture, control and
-the merge, whose estimate of 3,000 to 5,000 cells was right.  No SLVT cell
-is used at either level.
+corrected to 30,100 and 3,400.  The kinds of cells of release 1.1 and the
+syntheses that led to 1.2 are in runs/R19.  In 1.1 a slice held 3,235
+multiplexers that fed registers their own values back under the FFT lanes'
+enables, and 2,899 inverters that each stood alone behind a flip-flop, since
+every ASAP7 flip-flop has only an inverted output and every register keeps
+the polarity that the RTL gives it.  Release 1.2 builds clock gates from the
+enables (section 7.7), which removes the multiplexers, and writes the FFT
+delay lines with every odd tap inverted (section 10), which removes the
+inverters between taps.  Of the remaining 30,081 cells, 6,998 are flip-flops,
+429 are clock gates, 843 inverters still stand alone behind flip-flops
+(before logic, other registers, SRAM pins and ports), and the rest is the lanes' arithmetic, the
+correlator and the peak tracker.  Letting registers store their complement
+would save about 290 more cells, but the sign-off register comparison
+cannot then pair them with the RTL's registers (runs/R19), so polarity
+stays as written.  The
+top's units hold only capture, control and the merge, whose estimate of
+3,000 to 5,000 cells was right.  No SLVT cell is used at either level.
 
 6.2 Slice
 ---------
@@ -398,12 +406,16 @@ sides.  The 64x64 sits at the north end of the middle column, next to the
 correlator and the port edge.
 
 The outline is sized for 52% utilization, counting cells (flip-flops at their
-scan size), taps and SRAMs over the core.  The core is 154.66 x 193.32 um
-(29,898 um2), of which the SRAMs take 9,363 um2, the taps 109 um2 and the
-cells 6,078 um2.  Back-to-back SRAMs stand 0.216 um apart, because each one's
-M4 supply stripes would otherwise break spacing to its neighbour's
-obstruction.  The aspect of 1.25 lies within the 1.3:1 read as
-"near square" and brings the top nearer 3:2 than the plan's 1.2.  Every
+scan size), taps and SRAMs over the core.  In release 1.2 the core is 150.98
+x 187.38 um (28,291 um2), of which the SRAMs take 9,363 um2, the taps 105 um2
+and the cells 5,250 um2, so the utilization at the floorplan is 52.0%.  The
+die adds 0.54 um on every side, 152.06 x 188.46 um (28,658 um2).  Releases
+1.0 and 1.1 had a core of 154.66 x 193.32 um for 6,078 um2 of cells.
+Back-to-back SRAMs stand 0.216 um apart, because each one's M4 supply
+stripes would otherwise break spacing to its neighbour's obstruction.  The
+core is derived at an aspect of 1.24, which comes to 1.241 on the site and
+row grid, within the 1.3:1 read as "near square" and no longer than 1.1's
+1.250.  Every
 signal pin lies on the north edge, which faces the spine in the bottom row
 (R0) and, mirrored, in the top row (MX).  Signals route on M1 to M6, and the
 supply pins are the M6 straps.
@@ -421,19 +433,26 @@ spine beside each slice column, and the merge chain ends at the link ports on
 the east edge.  Channels between slice columns are at most 12 um.
 
 The requirements' "roughly 3:2" is read as within 15% of 1.5 (1.275 to
-1.725).  The slice's abstract is 155.74 x 194.40 um.  Three columns with a
-channel of 10.15 um beside each and the 170 um west column give a width of
-676.08 um.  Two rows with a spine of 10.80 um and 2.16 um rows above and
-below give a height of 403.92 um.  The aspect is 1.674, 11.6% from 1.5.  The
-spine is snapped to the 2.16 um row pair, so it is 10.80 um rather than the
-planned 12 um, the largest height on that step within the limit.
+1.725).  In release 1.2 the slice's abstract is 152.06 x 188.46 um.  Three
+columns with a channel of 10.37 um beside each and the 170 um west column
+give a width of 665.28 um.  The rows below and above the slices are 4.32 um
+and 5.94 um deep, as the 3:2 target asks, and the die is 397.44 um high
+(264,409 um2).  The aspect is 1.674, 11.6% from 1.5.  The slices' corners
+stay on the 2.16 um row pair, which with the slice's height of 188.46 um
+leaves a spine of 10.26 um, the largest height on that step within the 12 um
+limit.  Releases 1.0 and 1.1 had a die of 676.08 x 403.92 um with a 10.80 um
+spine.
 
 Only M7 crosses a slice, so every east-west net of the top runs in the
-spine.  The 10.80 um spine holds 279 tracks on M2, 225 on M4 and 168 on M6,
-672 in all.  The placement of the top with the slices' views has 181 nets
-across the middle of the west slice column, 283 across the middle column
-and 213 across the east column, with the scan chains stitched.  The busiest
-cut uses 42% of the tracks.
+spine.  The 10.80 um spine of release 1.1 held 279 tracks on M2, 225 on M4
+and 168 on M6, 672 in all, and its placement had 181 nets across the middle
+of the west slice column, 283 across the middle column and 213 across the
+east column, with the scan chains stitched, so the busiest cut used 42% of
+the tracks.  The 10.26 um spine of release 1.2 has about 5% fewer tracks in
+proportion to its height, and the same nets cross it.  Its cuts were not
+counted again.  Its global route ended with one track of overflow on one
+edge, as the routes of 1.1 did, and detailed routing left no violation
+(runs/R20).
 
 6.4 Power
 ---------
@@ -626,6 +645,64 @@ macro's energy for an edge without an access is not known here.  Nothing
 seen at the ports or registers changes, so doc/interface.rst is unchanged;
 the power figures of doc/integration.rst section 8 change with the layout.
 
+7.7 Register clock gates
+------------------------
+
+The synthesis turns the load conditions of registers into clock gates, in
+place of the multiplexers that fed each register its own value back.  A set
+of registers that loads under one condition shares an ICG cell, which the
+synthesis picks by the least area per register (ICGx4), and the layout
+sizes like any other cell.  The slice's gates are listed in the following
+table.
+
+==================================  =====  ============  ============================
+Clock of the gate                   Gates  Register bits  Registers a gate
+==================================  =====  ============  ============================
+behind a lane's own gate (5 lanes)  340    5,341         68 gates a lane, 12 to 16
+core clock                          60     752           3 to 16
+ring clock                          16     120           4 to 10
+==================================  =====  ============  ============================
+
+In all, 416 gates take 6,213 of the slice's 6,998 register bits, 14.9 a
+gate on average.  A lane's pipeline registers therefore see two gates in
+series.  The remaining registers load every cycle, or keep a multiplexer
+because their enable is shared by too few bits to pay for a gate (50 bits,
+among them each lane's ``busy`` and ``flushing`` and the search control's
+clamps).  The top builds no gates and keeps the register rules of release
+1.1.  With gates, its merge's select logic was built anew and missed setup
+by 600 ps at placement, where the same top without them missed by 29 ps
+before repair (runs/R20), and the gates would have saved only 211 cells.
+
+- A gate's enable is the register's load condition of the cycle.  A
+  synchronous reset is an arm of that condition, so the gate is open in
+  every cycle of a reset and the register takes its reset value as in 1.1.
+- The gate's latch holds the enable through the high phase, so the enable
+  must settle before the rising edge at the gate's clock pin.  That pin
+  leads the gated registers by the gate's own branch, and the clock-gating
+  setup check times the enable at SS like any register
+  input.  Of the 416 enables, 306 are one gate deep.  The deepest, 3 to 13
+  gates, are the lanes' slot and power-write loads, which come from the
+  13-bit count compare of section 7.6, about 300 ps.  The enable paths come
+  from registers on the same tree or from the slice's ports, so hold on
+  them is not at risk.
+- The synthesis ties each gate's test enable low.  The scan swap joins it
+  to ``scan_en``, so every gate passes the clock through the whole shift,
+  and in capture (``scan_en`` low) the registers load as in functional
+  mode.  The gates of the RTL (lanes and RAMs) keep ``test_mode``.
+- The tree builder builds each gate's branch behind its clock pin.  The
+  gated registers' clock comes later than the free ones' by the gate's
+  delay, and the timing repair covers that like any other skew.
+
+The register comparison of the sign-off command and the equivalence proof
+both treat a gate as the enable that it replaces, and both compare with
+``scan_en`` held at 0.  The join of the test enables to ``scan_en`` is
+therefore covered only by the shift simulation of each routed level
+(section 8), and capture through the gates by no simulation.  The start-up
+check simulates the RTL, which has no built gates.  The gate-level runs of
+the testbench at sign-off start the final netlists from random register
+and latch states, so a gate left shut through the reset would leave its
+registers at random values and fail the runs that read them.
+
 8. Scan and test
 ================
 
@@ -633,8 +710,10 @@ Every register is a scan flop except the first stage of each synchronizer.
 A slice has eight chains: seven in the core domain and one in the ring
 domain, so no chain changes tree inside a slice.  Chain k of the top runs
 through the top's own segment and then through chain k of slices 0 to 5,
-with a lockup latch at each slice's ``scan_out``.  Clock gates are ICG cells
-with their test enable tied to ``test_mode``.
+with a lockup latch at each slice's ``scan_out``.  Clock gates are ICG cells.
+The gates of the RTL have their test enable on ``test_mode``, and those that
+the synthesis builds from register enables have it on ``scan_en`` (section
+7.7).
 
 The top's segment of each chain ends in a lockup latch at slice 0's
 ``scan_in``, and each slice's ``scan_out`` has its own, clocked from the
@@ -700,6 +779,18 @@ single-port RAM wrapper gained a clock gate on the RAM's chip enable, with
 ``test_mode`` as its test enable, and the corner turn a ``test_mode`` port.
 The RAMs' access, address and data, and every port and register, are as
 in 1.0.  The slice's outline is kept as 1.0's (flow/slice/settings.tcl).
+
+Release 1.2 made a second change, for the cell counts of runs/R19: the
+delay line of each FFT stage (``rtl/slice/fft_stage.sv``) stores its odd
+taps inverted, and the stage inverts the last tap back where it reads the
+head of the line.  Every tap then loads the inverted output of the tap
+before it, which an ASAP7 flip-flop gives directly, where the line written
+in true form needed an inverter between every two taps, 2,773 in a slice.
+The values that leave each stage, and every port, are those of 1.1 cycle
+for cycle, and so are the register names.  The lanes' clock gates of
+section 7.7 are built by the synthesis from the enables of the RTL, so they
+needed no RTL change.  The slice's outline is derived anew for 52% at the
+floorplan with the smaller cell area (section 6.2).
 
 The final counts and areas are listed in the following table.  Synthesis
 counts come from the sign-off command's size and levels checks, which
