@@ -51,8 +51,15 @@ module fft_stage #(
   logic signed [BRANCH_WIDTH-1:0] branch_re;
   logic signed [BRANCH_WIDTH-1:0] branch_im;
 
-  assign head_re       = delay_re[SPAN-1];
-  assign head_im       = delay_im[SPAN-1];
+  // Odd taps hold the complement of their word, so that each tap loads the
+  // inverted output of the tap before it and the line needs no inverters.
+  if (SPAN % 2 == 0) begin : g_inverted_head
+    assign head_re = ~delay_re[SPAN-1];
+    assign head_im = ~delay_im[SPAN-1];
+  end else begin : g_true_head
+    assign head_re = delay_re[SPAN-1];
+    assign head_im = delay_im[SPAN-1];
+  end
   assign sum_re        = head_re + BRANCH_WIDTH'(in_re);
   assign sum_im        = head_im + BRANCH_WIDTH'(in_im);
   assign difference_re = head_re - BRANCH_WIDTH'(in_re);
@@ -65,8 +72,8 @@ module fft_stage #(
       delay_re[0] <= second_half ? difference_re : BRANCH_WIDTH'(in_re);
       delay_im[0] <= second_half ? difference_im : BRANCH_WIDTH'(in_im);
       for (int tap = 1; tap < SPAN; tap++) begin
-        delay_re[tap] <= delay_re[tap-1];
-        delay_im[tap] <= delay_im[tap-1];
+        delay_re[tap] <= ~delay_re[tap-1];
+        delay_im[tap] <= ~delay_im[tap-1];
       end
     end
   end
