@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SLICE_SYNTH = gatesyn tools/synth.tcl -top $(SLICE_TOP) -sdc $(SLICE_SDC) -out $(SLICE_DIR) \
-              -param NUM_PHASES=$(NUM_PHASES) -vt "$(SLICE_VT)" -threads $(THREADS) $(SLICE_RTL)
+              -param NUM_PHASES=$(NUM_PHASES) -vt "$(SLICE_VT)" -threads $(THREADS) -gating 1 $(SLICE_RTL)
 
 SLICE_STAGE = laypnr -exit
 

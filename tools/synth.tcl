@@ -11,6 +11,7 @@ set sdc     ""
 set out     ""
 set vt_list {LVT RVT}
 set threads 4
+set gating  1
 set sources {}
 set lists   [dict create -param {} -lib {} -lef {} -blackbox {}]
 
@@ -23,6 +24,7 @@ while {[llength $argv]} {
         -out     { set argv [lassign $argv out] }
         -vt      { set argv [lassign $argv vt_list] }
         -threads { set argv [lassign $argv threads] }
+        -gating  { set argv [lassign $argv gating] }
         -param - -lib - -lef - -blackbox {
             set argv [lassign $argv value]
             dict lappend lists $word $value
@@ -100,11 +102,22 @@ foreach module [dict get $lists -blackbox] {
 }
 read_rtl {*}$read_options $sources
 
-# Registers keep their names and polarity for the sign-off register
-# comparison and the scan flop swap.
-set_register_policy keep
+# Registers stay as written, equal and constant ones too, and keep their
+# polarity, since the sign-off register comparison cannot pair a register
+# with one that stores its complement.
 set_keep_registers
 set_design_rules -same_polarity
+
+# Register enables become clock gates of the least area per register.  Their
+# test enables are tied low here and joined to scan_en in the scan swap.
+# Without gates a level keeps the register rules of release 1.1: at the top
+# the gates reshaped the merge's select logic, which then missed setup by
+# 600 ps at placement (runs/R20).
+if {$gating} {
+    set_clock_gating
+} else {
+    set_register_policy keep
+}
 
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -124,8 +137,9 @@ if {[llength $clock_gates]} {
 # Synthesis
 # ============================================================================
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
+write_hints $out/hints
 
 write_netlist $out/$top.v
 report_cell_usage -flat > $out/cell_usage.txt
@@ -135,7 +149,7 @@ report_estimate         > $out/estimate.txt
 # Cell counts
 # ============================================================================
 
-set count [dict create total 0 flops 0 macros 0 LVT 0 RVT 0 SLVT 0]
+set count [dict create total 0 flops 0 clock_gates 0 macros 0 LVT 0 RVT 0 SLVT 0]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     dict incr count total
@@ -145,6 +159,9 @@ foreach cell [get_cells *] {
     }
     if {[string match DFF* $master]} {
         dict incr count flops
+    }
+    if {[string match ICG* $master]} {
+        dict incr count clock_gates
     }
     foreach vt {LVT RVT SLVT} {
         if {[string match *_ASAP7_75t_[dict get $vt_tag $vt] $master]} {
