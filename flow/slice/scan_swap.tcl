@@ -58,5 +58,52 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops $swapped, plain synchronizer stages $kept"
 
+# ============================================================================
+# Clock gate test enables
+# ============================================================================
+
+# Synthesis ties the test enable of each gate that it builds low.  Joined to
+# scan_en, every gate passes the clock through the whole shift.
+set joined 0
+set ties   {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq "NULL"} {
+        error "clock gate [$inst getName] has no test enable net"
+    }
+    if {[$net getName] eq [$enable_net getName]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    dict set ties [$driver getName] $net
+    incr joined
+}
+
+# Tie cells left without a load go with their nets.
+set removed 0
+dict for {name net} $ties {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        continue
+    }
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "Clock gate test enables joined to scan_en $joined, tie cells removed $removed"
+
 write_db  $results/scan_swap.odb
 write_def $results/scan_swap.def

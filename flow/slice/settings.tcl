@@ -6,8 +6,10 @@
 # Floorplan
 # ============================================================================
 
+# An aspect of 1.24 comes to 1.241 on the site and row grid, no longer
+# than the 1.250 of releases 1.0 and 1.1.
 set core_utilization   52.0
-set target_aspect      1.25
+set target_aspect      1.24
 set max_aspect         1.3
 set core_margin        0.54
 set macro_gap          4.32
@@ -16,11 +18,11 @@ set back_to_back_gap   0.216
 set tap_distance       25.0
 set north_band         10.0
 
-# The outline of release 1.0, which the top's floorplan and the die-area
-# goal are built on.  A later netlist keeps it, and its utilization then
-# follows from its own cell area.  Zero sizes the core from the utilization.
-set frozen_core_width  154.656
-set frozen_core_height 193.320
+# A frozen outline keeps its size whatever the netlist, and its utilization
+# then follows from the cell area.  Release 1.2 sizes the core from the
+# utilization, for which the sizes are zero.
+set frozen_core_width  0
+set frozen_core_height 0
 
 # ============================================================================
 # Pins and routing

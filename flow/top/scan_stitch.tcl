@@ -185,7 +185,23 @@ foreach segment $segments {
 
 # Each slice's scan_out gets a lockup latch too, on the net that clocks the
 # slice's own chain, so that the next slice or the scan_out port, whose
-# tree may run later, still takes the old bit.
+# tree may run later, still takes the old bit.  The latch stands at the
+# next slice's scan_in or at the port, because the path out of the latch
+# has half a cycle and the path into it a whole one.
+proc chain_load_location {net skip} {
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $skip && [$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] -> x y
+            return [list $x $y]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    error "scan chain net [$net getName] has no load"
+}
+
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "acq_slice"} {
@@ -207,7 +223,7 @@ for {set index 0} {$index < $core_chains + $ring_chains} {incr index} {
         [$lockup findITerm D]   connect $slice_net
         [$lockup findITerm Q]   connect $chain_net
         [$lockup findITerm CLK] connect [[$slice findITerm $clock_pin] getNet]
-        lassign [$slice_pin getAvgXY] -> pin_x pin_y
+        lassign [chain_load_location $chain_net [$lockup findITerm Q]] pin_x pin_y
         $lockup setLocation $pin_x $pin_y
         $lockup setPlacementStatus PLACED
         $lockup setDoNotTouch 1
