@@ -97,11 +97,13 @@ set delay_cell_vt      LVT
 # ============================================================================
 
 # The margins cover how much worse sign-off read an endpoint than the
-# flow's timer did on R17's top (runs/R18): 26.9 ps of setup on the long
-# nets to the slices' scan inputs and 14 ps of hold, both from the way
-# sign-off's extraction lumps a long wire's load at its far end.
+# flow's timer did (runs/R18, R20): 26.9 ps of setup on the long nets to the
+# slices' scan inputs, and 23 to 25 ps of hold on paths from the capture
+# registers, whose early branch gains nothing from the way sign-off's
+# extraction lumps a long wire's load at its far end, into registers on
+# the main branch, which is delayed by it.
 set setup_margin       27.0
-set hold_margin        15.0
+set hold_margin        25.0
 
 # Options of hold repair that only the router in use takes come from its
 # hook file.
