@@ -165,21 +165,18 @@ sources.VDD = [
     ["M9", 425.0,  19.0], ["M9", 425.0,  25.0], ["M9", 425.0,  31.0],
     ["M9", 505.0,  19.0], ["M9", 505.0,  25.0], ["M9", 505.0,  31.0],
     ["M9", 585.0,  19.0], ["M9", 585.0,  25.0], ["M9", 585.0,  31.0],
-    ["M9", 665.0,  19.0], ["M9", 665.0,  25.0], ["M9", 665.0,  31.0],
     ["M9", 185.0,  59.0], ["M9", 185.0,  65.0], ["M9", 185.0,  71.0],
     ["M9", 265.0,  59.0], ["M9", 265.0,  65.0], ["M9", 265.0,  71.0],
     ["M9", 345.0,  59.0], ["M9", 345.0,  65.0], ["M9", 345.0,  71.0],
     ["M9", 425.0,  59.0], ["M9", 425.0,  65.0], ["M9", 425.0,  71.0],
     ["M9", 505.0,  59.0], ["M9", 505.0,  65.0], ["M9", 505.0,  71.0],
     ["M9", 585.0,  59.0], ["M9", 585.0,  65.0], ["M9", 585.0,  71.0],
-    ["M9", 665.0,  59.0], ["M9", 665.0,  65.0], ["M9", 665.0,  71.0],
     ["M9", 185.0,  99.0], ["M9", 185.0, 105.0], ["M9", 185.0, 111.0],
     ["M9", 265.0,  99.0], ["M9", 265.0, 105.0], ["M9", 265.0, 111.0],
     ["M9", 345.0,  99.0], ["M9", 345.0, 105.0], ["M9", 345.0, 111.0],
     ["M9", 425.0,  99.0], ["M9", 425.0, 105.0], ["M9", 425.0, 111.0],
     ["M9", 505.0,  99.0], ["M9", 505.0, 105.0], ["M9", 505.0, 111.0],
     ["M9", 585.0,  99.0], ["M9", 585.0, 105.0], ["M9", 585.0, 111.0],
-    ["M9", 665.0,  99.0], ["M9", 665.0, 105.0], ["M9", 665.0, 111.0],
     ["M9",  25.0, 139.0], ["M9",  25.0, 145.0], ["M9",  25.0, 151.0],
     ["M9", 105.0, 139.0], ["M9", 105.0, 145.0], ["M9", 105.0, 151.0],
     ["M9", 185.0, 139.0], ["M9", 185.0, 145.0], ["M9", 185.0, 151.0],
@@ -188,7 +185,6 @@ sources.VDD = [
     ["M9", 425.0, 139.0], ["M9", 425.0, 145.0], ["M9", 425.0, 151.0],
     ["M9", 505.0, 139.0], ["M9", 505.0, 145.0], ["M9", 505.0, 151.0],
     ["M9", 585.0, 139.0], ["M9", 585.0, 145.0], ["M9", 585.0, 151.0],
-    ["M9", 665.0, 139.0], ["M9", 665.0, 145.0], ["M9", 665.0, 151.0],
     ["M9",  25.0, 179.0], ["M9",  25.0, 185.0], ["M9",  25.0, 191.0],
     ["M9", 105.0, 179.0], ["M9", 105.0, 185.0], ["M9", 105.0, 191.0],
     ["M9", 185.0, 179.0], ["M9", 185.0, 185.0], ["M9", 185.0, 191.0],
@@ -197,7 +193,6 @@ sources.VDD = [
     ["M9", 425.0, 179.0], ["M9", 425.0, 185.0], ["M9", 425.0, 191.0],
     ["M9", 505.0, 179.0], ["M9", 505.0, 185.0], ["M9", 505.0, 191.0],
     ["M9", 585.0, 179.0], ["M9", 585.0, 185.0], ["M9", 585.0, 191.0],
-    ["M9", 665.0, 179.0], ["M9", 665.0, 185.0], ["M9", 665.0, 191.0],
     ["M9",  25.0, 219.0], ["M9",  25.0, 225.0], ["M9",  25.0, 231.0],
     ["M9", 105.0, 219.0], ["M9", 105.0, 225.0], ["M9", 105.0, 231.0],
     ["M9", 185.0, 219.0], ["M9", 185.0, 225.0], ["M9", 185.0, 231.0],
@@ -206,7 +201,6 @@ sources.VDD = [
     ["M9", 425.0, 219.0], ["M9", 425.0, 225.0], ["M9", 425.0, 231.0],
     ["M9", 505.0, 219.0], ["M9", 505.0, 225.0], ["M9", 505.0, 231.0],
     ["M9", 585.0, 219.0], ["M9", 585.0, 225.0], ["M9", 585.0, 231.0],
-    ["M9", 665.0, 219.0], ["M9", 665.0, 225.0], ["M9", 665.0, 231.0],
     ["M9",  25.0, 259.0], ["M9",  25.0, 265.0], ["M9",  25.0, 271.0],
     ["M9", 105.0, 259.0], ["M9", 105.0, 265.0], ["M9", 105.0, 271.0],
     ["M9", 185.0, 259.0], ["M9", 185.0, 265.0], ["M9", 185.0, 271.0],
@@ -215,7 +209,6 @@ sources.VDD = [
     ["M9", 425.0, 259.0], ["M9", 425.0, 265.0], ["M9", 425.0, 271.0],
     ["M9", 505.0, 259.0], ["M9", 505.0, 265.0], ["M9", 505.0, 271.0],
     ["M9", 585.0, 259.0], ["M9", 585.0, 265.0], ["M9", 585.0, 271.0],
-    ["M9", 665.0, 259.0], ["M9", 665.0, 265.0], ["M9", 665.0, 271.0],
     ["M9",  25.0, 299.0], ["M9",  25.0, 305.0], ["M9",  25.0, 311.0],
     ["M9", 105.0, 299.0], ["M9", 105.0, 305.0], ["M9", 105.0, 311.0],
     ["M9", 185.0, 299.0], ["M9", 185.0, 305.0], ["M9", 185.0, 311.0],
@@ -224,7 +217,6 @@ sources.VDD = [
     ["M9", 425.0, 299.0], ["M9", 425.0, 305.0], ["M9", 425.0, 311.0],
     ["M9", 505.0, 299.0], ["M9", 505.0, 305.0], ["M9", 505.0, 311.0],
     ["M9", 585.0, 299.0], ["M9", 585.0, 305.0], ["M9", 585.0, 311.0],
-    ["M9", 665.0, 299.0], ["M9", 665.0, 305.0], ["M9", 665.0, 311.0],
     ["M9",  25.0, 339.0], ["M9",  25.0, 345.0], ["M9",  25.0, 351.0],
     ["M9", 105.0, 339.0], ["M9", 105.0, 345.0], ["M9", 105.0, 351.0],
     ["M9", 185.0, 339.0], ["M9", 185.0, 345.0], ["M9", 185.0, 351.0],
@@ -233,7 +225,6 @@ sources.VDD = [
     ["M9", 425.0, 339.0], ["M9", 425.0, 345.0], ["M9", 425.0, 351.0],
     ["M9", 505.0, 339.0], ["M9", 505.0, 345.0], ["M9", 505.0, 351.0],
     ["M9", 585.0, 339.0], ["M9", 585.0, 345.0], ["M9", 585.0, 351.0],
-    ["M9", 665.0, 339.0], ["M9", 665.0, 345.0], ["M9", 665.0, 351.0],
     ["M9",  25.0, 379.0], ["M9",  25.0, 385.0], ["M9",  25.0, 391.0],
     ["M9", 105.0, 379.0], ["M9", 105.0, 385.0], ["M9", 105.0, 391.0],
     ["M9", 185.0, 379.0], ["M9", 185.0, 385.0], ["M9", 185.0, 391.0],
@@ -242,7 +233,6 @@ sources.VDD = [
     ["M9", 425.0, 379.0], ["M9", 425.0, 385.0], ["M9", 425.0, 391.0],
     ["M9", 505.0, 379.0], ["M9", 505.0, 385.0], ["M9", 505.0, 391.0],
     ["M9", 585.0, 379.0], ["M9", 585.0, 385.0], ["M9", 585.0, 391.0],
-    ["M9", 665.0, 379.0], ["M9", 665.0, 385.0], ["M9", 665.0, 391.0],
 ]
 sources.VSS = [
     ["M9", 225.0,  19.0], ["M9", 225.0,  25.0], ["M9", 225.0,  31.0],
