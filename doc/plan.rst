@@ -370,8 +370,8 @@ the full 16-chip search window.
 Level          1.1 cells   1.2 cells   Registers  Note
 =============  ==========  ==========  =========  ===================================
 acq_slice      39,678      30,081      6,998      32 phases, 416 clock gates built
-lindyhop_acq   3,375       3,363       862        slices and macro as black boxes
-whole block    241,443     183,849                six slices and the top
+lindyhop_acq   3,375       3,367       862        slices and macro as black boxes
+whole block    241,443     183,853                six slices and the top
 =============  ==========  ==========  =========  ===================================
 
 The planned sizes of about 25,000 cells per slice and 13,000 for the top are
@@ -794,28 +794,27 @@ floorplan with the smaller cell area (section 6.2).
 
 The final counts and areas are listed in the following table.  Synthesis
 counts come from the sign-off command's size and levels checks, which
-leave out the macros; layout counts are the instances of the routed
-netlists without fill and tap cells, the SRAMs, the slices and the
-front-end macro included (runs/R17, release 1.1; release 1.0's R14 gave
-39,781 and 43,929 for the slice, 3,317 and 4,740 for the top).
+leave out the macros, and layout counts are the instances of the routed
+netlists without fill, tap cells and macros (release 1.2 from runs/R20;
+release 1.1's R17 gave 39,678 and 44,664 for the slice and 3,375 and 4,796
+for the top, and release 1.0's R14 39,781, 43,929, 3,317 and 4,740).
 
 =============  ===========  ===========  =====================  ===============
 Level          Synthesis    Layout       Outline (um)           Area (um2)
 =============  ===========  ===========  =====================  ===============
-acq_slice      39,678       44,664       core 154.66 x 193.32,  core 29,898,
-                                         die 155.74 x 194.40    die 30,275
-lindyhop_acq   3,375        4,796        die 676.08 x 403.92    die 273,082
-whole block    241,443      272,780      die 676.08 x 403.92    die 273,082
+acq_slice      30,081       37,153       core 150.98 x 187.38,  core 28,291,
+                                         die 152.06 x 188.46    die 28,658
+lindyhop_acq   3,367        5,263        die 665.28 x 397.44    die 264,409
+whole block    183,853      228,181      die 665.28 x 397.44    die 264,409
 =============  ===========  ===========  =====================  ===============
 
-The slice's core was sized for 52% utilization at the floorplan and has an
-aspect of 1.25; its die adds a 0.54 um margin on every side.  Since release
-1.1 the outline is kept as it was, and the utilization at the floorplan is
-52.0%.  The top's die
-follows from three slice columns, the 170 um west column, 10.15 um channels
-and the 10.80 um spine, with an aspect of 1.674.  These outlines are the
-ones to add to the locked limits.  The layout counts include the scan
-swap, the clock trees, the hold buffers, the ECO stage's hold buffers (60
-in the slice, 7 in the top) and, at the top, the 56 lockup latches and the
-capture padding.
+The slice's core is sized for 52% utilization at the floorplan, 52.0% in
+release 1.2, at an aspect of 1.241, and its die adds a 0.54 um margin on
+every side.  The top's die follows from three slice columns, the 170 um
+west column, 10.37 um channels and the 10.26 um spine, with an aspect of
+1.674.  The layout counts include the scan swap, the clock trees, the hold
+buffers, the ECO stage's hold buffers (40 in the slice, 34 in the top) and,
+at the top, the 56 lockup latches and the capture padding.  Releases 1.0
+and 1.1 had the outlines of the locked die-area goals, 30,275 um2 for the
+slice and 273,082 um2 for the top.
 

@@ -133,7 +133,9 @@ other logic and ties                                   16,270                -  
 all but macros                                         30,081            3,164      3,363
 ==================================================  =========  ===============  =========
 
-The register comparison of the 1.2 slice netlist passed with 443 of 22,141
+The top of the table read the slice's views of R20's first layout; on the
+views of its final layout the same synthesis gives 3,367 cells.  The
+register comparison of the 1.2 slice netlist passed with 443 of 22,141
 compare points resting on random cycles, against 435 in R17.  Which
 constraints make the top's 384 enables late or untimed was not traced.
 
