@@ -400,13 +400,18 @@ HANDOFF_MODES   := func shift
 
 TOP_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/$(TOP_TOP)_$(corner).lib)
 
+# The slice's views that the hand-off carries are written again on the
+# slice's sign-off parasitics, which its port reports read; the flow's own
+# views, on its own extraction, serve the top's layout and sign-off.
+HANDOFF_SLICE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(SLICE_TOP)_$(corner).lib)
+
 # Each hand-off file and the build product or committed file that it
 # copies.  The netlists are those that the checks write from the final
 # databases, because final.v keeps every fill and tap cell, which have no
 # timing or simulation view.
 HANDOFF_COPIES := $(SLICE_TOP).gds=$(SLICE_DIR)/$(SLICE_TOP).gds \
                   $(SLICE_TOP).lef=$(SLICE_LEF) \
-                  $(foreach lib,$(SLICE_LIBS),$(notdir $(lib))=$(lib)) \
+                  $(foreach lib,$(HANDOFF_SLICE_VIEWS),$(notdir $(lib))=$(lib)) \
                   $(SLICE_TOP).v=$(CHECKS_DIR)/$(SLICE_TOP)_final.v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_TOP)_$(corner).spef=$(call signoff_spef,$(SLICE_TOP),$(corner))) \
                   $(TOP_TOP).gds=$(TOP_DIR)/$(TOP_TOP).gds \
@@ -434,6 +439,15 @@ $(HANDOFF_DIR)/$(firstword $(subst =, ,$(1))): $(lastword $(subst =, ,$(1)))
 endef
 
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(copy))))
+
+# Slice views on the sign-off parasitics, each corner in a session of its own
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF_WORK)/$(SLICE_TOP)_$(corner).lib: $(call signoff_spef,$(SLICE_TOP),$(corner))))
+
+$(HANDOFF_WORK)/$(SLICE_TOP)_%.lib: $(SLICE_DIR)/final.odb $(SLICE_SDCS) flow/slice/timing_view.tcl $(SLICE_FLOW) $(SLICE_VIEWS)
+	@mkdir -p $(@D)
+	SLICE_CORNERS=$* SLICE_VIEW_SOURCE=final SLICE_VIEW_SPEF=$(call signoff_spef,$(SLICE_TOP),$*) SLICE_VIEW_DIR=$(HANDOFF_WORK) \
+	    $(SLICE_STAGE) flow/slice/timing_view.tcl > $(HANDOFF_WORK)/$(SLICE_TOP)_timing_view_$*.log 2>&1
 
 # Timing views of the whole block, each corner in a session of its own
 
@@ -466,7 +480,7 @@ $(HANDOFF_WORK)/$(TOP_TOP)_%_ports.txt: $(TOP_DIR)/final.odb $(TOP_SDC) $(SLICE_
 # Liberty views against the routed levels
 
 HANDOFF_VIEW_PAIRS := $(foreach corner,$(HANDOFF_CORNERS),\
-                        $(SLICE_DIR)/$(SLICE_TOP)_$(corner).lib=$(HANDOFF_WORK)/$(SLICE_TOP)_$(corner)_ports.txt \
+                        $(HANDOFF_WORK)/$(SLICE_TOP)_$(corner).lib=$(HANDOFF_WORK)/$(SLICE_TOP)_$(corner)_ports.txt \
                         $(TOP_DIR)/$(TOP_TOP)_$(corner).lib=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt)
 
 # An arc may lie 10 ps or 5% from the routed block.  The views leave out the

@@ -34,15 +34,20 @@ rename sdc_set_driving_cell set_driving_cell
 if {$has_tree} {
     set_propagated_clock [all_clocks]
 }
-file mkdir $results/views
-write_sdc $results/views/timing_view_$corner.sdc
+# The hand-off writes its views into a folder of its own, on the sign-off
+# parasitics that its port reports read.
+set view_dir [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : $results}]
+file mkdir $view_dir/views
+write_sdc $view_dir/views/timing_view_$corner.sdc
 
 # ============================================================================
 # Parasitics
 # ============================================================================
 
 source $platform/setRC.tcl
-if {$routed} {
+if {[info exists ::env(SLICE_VIEW_SPEF)]} {
+    read_spef $::env(SLICE_VIEW_SPEF)
+} elseif {$routed} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
@@ -52,4 +57,4 @@ if {$routed} {
 # Model
 # ============================================================================
 
-write_timing_model -library_name $::env(SLICE_TOP)_$corner $results/$::env(SLICE_TOP)_$corner.lib
+write_timing_model -library_name $::env(SLICE_TOP)_$corner $view_dir/$::env(SLICE_TOP)_$corner.lib
