@@ -477,16 +477,18 @@ The failing cases of the release are listed in the following table.
        read each level's sign-off parasitics of the corner and fail when a
        file is missing.  The ECO and final stages read the constraints
        again after extraction.  The top's ECO stage closes setup to 27 ps
-       and hold to 15 ps, which cover the largest differences of R18
-       (26.9 ps of setup on the nets to the slices' scan inputs, 14 ps of
-       hold once the constraints are read again); the slice keeps 10 and
-       12 ps, which cover its 5.0 ps of hold at FF.  ``make
+       and hold to 25 ps, which cover the largest differences measured
+       (26.9 ps of setup on the nets to the slices' scan inputs in R18,
+       23 ps of hold from the capture registers into the main branch in
+       R20); the slice keeps 10 and 12 ps, which cover its 5.0 ps of
+       functional hold at FF and its 6.6 ps in shift mode.  ``make
        timing-correlation`` sets the flow's slack beside sign-off's at
        every endpoint.
      - runs/R18: flat timing on R17's build reads +3.70 ps of hold at FF,
        equal to sign-off, and fails with one sign-off parasitics file
-       removed.  The release run of 1.2 (runs/R21) gives each level's
-       flow and sign-off figures side by side.
+       removed.  runs/R20 and R21 give each level's ECO and sign-off
+       figures side by side: the slice's sign-off hold is 6.6 ps under its
+       ECO stage's, the top's 3.3 ps.
    * - F8
      - (a) A register that stores its complement comes out of reset or
        out of the scan chain inverted.

@@ -15,22 +15,35 @@ Lindyhop-ACQ is handed to chip integration as the hardened block
 ``u_frontend``), whose clock output is the root of the 1.0476 GHz core
 clock.  The block reports to the tracking manager on its east edge, and takes
 the time mark, the register ring, the resets and the test controls on its
-north edge.  The core supply enters only at M9 bump pins.  Release 1.1 is
-the block of release 1.0 with the clock of each single-port SRAM of the
-slice passed through a clock gate (doc/plan.rst section 7.6).  Both levels
-ended SIGNOFF PASS under the release bars in run R17, release 1.1, from a
-fresh clone of commit 20876cf.
+north edge.  The core supply enters only at M9 bump pins.
+
+Release 1.2 recovers area from release 1.1 and keeps its function, ports,
+registers and port budgets.  The slice keeps the SRAM clock gates of 1.1
+(doc/plan.rst section 7.6), builds clock gates from the load enables of its
+registers (section 7.7) and stores every odd tap of its FFT delay lines
+inverted (section 10).  The smaller slice gives a smaller block (section
+2.1).  The east edge and the link pins on it have moved, the north edge
+lies lower, and one bump column has gone, so the block has a new abstract.
+Chip integration must take the abstract and every other view of release
+1.2 in place of those of 1.1 (section 9).
+
+Both levels of release 1.2 ended SIGNOFF PASS under the release bars in
+run R21, from a fresh clone of commit 189e4ae.  Its layouts are byte for
+byte those of run R20, made at commit 83d29d3.
 
 Every figure below names the run that made it, in the text or in a Run
-column.  Outside section 8 every such figure is from R17 and was read on
-its build.  The flat interface figures come from the ``flat-reports`` step
-of R17, the outline, pin and bump figures from the block's abstract and
-floorplan check, and the hand-off figures from ``make handoff`` on the R17
-build, after its sign-off.  Section 8 sets the power of release 1.0 beside
-that of 1.1.  The other figures of release 1.0, from run R14 on commit
-0811f67, are kept in runs/R14_release.rst and in the history of this
-document.  Times are in ps at the block's pins and distances in um from the
-block's southwest corner.
+column.  Outside section 8 every such figure is from R21 and was read on
+its build, and where sections 2 and 4 compare with release 1.1 they compare
+with R17.  The outline, pin and bump figures come from the block's
+abstract, its final DEF and the floorplan check.  The flat interface
+figures, the port reports and the hand-off figures come from ``make
+handoff`` on the R21 build, after its sign-off runs.  The flat timing and
+the port reports read the parasitics that each level's sign-off run
+extracted (runs/R18).  Section 8 sets the power of release 1.2 beside that
+of 1.1 (R17) and 1.0 (R14).  The other figures of the earlier releases are
+kept in runs/R14_release.rst, runs/R17_release_1_1.rst and the history of
+this document.  Times are in ps at the block's pins and distances in um
+from the block's southwest corner.
 
 2. Outline and pins
 ===================
@@ -38,12 +51,12 @@ block's southwest corner.
 2.1 Outline
 -----------
 
-The block's outline and layers are listed in the following table (R17).
+The block's outline and layers are listed in the following table (R21).
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
-outline                    676.08 x 403.92 um (273,082 um2), aspect 1.674
+outline                    665.28 x 397.44 um (264,409 um2), aspect 1.674
 signal routing             M1 to M7
 supply                     M8 and M9, bump pins on M9
 abstract obstructions      M1 to M9 over the whole outline
@@ -54,13 +67,15 @@ front-end macro            ``u_frontend``, R0, at (10, 10)
 
 The block must be placed with its southwest corner toward the RF balls of the
 package, because the front-end macro sits in that corner.  No chip wire may
-cross the block on M1 to M9.
+cross the block on M1 to M9.  The outline is 10.80 um narrower and 6.48 um
+lower than that of release 1.1, so a chip floorplan made for 1.1 must be
+updated from the new abstract.
 
 2.2 Pins
 --------
 
 Every signal pin lies on the east or the north edge, as listed in the
-following table (R17).  Each pin is 0.024 um wide and 0.084 um deep, and the
+following table (R21).  Each pin is 0.024 um wide and 0.084 um deep, and the
 positions are those of the pin centres along the edge.  Neighbouring pins
 stand 0.096 um apart in the order given.  The south and west edges have no
 pin.
@@ -68,7 +83,7 @@ pin.
 =====  =====  =======================================================  ====================
 Edge   Layer  Pins, in order                                           Position (um)
 =====  =====  =======================================================  ====================
-east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 199.120 to 205.456
+east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 194.704 to 201.040
               ``trk_data[0]`` to ``trk_data[63]`` (67 pins)
 north  M5     ``scan_clk``, ``test_mode``, ``scan_en``,                x 49.260 to 50.988
               ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
@@ -80,7 +95,9 @@ north  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,         x 127.308
 north  M5     ``mark_clk``, ``tmark``                                  x 146.028, 146.124
 =====  =====  =======================================================  ====================
 
-The function of each port is given in doc/interface.rst, section 1.
+The east pins lie 4.416 um further south than in release 1.1.  The north
+pins keep their x positions on the new north edge at y = 397.44 um.  The
+function of each port is given in doc/interface.rst, section 1.
 
 3. Front-end macro and keep-out
 ===============================
@@ -91,13 +108,13 @@ east edge.  A keep-out of 10 um surrounds it inside the block.  The region
 from (0, 0) to (170, 130) holds no standard cell, no VDD or VSS shape and no
 net other than the twelve interface nets of the macro, which leave through M4
 corridors in the east strip of the keep-out to the capture registers just
-outside it.  The floorplan check of the R17 build found no cell, no supply
-shape and no foreign net in the keep-out, among all 184,941 signal shapes of
+outside it.  The floorplan check of the R21 build found no cell, no supply
+shape and no foreign net in the keep-out, among all 202,530 signal shapes of
 the top.
 
 The macro's analog supply and ground come only from four dedicated bumps.
 Their M9 pins are 16 x 16 um pads of the macro itself, brought out as pins of
-the block, and are listed in the following table (R17).
+the block, and are listed in the following table (R21).
 
 =======  ==================  ======================
 Net      Bump centre (um)    Pin
@@ -124,21 +141,23 @@ bumps, and the chip must not join them to any other net over the block.
 VDD and VSS enter the block only at bump pins on M9, on a 40 um grid that
 starts at (25, 25).  Bump columns alternate between VDD and VSS, and each pin
 is a 4 x 16 um piece of the M9 strap under a 16 um pad.  The array is
-listed in the following table (R17).
+listed in the following table (R21).
 
 =====  =====  ===================================  ==============
 Net    Bumps  Columns (bump centre x, um)          Rows (y, um)
 =====  =====  ===================================  ==============
-VDD    84     25, 105, 185 ... 665, every 80 um     25 to 385
+VDD    74     25, 105, 185 ... 585, every 80 um     25 to 385
 VSS    74     65, 145, 225 ... 625, every 80 um     25 to 385
 =====  =====  ===================================  ==============
 
-Of the 170 grid sites, 158 carry a core bump, four carry the analog bumps of
-section 3 and eight stay empty.  The M9 straps of the west columns begin just
-above the keep-out.  From M9 the core supply runs down through M8 strap pairs
-of 2 um every 6 um and M7 pairs every 5.4 um to the M6 strap pins of the
-slices and the rails of the top.  The drop figures of section 4.2 assume that
-every one of the 158 core bumps is connected.
+In the four columns from x = 25 to 145 um the bumps start at y = 145 um,
+above the keep-out.  Of the 160 grid sites, 148 carry a core bump, four
+carry the analog bumps of section 3 and eight stay empty.  The VDD column
+at x = 665 um of release 1.1 does not fit the narrower outline.  From M9
+the core supply runs down through M8 strap pairs of 2 um every 6 um and M7
+pairs every 5.4 um to the M6 strap pins of the slices and the rails of the
+top.  The drop figures of section 4.2 assume that every one of the 148 core
+bumps is connected.
 
 4.2 IR drop
 -----------
@@ -155,16 +174,16 @@ of the chip is not included.  The figures are listed in the following table.
 =======  ===================================  ======================  ======================
 Rail     Top, limit 2.5%                      Slice, limit 0.5%       Total, limit 3%
 =======  ===================================  ======================  ======================
-VDD      0.769%, 5.39 mV at u_slice5 (R17)    0.320%, 2.24 mV (R17)   1.090%, 7.63 mV (R17)
-VSS      1.393%, 9.75 mV at u_slice4 (R17)    0.340%, 2.38 mV (R17)   1.733%, 12.13 mV (R17)
-AVDD     0% (R17)                             none                    0% (R17)
-AVSS     0% (R17)                             none                    0% (R17)
+VDD      0.751%, 5.26 mV (R21)                0.320%, 2.24 mV (R21)   0.993%, 6.95 mV (R21)
+VSS      1.373%, 9.61 mV at u_slice3 (R21)    0.349%, 2.44 mV (R21)   1.722%, 12.05 mV (R21)
+AVDD     0% (R21)                             none                    0% (R21)
+AVSS     0% (R21)                             none                    0% (R21)
 =======  ===================================  ======================  ======================
 
 ``make ir-total`` adds the worst drop inside a slice to the top's drop at
-each slice.  The block thus takes 1.090% of the 3% on VDD and 1.733% on VSS.
-AVDD and AVSS read 0% because the views of the macro state no current
-(section 9.2).
+each slice, where each slice's pins draw 58.4 mA of each rail in R21.  AVDD
+and AVSS read 0% because the views of the macro
+state no current (section 9.2).
 
 5. Clocks and port timing
 =========================
@@ -191,8 +210,8 @@ The core clock is no port of the block.  A neighbour on the link or the time
 mark times its transfers from link_clk or mark_clk at the pin of the block.
 Both clocks leave at the mean arrival of the core clock at the registers,
 against which the budgets of the link and the time mark are set.  In the flat
-timing at SS, link_clk reaches its pin 433.66 ps (early) to 489.86 ps (late)
-after the edge at ``clk_out``, and 273.08 to 308.45 ps at FF (R17).
+timing at SS, link_clk reaches its pin 434.70 ps (early) to 490.24 ps (late)
+after the edge at ``clk_out``, and 271.93 to 306.58 ps at FF (R21).
 The core, ring and scan clocks are asynchronous, and no path between them is
 timed at the ports.  In shift mode the muxes at the tree roots select
 scan_clk, which link_clk and mark_clk then carry, while the clock of the macro
@@ -206,18 +225,20 @@ output, the budget is the share of the period that the neighbour takes after
 the data is valid.  ``trk_valid`` and ``trk_data`` must therefore be valid no
 later than T - 380 - 30 = 544.6 ps after the link_clk edge at the pin, with
 the 30 ps setup uncertainty, and change no earlier than the 10 ps hold
-uncertainty after it.  The output window measured in the flat timing of both
-levels is listed in the following table (65 ports, func mode).
+uncertainty after it.  The flat timing of both levels reads the netlists of
+the routed levels with the parasitics of each level's sign-off run.  The
+output window that it measures is listed in the following table (65 ports,
+func mode).
 
 ===================================  ==============  ========  ========  ===============
 Figure                               Limit           SS        FF        Run
 ===================================  ==============  ========  ========  ===============
-valid after the link_clk edge        at most 544.6   432.54    253.32    R17
-changes after the link_clk edge      at least 10     123.62    64.17     R17
-setup margin                                         112.06    291.28    R17
-hold margin                                          113.62    54.17     R17
-setup slack, mean arrival (SDC)                      110.54    288.50    R17
-hold slack, mean arrival (SDC)                       92.99     44.46     R17
+valid after the link_clk edge        at most 544.6   502.29    310.91    R21
+changes after the link_clk edge      at least 10     121.74    62.62     R21
+setup margin                                         42.31     233.69    R21
+hold margin                                          111.74    52.62     R21
+setup slack, mean arrival (SDC)                      59.24     242.17    R21
+hold slack, mean arrival (SDC)                       66.71     28.09     R21
 ===================================  ==============  ========  ========  ===============
 
 For an input, the neighbour may take its budget after the forwarded edge
@@ -230,19 +251,19 @@ that long before the edge.
 =========================  =========  ========  =======  ========  ========  ============
 Figure                     Port       Clock     Limit    SS        FF        Run
 =========================  =========  ========  =======  ========  ========  ============
-setup needed at the pin    trk_ready  link_clk  574.6    288.52    150.15    R17
-hold needed at the pin     trk_ready  link_clk  0        -154.82   -59.13    R17
-setup margin               trk_ready  link_clk           286.08    424.45    R17
-hold margin                trk_ready  link_clk           154.82    59.13     R17
-setup needed at the pin    tmark      mark_clk  474.6    258.41    134.54    R17
-hold needed at the pin     tmark      mark_clk  0        -96.36    -35.68    R17
-setup margin               tmark      mark_clk           216.19    340.06    R17
-hold margin                tmark      mark_clk           96.36     35.68     R17
+setup needed at the pin    trk_ready  link_clk  574.6    263.84    143.15    R21
+hold needed at the pin     trk_ready  link_clk  0        -136.34   -51.24    R21
+setup margin               trk_ready  link_clk           310.76    431.45    R21
+hold margin                trk_ready  link_clk           136.34    51.24     R21
+setup needed at the pin    tmark      mark_clk  474.6    247.38    133.86    R21
+hold needed at the pin     tmark      mark_clk  0        -101.15   -40.72    R21
+setup margin               tmark      mark_clk           227.22    340.74    R21
+hold margin                tmark      mark_clk           101.15    40.72     R21
 =========================  =========  ========  =======  ========  ========  ============
 
 Against the mean arrival, as the SDC sets the budgets, ``trk_ready`` has
-236.76 ps of setup slack and 111.16 ps of hold slack at SS, and ``tmark``
-154.41 and 88.57 ps (R17).  In shift mode the link and the time
+243.81 ps of setup slack and 108.21 ps of hold slack at SS, and ``tmark``
+155.65 and 83.95 ps (R21).  In shift mode the link and the time
 mark are idle and keep only a bound of 5.5 ns without a hold check.  The
 Liberty views of the block carry no arc of these ports against link_clk or
 mark_clk.  The chip times them from the figures above or from the netlists,
@@ -256,33 +277,33 @@ scan ports 4.5 ns against scan_clk in shift mode, both set against the mean
 arrival of their clock at the block's registers.  The ring and scan clocks
 enter at their own pins and cross a clock tree of the block before they
 reach a register.  The inputs therefore need a long hold after the clock
-edge at the pin.  The
-figures against each clock at its own pin are listed in the following table,
-with derates and reconvergence credit but without clock uncertainty
-(R17 hand-off, ``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of
-each group).  ``scan_out`` changes after the falling edge of
-scan_clk.
+edge at the pin.  The port reports of the hand-off time the routed top on
+the parasitics of its sign-off run.  Their figures against each clock at
+its own pin are listed in the following table, with derates and
+reconvergence credit but without clock uncertainty (R21 hand-off,
+``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of each group).
+``scan_out`` changes after the falling edge of scan_clk.
 
 =====================================  ==========  ==========  ========  ========  ========
 Figure                                 Clock       SS          TT        FF        Ports
 =====================================  ==========  ==========  ========  ========  ========
-setup needed at the pin                ring_clk    45.46       -4.88     -29.51    ring_in
-hold needed at the pin                 ring_clk    396.10      307.06    252.77    ring_in
-valid after the edge                   ring_clk    1132.85     808.57    620.31    ring_out
-changes after the edge                 ring_clk    821.96      593.02    460.78    ring_out
-setup needed at the pin                scan_clk    45.48       -30.36    -65.48    scan_in
-hold needed at the pin                 scan_clk    497.33      382.18    318.42    scan_in
-setup needed at the pin                scan_clk    974.24      600.95    436.18    scan_en
-hold needed at the pin                 scan_clk    492.31      377.07    312.91    scan_en
-valid after the falling edge           scan_clk    1043.45     779.39    633.49    scan_out
-changes after the falling edge         scan_clk    859.83      647.58    526.98    scan_out
+setup needed at the pin                ring_clk    13.75       -25.58    -43.49    ring_in
+hold needed at the pin                 ring_clk    409.10      312.08    256.83    ring_in
+valid after the edge                   ring_clk    1052.55     754.24    592.05    ring_out
+changes after the edge                 ring_clk    801.62      580.04    453.11    ring_out
+setup needed at the pin                scan_clk    -32.86      -60.45    -62.61    scan_in
+hold needed at the pin                 scan_clk    502.27      384.21    320.30    scan_in
+setup needed at the pin                scan_clk    754.53      488.11    351.06    scan_en
+hold needed at the pin                 scan_clk    457.48      350.80    291.43    scan_en
+valid after the falling edge           scan_clk    1060.22     787.12    631.56    scan_out
+changes after the falling edge         scan_clk    862.22      644.49    519.45    scan_out
 =====================================  ==========  ==========  ========  ========  ========
 
 In the ring rows, ring_in stands for ``ring_in_data`` and ``ring_in_valid``
 and ring_out for ``ring_out_data`` and ``ring_out_valid``.  Against the
-budgets, the flat timing at SS leaves 4,841.49 ps of setup slack on the ring
-inputs and 4,873.35 ps on the ring outputs in func mode, and 4,663.07 ps on
-``scan_in`` and 63.67 ps on ``scan_out`` in shift mode (R17).
+budgets, the flat timing at SS leaves 4,880.02 ps of setup slack on the ring
+inputs and 4,969.04 ps on the ring outputs in func mode, and 4,735.01 ps on
+``scan_in`` and 59.27 ps on ``scan_out`` in shift mode (R21).
 
 6. Resets
 =========
@@ -354,7 +375,7 @@ The block has eight chains, seven in the core domain and one in the ring
 domain.  Chain k runs from ``scan_in[k]`` through the top's segment and then
 chain k of slices 0 to 5 to ``scan_out[k]``, with a lockup latch at the end
 of the top's segment and one after each slice, seven a chain and 56 in all.
-The chains are listed in the following table (R17).
+The chains are listed in the following table (R21).
 
 =====  ======  ===========  =========  ===========  =======  =========
 Chain  Domain  Top segment  Per slice  Flops        Latches  Output
@@ -371,7 +392,7 @@ Chain  Domain  Top segment  Per slice  Flops        Latches  Output
 
 The chains hold 42,813 scan flops.  A chain whose output is inverted
 delivers the complement of the bits shifted in.  At 100 MHz the longest
-chain takes 59.87 us to load.  The shift simulation of the routed top of R17
+chain takes 59.87 us to load.  The shift simulation of the routed top of R21
 sent a pattern through every chain while the front-end model changed its
 samples all through the shift, and received every chain's pattern bit for
 bit, while the gain taken at each of the macro's 65,398 edges read 100000
@@ -396,9 +417,9 @@ Bits      Gate                                      Value in test mode
 
 In function the gates pass the register.  The gain register is reset at the
 first core edge after ``test_mode`` falls, so the macro sees at most one
-cycle of the register's scan value before 32.  The R17 build holds these
-gates, and the gain path's flat timing in R17 leaves +93.42 ps of setup and
-+118.87 ps of hold at SS, and +195.10 and +44.81 ps at FF, in func mode.
+cycle of the register's scan value before 32.  The R21 build holds these
+gates, and the gain path's flat timing in R21 leaves +104.84 ps of setup and
++121.28 ps of hold at SS, and +199.06 and +46.03 ps at FF, in func mode.
 
 8. Power
 ========
@@ -409,27 +430,33 @@ of two windows each), in func mode at TT, with the core clock at 954.6 ps
 and ring_clk at 10 ns, over 193.85 us.  The activity comes from a
 simulation without cell delays, which leaves glitch power out.  Release
 1.1 gates the clock of each single-port RAM with its chip enable
-(doc/plan.rst section 7.6); the 1.0 figures of R14 stand beside it.
+(doc/plan.rst section 7.6).  Release 1.2 keeps those gates and adds the
+register clock gates and the inverted delay-line taps of sections 7.7 and
+10.  The figures of 1.2 stand beside those of 1.1 and 1.0.
 
-==========================================  ===========  ===========
-Part                                        1.1 (mW)     1.0 (mW)
-==========================================  ===========  ===========
-whole block                                 252.73       388.03
-six slices, each                            41.80        64.36
-of which each slice's SRAMs, from views     6.95         29.35
-of which each slice's SRAMs, assumed        30.50        30.50
-the top's own cells                         1.90         1.90
-front-end macro                             not counted  not counted
-==========================================  ===========  ===========
+==========================================  ===========  ===========  ===========
+Part                                        1.2 (mW)     1.1 (mW)     1.0 (mW)
+==========================================  ===========  ===========  ===========
+whole block                                 247.39       252.73       388.03
+six slices, each                            40.91        41.80        64.36
+of which each slice's SRAMs, from views     6.95         6.95         29.35
+of which each slice's SRAMs, assumed        30.50        30.50        30.50
+the top's own cells                         1.93         1.90         1.90
+front-end macro                             not counted  not counted  not counted
+==========================================  ===========  ===========  ===========
 
-The 1.1 figures are those of run R17, the 1.0 figures those of R14.  The
-figure of the block counts each slice with the power of its own run.  At
-0.7 V the 252.73 mW is a supply current of about 361 mA, 60 mA of it in
-each slice.  The energy of the workload is 48.99 uJ (75.22 uJ in 1.0).
+The 1.2 figures are those of run R21, the 1.1 figures those of R17 and the
+1.0 figures those of R14.  The figure of the block counts each slice with
+the power of its own run.  At 0.7 V the
+247.39 mW is a supply current of about 353 mA, 58 mA of it in each slice.
+The energy of the workload is 47.96 uJ (48.99 uJ in 1.1 and 75.22 uJ in
+1.0).  A slice draws 0.89 mW less than in 1.1, all of it outside the
+SRAMs.
 
 Each SRAM's power is formed in two parts.  The first is its view's: the
 internal energy of its clock edges, at the rate at which the workload's
-activity gives them at its clock pin, and its leakage.  The views charge
+activity gives them at its clock pin, and its leakage.  The following
+figures are those of R21, which match R17's.  The views charge
 1.345 pJ to every edge whether or not the RAM is enabled, so a RAM on the
 free clock draws 2.82 mW (the 64x64, with two clock pins, 5.64 mW), and a
 gated RAM draws in proportion to its access duty: 0.011 mW for a lane's
@@ -462,15 +489,16 @@ File                                       Contents
 ``lindyhop_acq_{ss,tt,ff}.lib``            block timing views, ring, scan and reset arcs
 ``lindyhop_acq.v``                         routed top netlist, slices as cells, without fill
                                            and tap cells
-``lindyhop_acq_{ss,tt,ff}.spef``           top parasitics, slices excluded
+``lindyhop_acq_{ss,tt,ff}.spef``           top parasitics from its sign-off run, slices excluded
 ``lindyhop_acq_{func,shift}.sdc``          top constraints of each mode, every value resolved
-``lindyhop_acq_ports_{ss,tt,ff}.txt``      port timing of the routed top against each clock at
-                                           its pin, without clock uncertainty
+``lindyhop_acq_ports_{ss,tt,ff}.txt``      port timing of the routed top on its sign-off
+                                           parasitics, against each clock at its pin, without
+                                           clock uncertainty
 ``acq_slice.gds``                          slice layout, SRAM cells empty
 ``acq_slice.lef``                          slice abstract, M1 to M6 blocked over the slice
 ``acq_slice_{ss,tt,ff}.lib``               slice timing views
 ``acq_slice.v``                            routed slice netlist, without fill and tap cells
-``acq_slice_{ss,tt,ff}.spef``              slice parasitics
+``acq_slice_{ss,tt,ff}.spef``              slice parasitics from its sign-off run
 ``acq_slice_{func,shift}.sdc``             slice constraints of each mode, every value resolved
 ``interfaces.rst``                         summary of the interface timing across both levels
 ``interfaces_{func,shift}_{ss,ff}.rpt``    interface timing of each mode and corner
@@ -480,15 +508,25 @@ File                                       Contents
 
 The three parasitics files of a level are equal, because the kit has one
 set of extraction rules.  The following figures come from ``make handoff``
-on the R17 build.  The written SDC files gave the same worst slack as the
+on the R21 build.  The written SDC files gave the same worst slack as the
 project's SDC on the hand-off netlists at SS in both modes
-(``sdc_readback.rpt``).  Every Liberty arc lies within 10 ps or 5% of the
-routed level that it stands for (``view_timing.rpt``, 0 faults).  The
-largest difference is on ``scan_out[4]`` of the slice, whose clock-to-output
-in the view is 10.51 ps (2.6%) short of the routed slice at SS, because the
-view leaves out the wire from the last buffer to the pin.  At the top it is
-``ring_out_data[3]`` against scan_clk, 10.33 ps (0.8%) short at SS.  The
-flat timing reads those wires.  ``sha256sum -c MANIFEST`` passed on all 32 files.
+(``sdc_readback.rpt``).  The block's Liberty views lie within 10 ps or 5% of
+the routed top at every corner.  Their largest difference is on
+``ring_out_data[6]`` against scan_clk, whose clock-to-output in the view is
+8.83 ps (0.7%) short at SS.
+
+The slice's views failed the same comparison on four arcs.  The
+clock-to-output of ``scan_out[2]`` and ``scan_out[4]`` in the view is short
+of the routed slice at SS and TT, by up to 26.1 ps (6.3%) on
+``scan_out[2]`` at SS, where 20.8 ps is allowed.  The hand-off's slice views
+are written on the slice's sign-off parasitics, as its port reports are.
+The last flop of each of these two chains stands behind a clock gate that
+the synthesis built, and the views leave out about that gate's delay.  The
+flat timing reads the netlists and meets every path from the slices'
+``scan_out`` pins.  Because the comparison failed, make stopped before it copied
+``view_timing.rpt`` and wrote the ``MANIFEST``.  The hand-off of R21 thus
+holds 31 of its 32 files without checksums, and ``sha256sum -c`` was not
+run.
 
 9.2 Estimates
 -------------
@@ -510,8 +548,8 @@ changing after 120 ps and valid by 620 ps, gain setup 620 ps and hold
 30 ps), with the same figures at every corner.  The following figures rest on
 them and are estimates:
 
-- the timing of the front-end pins, where the flat timing of R17 measured
-  +93.4 ps on the gain setup and +24.2 ps on the sample hold at SS
+- the timing of the front-end pins, where the flat timing of R21 measured
+  +104.8 ps on the gain setup and +42.8 ps on the sample hold at SS
 - every clock insertion measured from ``u_frontend/clk_out``, where the core
   clock is defined, such as the link_clk figures of section 5.1
 - the macro's power, which the views leave out, and the 0% drop on AVDD and
@@ -526,15 +564,17 @@ the top or of the slices' ring and scan nodes, and rest on neither model.
 
 The items that remain open are the following:
 
+- The slice's Liberty views miss the routed slice by more than the
+  tolerance on ``scan_out[2]`` and ``scan_out[4]``, so the hand-off of R21
+  has no ``MANIFEST`` (section 9.1).
 - The DRC deck of the sign-off command runs on a sample of windows that it
-  draws, 558 of the 2,788 of the top and 64 of the 320 of the slice in R17.
+  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R21.
   The other windows were not checked.
 - The block's Liberty views carry no arc of the link and time-mark ports
-  against link_clk and mark_clk (section 5.2); the port tables and the
+  against link_clk and mark_clk (section 5.2).  The port tables and the
   flat figures of section 5 stand in for them.
 - The SRAM and front-end views are estimates (section 9.2).
 
-The testbench's twelve runs took 34.9 s at the slice and 33.2 s at the top
-in R17 (``rtl_simulation_s`` of each level's sign-off report), under the
+The testbench's twelve runs took 24.8 s at the slice and 24.9 s at the top
+in R21 (``rtl_simulation_s`` of each level's sign-off report), under the
 40 s that the sign-off command advises for gate-level runs and mutants.
-Their run time is therefore no longer open.

@@ -146,7 +146,7 @@ top hold, worst (FF)                +21.7 ps          +3.7 ps
 top synthesized cells               3,367             3,375
 block die                           264,409 um2       273,083 um2
 block power at TT                   247.39 mW         252.73 mW
-top IR drop, VDD and VSS            0.610%, 0.770%    0.769%, 1.393%
+top IR drop, VDD and VSS            not measured      0.769%, 1.393%
 top mutants, all and control        90%, 80%          90%, 80%
 ==================================  ================  ================
 
@@ -154,7 +154,10 @@ The slice's worst hold lies in shift mode at FF on ``ring_in_data[4]`` to
 ``u_slice_regs.selected_address[4]``, a port path whose shift-mode budget
 the ECO stage's constraints do not hold (runs/R18), 6.6 ps under the ECO
 stage's +12.1 ps.  The slice's functional hold at FF is +11.6 ps.  The top's worst hold is 3.3 ps under its ECO stage's
-+25.0 ps.  The mutant survivors of both levels are those listed in
++25.0 ps.  The top's whole run counted each slice at 0 mW, since the
+slice's run of that moment had not judged the new slice GDS, so its IR drop
+(0.610% and 0.770%) holds only the top's own cells and is not a figure of
+the block.  The mutant survivors of both levels are those listed in
 tb/README.rst section 5.
 
 4. Own checks

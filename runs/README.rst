@@ -34,4 +34,7 @@ R15    8142c0e  acq_slice   power (sign-off)   -         -        -       -     
 R16    05100ca  both        record (sign-off)  +33.9     0        +3.7    0         0      273,083 die
 R17    20876cf  both        release sign-off   +33.9     0        +3.7    0         0      273,083 die
 R18    20876cf  both        flat, sign-off RC  +29.0     0        +3.7    -         -      273,083 die
+R19    d4262b3  acq_slice   trial synthesis    -         -        -       -         -      -
+R20    83d29d3  both        record (sign-off)  +31.1     0        +5.5    0         0      264,409 die
+R21    189e4ae  both        release sign-off   +31.1     0        +5.5    0         0      264,409 die
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
