@@ -390,6 +390,35 @@ include tools/flat.mk
 include tools/correlation.mk
 
 # ============================================================================
+# Clock tree of the routed slice
+# ============================================================================
+
+# Each corner in a session of its own, on the sign-off parasitics, and on
+# the final stage's own extraction (_flow).  Each summary has a table of
+# every sink beside it (.tsv).
+CLOCK_TREE_DIR     := $(BUILD_DIR)/clock_tree
+CLOCK_TREE_CORNERS := ss ff
+CLOCK_TREE_INPUTS  := $(SLICE_DIR)/final.odb $(SLICE_SDCS) flow/clock_tree.tcl $(SLICE_FLOW) $(SLICE_VIEWS)
+
+.PHONY: slice-clock-tree slice-clock-tree-flow
+slice-clock-tree: $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_DIR)/$(SLICE_TOP)_$(corner).txt)
+slice-clock-tree-flow: $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_DIR)/$(SLICE_TOP)_$(corner)_flow.txt)
+
+$(foreach corner,ss tt ff,$(eval $(CLOCK_TREE_DIR)/$(SLICE_TOP)_$(corner).txt: $(call signoff_spef,$(SLICE_TOP),$(corner))))
+
+$(CLOCK_TREE_DIR)/$(SLICE_TOP)_%_flow.txt: $(CLOCK_TREE_INPUTS)
+	@mkdir -p $(@D)
+	@rm -f $(basename $@).tsv
+	CLOCK_TREE_CORNER=$* CLOCK_TREE_DB=$< CLOCK_TREE_SDC=$(SLICE_SDC) CLOCK_TREE_SPEF=$(SLICE_DIR)/final.spef \
+	    CLOCK_TREE_CLOCK=clk_core CLOCK_TREE_OUT=$(basename $@) $(SLICE_STAGE) flow/clock_tree.tcl > $(basename $@).log 2>&1
+
+$(CLOCK_TREE_DIR)/$(SLICE_TOP)_%.txt: $(CLOCK_TREE_INPUTS)
+	@mkdir -p $(@D)
+	@rm -f $(basename $@).tsv
+	CLOCK_TREE_CORNER=$* CLOCK_TREE_DB=$< CLOCK_TREE_SDC=$(SLICE_SDC) CLOCK_TREE_SPEF=$(call signoff_spef,$(SLICE_TOP),$*) \
+	    CLOCK_TREE_CLOCK=clk_core CLOCK_TREE_OUT=$(basename $@) $(SLICE_STAGE) flow/clock_tree.tcl > $(basename $@).log 2>&1
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
