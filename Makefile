@@ -12,7 +12,7 @@ export TMPDIR       ?= /tmp
 PYTHON_EXE          ?= python3
 OPENROAD            ?= openroad
 
-.PHONY: all slice-synth slice-place slice-cts slice-global-route slice-route slice-eco slice-final slice-gds slice-picture slice-views slice-views-placed FORCE
+.PHONY: all slice-synth slice-place slice-cts slice-global-route slice-route slice-eco slice-final slice-gds slice-picture slice-clock-picture slice-views slice-views-placed FORCE
 .DELETE_ON_ERROR:
 all: slice-place
 
@@ -63,6 +63,7 @@ slice-eco: $(SLICE_DIR)/eco.odb
 slice-final: $(SLICE_DIR)/final.odb
 slice-gds: $(SLICE_DIR)/$(SLICE_TOP).gds
 slice-picture: doc/images/$(SLICE_TOP).png
+slice-clock-picture: doc/images/$(SLICE_TOP)_clock_tree.png
 slice-views: $(SLICE_LEF) $(SLICE_LIBS)
 
 slice-views-placed:
@@ -178,6 +179,14 @@ $(SLICE_DIR)/picture.stamp: $(SLICE_DIR)/final.odb flow/slice/picture.tcl FORCE
 doc/images/$(SLICE_TOP).png: $(SLICE_DIR)/picture.stamp
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+
+$(SLICE_DIR)/clock_picture.stamp: $(SLICE_DIR)/final.odb flow/slice/clock_picture.tcl FORCE
+	$(call content_stamp,$(SLICE_DIR)/final.def flow/slice/clock_picture.tcl)
+
+# Highlights exist only in the GUI, which runs offscreen.
+doc/images/$(SLICE_TOP)_clock_tree.png: $(SLICE_DIR)/clock_picture.stamp
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=900 PICTURE_FILE=$@ $(OPENROAD) -no_init -gui -exit flow/slice/clock_picture.tcl > $(SLICE_DIR)/clock_picture.log 2>&1
 
 # Abstract and timing views, each corner in a session of its own
 
