@@ -521,9 +521,7 @@ HANDOFF_VIEW_PAIRS := $(foreach corner,$(HANDOFF_CORNERS),\
                         $(HANDOFF_WORK)/$(SLICE_TOP)_$(corner).lib=$(HANDOFF_WORK)/$(SLICE_TOP)_$(corner)_ports.txt \
                         $(TOP_DIR)/$(TOP_TOP)_$(corner).lib=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt)
 
-# An arc may lie 10 ps or 5% from the routed block.  The views leave out the
-# wire between a port's last buffer and its pin, 16 ps on the slice's
-# scan_out[2] at SS (4%); the flat timing of both levels reads those wires.
+# An arc may lie 10 ps or 5% from the routed block.
 $(HANDOFF_DIR)/view_timing.rpt: checks/view_timing.py $(subst =, ,$(HANDOFF_VIEW_PAIRS))
 	@mkdir -p $(@D)
 	python3 checks/view_timing.py $(HANDOFF_VIEW_PAIRS) --tolerance 10 --tolerance-pct 5 \

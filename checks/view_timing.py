@@ -16,7 +16,12 @@ cannot hold them.
 
 The view's clock-to-output arcs carry no derate, and the level that reads
 the view puts its late cell derate on them, so they are compared after
-that derate (--derate).  Setup and hold arcs already hold the derates."""
+that derate (--derate).  Setup and hold arcs already hold the derates.
+
+An output pin's capacitance in the view is the block's own wire from the
+port buffer to the pin, and the tables count it in their load.  A timer
+that reads the view adds it to the load outside, so each clock-to-output
+arc is read at --load plus that capacitance."""
 
 import argparse
 import re
@@ -87,7 +92,8 @@ def interpolate(indices, values, point):
 
 
 def read_liberty(path, load, derate):
-    """{(pin, clock, kind, edge): ps} at zero transitions and the given load."""
+    """{(pin, clock, kind, edge): ps} at zero transitions and the given
+    load, to which each output adds its own capacitance."""
     text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
     unit = re.search(r"time_unit\s*:\s*\"1(ps|ns)\"", text)
     if not unit:
@@ -112,13 +118,13 @@ def read_liberty(path, load, derate):
     if len(cells) != 1:
         raise ValueError(f"{path}: {len(cells)} cells, expected one")
 
-    def value(kind, head, body):
+    def value(head, body, pin_load):
         template = re.match(r"\w+\s*\(\s*(\w+)\s*\)", head).group(1)
         table = numbers(re.search(r"values\s*\(([^)]*)\)", body).group(1))
         if template == "scalar":
             return table[0] * scale
         axes = templates[template]
-        point = [load if variable == "total_output_net_capacitance" else 0.0 for variable, _ in axes]
+        point = [pin_load if variable == "total_output_net_capacitance" else 0.0 for variable, _ in axes]
         return interpolate([index for _, index in axes], table, point) * scale
 
     arcs = {}
@@ -131,6 +137,8 @@ def read_liberty(path, load, derate):
                      if inner_head.startswith("pin")]
     for head, body in pins:
         pin = re.match(r"pin\s*\(\s*\"?([^\")]+)\"?\s*\)", head).group(1)
+        own = attribute(re.sub(r"\{.*\}", "", body, flags=re.S), "capacitance")
+        pin_load = load + (float(own) if own else 0.0)
         for timing_head, timing in groups(body, 0):
             if not timing_head.startswith("timing"):
                 continue
@@ -140,7 +148,7 @@ def read_liberty(path, load, derate):
             kind = LIBERTY_KINDS[timing_type]
             clock = attribute(timing, "related_pin")
             wanted = ("rise_constraint", "fall_constraint") if kind != "clock_to_output" else ("cell_rise", "cell_fall")
-            figures = [value(kind, table_head, table) for table_head, table in groups(timing, 0)
+            figures = [value(table_head, table, pin_load) for table_head, table in groups(timing, 0)
                        if table_head.split("(")[0].strip() in wanted]
             if not figures:
                 raise ValueError(f"{path}: {pin} {timing_type} has no table")

@@ -520,8 +520,12 @@ clock-to-output of ``scan_out[2]`` and ``scan_out[4]`` in the view is short
 of the routed slice at SS and TT, by up to 26.1 ps (6.3%) on
 ``scan_out[2]`` at SS, where 20.8 ps is allowed.  The hand-off's slice views
 are written on the slice's sign-off parasitics, as its port reports are.
-The last flop of each of these two chains stands behind a clock gate that
-the synthesis built, and the views leave out about that gate's delay.  The
+The views hold these arcs correctly.  Each view gives an output pin the
+capacitance of the slice's own wire from its port buffer to the pin
+(7.2 fF on ``scan_out[2]`` and 6.7 fF on ``scan_out[4]``), which a timer
+that reads the view adds to the outside load, and the check read the
+tables at 10 fF alone (runs/R22).  The check now adds the pin's capacitance,
+and the slice holds every output buffer at its pin.  The
 flat timing reads the netlists and meets every path from the slices'
 ``scan_out`` pins.  Because the comparison failed, make stopped before it copied
 ``view_timing.rpt`` and wrote the ``MANIFEST``.  The hand-off of R21 thus
@@ -564,9 +568,9 @@ the top or of the slices' ring and scan nodes, and rest on neither model.
 
 The items that remain open are the following:
 
-- The slice's Liberty views miss the routed slice by more than the
-  tolerance on ``scan_out[2]`` and ``scan_out[4]``, so the hand-off of R21
-  has no ``MANIFEST`` (section 9.1).
+- The hand-off has not run since R21, whose view check failed on
+  ``scan_out[2]`` and ``scan_out[4]`` because it left out the output pins'
+  own capacitance (section 9.1, runs/R22), so no ``MANIFEST`` exists yet.
 - The DRC deck of the sign-off command runs on a sample of windows that it
   draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R21.
   The other windows were not checked.

@@ -79,6 +79,13 @@ data_out     link_clk  output_max rise  210.00
 """
 
 
+# The port's own wire, 5 fF, as the view's pin capacitance: at 15 fF the
+# view gives 400 ps times 1.05.
+PIN_LOAD = LIBERTY.replace('pin("data_out") {\n      direction : output;',
+                           'pin("data_out") {\n      direction : output;\n      capacitance : 5;')
+TABLE_PIN_LOAD = TABLE.replace("367.50", "420.00")
+
+
 def run_check(tmp_path, liberty=LIBERTY, table=TABLE, setup="120", extra=()):
     view = tmp_path / "block_ss.lib"
     ports = tmp_path / "block_ss_ports.txt"
@@ -144,3 +151,16 @@ def test_share_of_the_figure_keeps_small_arcs_at_the_tolerance(tmp_path):
     result, report = run_check(tmp_path, setup="170", extra=("--tolerance-pct", "5"))
     assert result.returncode == 1
     assert "FAIL setup data_in[0] / clk rise: Liberty 170.00, block 120.00, beyond 10.0 ps" in report
+
+
+def test_output_pin_capacitance_adds_to_the_load(tmp_path):
+    assert PIN_LOAD != LIBERTY
+    result, report = run_check(tmp_path, liberty=PIN_LOAD, table=TABLE_PIN_LOAD)
+    assert result.returncode == 0, report
+    assert "clock_to_output      1     0.00" in report
+
+
+def test_view_without_the_port_wire_fails(tmp_path):
+    result, report = run_check(tmp_path, table=TABLE_PIN_LOAD)
+    assert result.returncode == 1
+    assert "FAIL clock_to_output data_out / clk rise: Liberty 367.50, block 420.00" in report
