@@ -3,11 +3,13 @@
 # cell_kinds.py   cells of a netlist by kind, with their area
 # ----------------------------------------------------------------------------
 #
-#   cell_kinds.py NETLIST TOP LEF...
+#   cell_kinds.py [--hold-groups] NETLIST TOP LEF...
 #
 # Prints a reStructuredText table of the cells of module TOP by kind.  Pin
 # directions and cell sizes come from the LEF views.  Fails on a cell
 # without a view, a net with two drivers or an unread instance line.
+# With --hold-groups the table counts the hold buffers by the pins that
+# they delay and by the clocks of the two registers.
 
 import re
 import sys
@@ -205,12 +207,115 @@ def classify(instances, sizes, outputs, blocks):
     return kind
 
 
+# ============================================================================
+# Hold buffer groups
+# ============================================================================
+
+DELAY_TAP = re.compile(r"\.delay_(re|im)\[")
+
+
+def clock_source(instances, driver, index):
+    """Built gate, RTL gate or tree behind a register's clock pin."""
+    nets = instances[index][2].get("CLK", [])
+    if not nets or nets[0] not in driver:
+        return ("port", None)
+    source, _ = driver[nets[0]]
+    master, name, _ = instances[source]
+    if CLOCK_GATE.match(master):
+        return ("built gate" if name.startswith("clockgate") else "RTL gate", source)
+    return ("tree", source)
+
+
+def hold_groups(instances, outputs, blocks, kind):
+    driver, loads = {}, defaultdict(list)
+    for index, (master, _, pins) in enumerate(instances):
+        for pin_name, nets in pins.items():
+            for net in nets:
+                if pin_name in outputs[master]:
+                    driver[net] = (index, pin_name)
+                else:
+                    loads[net].append((index, pin_name))
+
+    def is_hold(index):
+        return kind[index] == "hold_buffers"
+
+    heads = [index for index in kind if is_hold(index)
+             and not (instances[index][2]["A"][0] in driver and is_hold(driver[instances[index][2]["A"][0]][0]))]
+    groups, buffers, ends = Counter(), Counter(), Counter()
+    for head in heads:
+        chain, pending, reached = [], [head], []
+        while pending:
+            index = pending.pop()
+            chain.append(index)
+            for net in instances[index][2].get("Y", []):
+                if not loads[net]:
+                    reached.append((None, "port"))
+                for load, pin_name in loads[net]:
+                    (pending if is_hold(load) else reached).append((load, pin_name) if not is_hold(load) else load)
+        if not reached:
+            sys.exit(f"hold buffer {instances[head][1]} reaches no pin")
+
+        source_net = instances[head][2]["A"][0]
+        launch = driver.get(source_net, (None, None))[0]
+        launch_clock = clock_source(instances, driver, launch) if launch is not None and kind[launch] == "flops" else None
+        load, pin_name = reached[0]
+        past_logic = ""
+        for _ in range(4):
+            if load is None or kind[load] in ("flops", "macros"):
+                break
+            following = [item for net in instances[load][2].get("Y", []) for item in loads[net]]
+            if not following:
+                break
+            load, pin_name = following[0]
+            past_logic = " past logic"
+        if load is None:
+            end = "output port"
+        elif instances[load][0] in blocks:
+            end = "SRAM input" + past_logic
+        elif kind[load] != "flops":
+            end = "logic"
+        elif pin_name == "SI":
+            end = "scan input"
+        elif DELAY_TAP.search(instances[load][1]):
+            end = "delay-line tap" + past_logic
+        else:
+            end = "register data" + past_logic
+        if load is not None and kind[load] == "flops":
+            capture, capture_source = clock_source(instances, driver, load)
+            if launch_clock is None:
+                relation = "through logic"
+            elif launch_clock[1] == capture_source:
+                relation = "same clock net"
+            else:
+                relation = f"from {launch_clock[0]}"
+            group = (end, f"behind {capture}", relation)
+        else:
+            group = (end, "", "direct" if launch_clock else "through logic")
+        groups[group] += 1
+        buffers[group] += len(chain)
+        ends[group] += len(reached)
+
+    print(f"{'=' * 27}  {'=' * 18}  {'=' * 22}  {'=' * 7}  {'=' * 6}")
+    print(f"{'Delayed pin':27}  {'Capture clock':18}  {'Launch':22}  {'Buffers':>7}  {'Pins':>6}")
+    print(f"{'=' * 27}  {'=' * 18}  {'=' * 22}  {'=' * 7}  {'=' * 6}")
+    for group, count in sorted(buffers.items(), key=lambda item: -item[1]):
+        print(f"{group[0]:27}  {group[1]:18}  {group[2]:22}  {count:7d}  {ends[group]:6d}")
+    print(f"{'total':27}  {'':18}  {'':22}  {sum(buffers.values()):7d}  {sum(ends.values()):6d}")
+    print(f"{'=' * 27}  {'=' * 18}  {'=' * 22}  {'=' * 7}  {'=' * 6}")
+
+
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: cell_kinds.py NETLIST TOP LEF...")
-    sizes, outputs, blocks = read_lefs(sys.argv[3:])
-    instances = read_instances(sys.argv[1], sys.argv[2])
+    arguments = sys.argv[1:]
+    grouped = "--hold-groups" in arguments
+    arguments = [argument for argument in arguments if argument != "--hold-groups"]
+    if len(arguments) < 3:
+        sys.exit("usage: cell_kinds.py [--hold-groups] NETLIST TOP LEF...")
+    sizes, outputs, blocks = read_lefs(arguments[2:])
+    instances = read_instances(arguments[0], arguments[1])
     kind = classify(instances, sizes, outputs, blocks)
+    if grouped:
+        hold_groups(instances, outputs, blocks, kind)
+        return
 
     count, area = Counter(), Counter()
     for index, (master, _, _) in enumerate(instances):

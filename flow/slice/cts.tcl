@@ -310,6 +310,33 @@ close $report
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold ends within reach of the margin before repair, for flow/hold_classes.py
+proc clock_driver {pin} {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+        return -
+    }
+    set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock eq ""} {
+        return -
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction==output"]
+    expr {$driver eq "" ? "-" : [get_full_name [get_cells -of_objects $driver]]}
+}
+
+foreach corner $lib_corners {
+    set channel [open $results/hold_before_repair_$corner.tsv w]
+    puts $channel [join {slack_ps start end start_clock end_clock} "\t"]
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max [expr {$hold_margin + 28.0}]] {
+        set start_pin [get_property $end startpoint]
+        set end_pin   [get_property $end endpoint]
+        puts $channel [join [list [format %.2f [expr {[get_property $end slack]}]] [get_full_name $start_pin] \
+            [get_full_name $end_pin] [clock_driver $start_pin] [clock_driver $end_pin]] "\t"]
+    }
+    close $channel
+}
+
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
