@@ -10,7 +10,7 @@ The hand-off of R21 stopped at the view check on the clock-to-output of
 ``scan_out[2]`` and ``scan_out[4]`` at SS and TT (runs/R21).  R22 traced
 both arcs on R21's routed slice and its sign-off parasitics, found the
 cause in the check's reading of the views, and rebuilt the slice with its
-output buffers held at their pins (commit 3cb73cd).  The check was
+output buffers held at their pins (commit 674b4da).  The check was
 corrected in commit 30834ff.
 
 1. The two arcs
