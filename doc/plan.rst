@@ -576,6 +576,52 @@ crossing.  These paths are bounded to one core period with
 7.5 Slice clock tree
 --------------------
 
+The core clock enters the slice at ``clk`` on the north edge and reaches
+6,860 registers, the ten SRAM clock pins and 413 clock gates.  The tree of
+the routed 1.2 slice has the stages of the following table, with the late
+arrivals at SS on the sign-off parasitics (runs/R23).
+
+=============  ============================================  ==============
+Stage          Cells                                         Arrival, ps
+=============  ============================================  ==============
+trunk          two BUFx12 below the pin                      61 and 106 out
+branches       16 BUFx12 and BUFx8 over the core             140 to 162 out
+RTL gates      five lane gates and eight SRAM gates,         111 to 156 in
+               tapped from the trunk and the branches
+clusters       BUFx4 to BUFx12, two levels                   167 to 221 out
+leaves         leaf buffers and 416 built gates              205 to 239 in
+registers      behind a leaf buffer or a built gate          236 to 265
+=============  ============================================  ==============
+
+A register is five to seven cells from the pin.  A lane's registers stand
+behind two gates in series, the lane's own gate and a built gate, and the
+tree builder balances that branch against the free ones by tapping the
+lane gate's clock pin early, at the trunk's end.  A built gate is
+one cell with a delay of 26 to 37 ps at SS, and it drives 3 to 16
+registers over a box of a few microns, so a gate stands in the place of a
+leaf buffer.
+
+The registers of one load condition share 2 to 58 equal gates
+(section 7.7).  The layout gives each gate its registers by placement and
+by data flow: after the first global placement, the registers of each set
+of equal gates are grouped into as many clusters as there are gates, by
+cuts across the longer side of their spread, and a chain of registers that
+load each other directly (the taps of a delay line, 2 to 16 long) stays
+whole in one cluster.  Each cluster goes to the nearest gate, which moves
+to the cluster's middle.  The scan chains then take the registers of one
+gate as a run of consecutive links, so a shift path leaves a gate's branch
+once per gate and not at almost every link.  Registers that exchange data
+therefore share a gate's branch, where skew is the gate's own spread of a
+few picoseconds, and the skew between different branches falls only on
+paths that cross from one cluster to the next.
+
+Skew falls on hold because so many of these paths are a clock-to-output
+delay with no logic.  With 10 ps of hold uncertainty and the repair's 12 ps
+margin, a path from QN to D or SI needs the capture clock no later than
+about 5 ps after the launch clock at FF, and in 1.2 5,701 ends lay between
+zero and the margin before repair, 4,901 of them on shift and tap paths
+between two built gates (runs/R23).
+
 The fake SRAMs need 50 ps of input hold at every corner.  Their clock pins
 hang on the slice tree about 50 ps ahead of the registers that drive them,
 so the hold is met by skew instead of by thousands of delay buffers.  Each
@@ -583,6 +629,30 @@ SRAM's branch is one clock buffer at its clock pin, or the RAM's clock gate
 in the buffer's place (section 7.6), and the branch's input is tapped from the
 tree net whose arrival gives the pin the nearest lead to 50 ps, the gate's
 delay included.
+
+The targets of the tree at SS, on the routed slice with the sign-off
+parasitics (``make slice-clock-tree``), are given in the following table.
+Skew is the spread of the late arrivals over the registers, which the
+derates do not widen.  Hold buffers are counted by ``flow/cell_kinds.py``.
+
+=====================================  ===============  ==============
+Figure                                 Target           1.2 (runs/R23)
+=====================================  ===============  ==============
+register insertion                     230 to 270 ps    236.1 to 265.4
+skew across registers                  at most 30 ps    29.3
+spread within a built gate             at most 5 ps     4.6
+latest sink                            below 302.2 ps   265.4
+SRAM clock lead                        35 to 65 ps      29.5 to 59.3
+hold buffers                           at most 2,465    5,557
+=====================================  ===============  ==============
+
+The register insertion follows from five or six cells of 25 to 45 ps with
+their wires over the half-perimeter of 170 um from the pin to the far
+corner.  The skew target is one cell's delay, half of the 60 ps that release 1.3
+allows.  1.2's tree met the insertion and skew targets already, and the
+figure of 120.8 to 302.2 ps in runs/R20 was the tree stage's estimate over
+all sinks, gate clock pins included.  Its hold buffers came from the gate
+assignment, which the tree builder cannot change.
 
 7.6 SRAM clock gates
 --------------------
@@ -689,9 +759,13 @@ before repair (runs/R20), and the gates would have saved only 211 cells.
   to ``scan_en``, so every gate passes the clock through the whole shift,
   and in capture (``scan_en`` low) the registers load as in functional
   mode.  The gates of the RTL (lanes and RAMs) keep ``test_mode``.
-- The tree builder builds each gate's branch behind its clock pin.  The
-  gated registers' clock comes later than the free ones' by the gate's
-  delay, and the timing repair covers that like any other skew.
+- The tree builder builds each gate's branch behind its clock pin, and
+  balances the gated registers against the free ones by giving the gates
+  earlier taps.  Synthesis splits a condition's registers among equal
+  gates of at most 16 in the order of its netlist, so the layout shares
+  them out again by placement and data flow (section 7.5).  A gate's
+  enable then runs to the middle of its new cluster, and the clock-gating
+  setup check times it there.
 
 The register comparison of the sign-off command and the equivalence proof
 both treat a gate as the enable that it replaces, and both compare with
