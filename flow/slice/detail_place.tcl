@@ -24,47 +24,10 @@ repair_design
 repair_timing -setup
 
 # ============================================================================
-# Output port buffers
-# ============================================================================
-
-# Each output's buffer is put at its pin and held there as FIRM.  The
-# timing view carries the wire from that buffer to the pin as the pin's own
-# capacitance, and placement improvement and the tree stage's setup repair
-# had pulled the scan outputs' buffers up to 43 um towards their registers
-# (7.2 fF on scan_out[2], runs/R22).
-set block        [ord::get_db_block]
-set core         [$block getCoreArea]
-set held_buffers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set driver NULL
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-    }
-    set pin    [$bterm getBBox]
-    set width  [[$driver getMaster] getWidth]
-    set height [[$driver getMaster] getHeight]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
-    $driver setLocation $x $y
-    lappend held_buffers $driver
-}
-
-# ============================================================================
 # Legal placement
 # ============================================================================
 
 detailed_placement
-foreach buffer $held_buffers {
-    $buffer setPlacementStatus FIRM
-}
 improve_placement
 check_placement -verbose
 
