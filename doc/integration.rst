@@ -524,8 +524,8 @@ The views hold these arcs correctly.  Each view gives an output pin the
 capacitance of the slice's own wire from its port buffer to the pin
 (7.2 fF on ``scan_out[2]`` and 6.7 fF on ``scan_out[4]``), which a timer
 that reads the view adds to the outside load, and the check read the
-tables at 10 fF alone (runs/R22).  The check now adds the pin's capacitance,
-and the slice holds every output buffer at its pin.  The
+tables at 10 fF alone (runs/R22).  The check now adds the pin's capacitance.
+The
 flat timing reads the netlists and meets every path from the slices'
 ``scan_out`` pins.  Because the comparison failed, make stopped before it copied
 ``view_timing.rpt`` and wrote the ``MANIFEST``.  The hand-off of R21 thus

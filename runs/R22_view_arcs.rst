@@ -11,7 +11,8 @@ The hand-off of R21 stopped at the view check on the clock-to-output of
 both arcs on R21's routed slice and its sign-off parasitics, found the
 cause in the check's reading of the views, and rebuilt the slice with its
 output buffers held at their pins (commit 674b4da).  The check was
-corrected in commit 30834ff.
+corrected in commit 30834ff.  The layout change was later withdrawn
+(section 6), and the check's reading alone clears the faults.
 
 1. The two arcs
 ===============
@@ -189,7 +190,20 @@ scan shift simulation of the routed slice passed (8 chains of 134 to
 5. Not run
 ==========
 
-The new layout has no sign-off run, so its sign-off slack (R21: setup
-+35.1 ps, hold +5.5 ps) and its views on sign-off parasitics are not known.
-``make handoff`` was not run, and the top was not rebuilt on the new
-slice views.
+The layout of section 4 had no sign-off run, and ``make handoff`` was not
+run on it.
+
+6. Layout change withdrawn
+==========================
+
+The same change, built together with the clock gate grouping of release
+1.3 (doc/plan.rst section 7.5), was carried through the top.  With every
+output buffer at its pin, each output's register drives the whole wire to
+it, and ``rpt_valid``'s clock-to-output in the slice's SS view grew from
+314.7 to 349.7 ps.  The top's final stage then missed setup by 328.5 ps on
+two paths from ``u_slice5/rpt_valid`` into ``u_peak_merge.u_queue_west``,
+where the same top on the slice without the change had met it by 48.9 ps.
+On that slice the register skew at SS (``make slice-clock-tree-flow``) rose
+from 19.8 to 54.7 ps.  The change was withdrawn in commit 5025798, and the
+output buffers stay where placement puts them.  The views then carry the
+wire to each pin as its capacitance, which the corrected check reads.
