@@ -218,9 +218,11 @@ set gate_master [[ord::get_db] findMaster $sram_clock_gate$cell_tag]
 if {$gate_master eq "NULL"} {
     error "no master $sram_clock_gate$cell_tag"
 }
+set tap_buffer_cell $sram_tap_buffer$cell_tag
 set srams {}
 set gates 0
 set index 0
+set taps  0
 foreach sram [lsort -unique [lmap entry $sram_clock_pins {lindex $entry 0}]] {
     set pins {}
     set gate NULL
@@ -258,7 +260,18 @@ foreach sram [lsort -unique [lmap entry $sram_clock_pins {lindex $entry 0}]] {
         $tap_pin connect [lindex $candidates 0 0]
         incr gates
     }
-    lappend srams [list $sram [lindex $load_pins 0] $tap_pin $candidates]
+
+    # The branch's long wire hangs on a buffer of its own at the tap, so
+    # that it does not slow the tree net's registers (runs/R24)
+    lassign [[net_driver [$tap_pin getNet]] getAvgXY] found driver_x driver_y
+    insert_buffer -buffer_cell $tap_buffer_cell \
+        -load_pins [get_pins [[$tap_pin getInst] getName]/[[$tap_pin getMTerm] getName]] \
+        -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+        -buffer_name sram_clock_buffer_tap_$taps -net_name sram_clock_tap_$taps
+    set tap_buffer [[net_driver [$tap_pin getNet]] getInst]
+    set tap_pin    [$tap_buffer findITerm A]
+    incr taps
+    lappend srams [list $sram [lindex $load_pins 0] $tap_pin $candidates $tap_buffer]
 }
 set ram_gates 0
 foreach inst [$block getInsts] {
@@ -273,12 +286,14 @@ puts "SRAM clock gates moved to their RAMs: $gates"
 
 foreach sweep {1 2} {
     foreach entry $srams {
-        lassign $entry sram clock_pin tap_pin candidates
+        lassign $entry sram clock_pin tap_pin candidates tap_buffer
         set best_cost ""
         foreach candidate $candidates {
             lassign $candidate net distance
             $tap_pin disconnect
             $tap_pin connect $net
+            lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+            $tap_buffer setLocation $driver_x $driver_y
             set lead [sram_lead $sram $clock_pin]
             set cost [expr {abs($lead - $sram_clock_lead) + $sram_tap_wire_cost * $distance}]
             if {$best_cost eq "" || $cost < $best_cost} {
@@ -288,6 +303,8 @@ foreach sweep {1 2} {
         }
         $tap_pin disconnect
         $tap_pin connect $best
+        lassign [[net_driver $best] getAvgXY] found driver_x driver_y
+        $tap_buffer setLocation $driver_x $driver_y
     }
 }
 

@@ -61,11 +61,15 @@ set clock_root_buffer  BUFx12
 set clock_wire_layer   M5
 set clock_max_skew     30.0
 set ring_delay_buffer  BUFx2
-set sram_clock_lead    50.0
+
+# The tree stage aims each SRAM's lead at 65 ps on its own estimates, which
+# comes to 44 to 71 ps on the routed slice (runs/R24).
+set sram_clock_lead    65.0
 set sram_clock_buffer  BUFx12
 set sram_clock_gate    ICGx4
+set sram_tap_buffer    BUFx12
 set sram_tap_wire_cost 0.1
-set sram_tap_reach     120.0
+set sram_tap_reach     200.0
 
 # ============================================================================
 # Timing repair
