@@ -203,7 +203,9 @@ it, and ``rpt_valid``'s clock-to-output in the slice's SS view grew from
 314.7 to 349.7 ps.  The top's final stage then missed setup by 328.5 ps on
 two paths from ``u_slice5/rpt_valid`` into ``u_peak_merge.u_queue_west``,
 where the same top on the slice without the change had met it by 48.9 ps.
-On that slice the register skew at SS (``make slice-clock-tree-flow``) rose
-from 19.8 to 54.7 ps.  The change was withdrawn in commit 5025798, and the
+The 35 ps of the arc explain only part of that miss, and the rest was not
+traced.  The register skew of that slice at SS was 54.7 ps against 19.8 ps
+without the change, which runs/R24 later traced to the SRAM clock branches
+and not to the output buffers.  The change was withdrawn in commit 5025798, and the
 output buffers stay where placement puts them.  The views then carry the
 wire to each pin as its capacitance, which the corrected check reads.
