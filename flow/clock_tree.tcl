@@ -379,6 +379,19 @@ foreach key [lsort -integer -index 0 [lsort -index 1 [dict keys $level_masters]]
 lappend rows [list total - [llength $tree_cells]]
 write_table $channel {Level Master Cells} $rows
 
+puts $channel "The late arrival at the outputs of each level's cells is given below."
+puts $channel ""
+set level_outputs {}
+foreach cell $tree_cells driver [lrange $tree_drivers 1 end] {
+    dict lappend level_outputs [lindex $cell 2] [arrival [get_pins $driver] max]
+}
+set rows {}
+foreach level [lsort -integer [dict keys $level_outputs]] {
+    set values [dict get $level_outputs $level]
+    lappend rows [list $level [llength $values] [ps [tcl::mathfunc::min {*}$values]] [ps [tcl::mathfunc::max {*}$values]]]
+}
+write_table $channel {Level Cells Min Max} $rows
+
 set depths {}
 foreach sink $sinks {
     if {[dict get $sink kind] in $register_kinds} {
