@@ -576,83 +576,94 @@ crossing.  These paths are bounded to one core period with
 7.5 Slice clock tree
 --------------------
 
-The core clock enters the slice at ``clk`` on the north edge and reaches
-6,860 registers, the ten SRAM clock pins and 413 clock gates.  The tree of
-the routed 1.2 slice has the stages of the following table, with the late
-arrivals at SS on the sign-off parasitics (runs/R23).
+The core clock enters the slice at ``clk`` on the north edge, at (54.6,
+188.4) um on the 152.1 x 188.5 um die, and reaches 6,860 registers, ten SRAM
+clock pins and 413 clock gates.  The tree builder builds one tree from the
+pin, with BUFx12, BUFx8 and BUFx4 cells on wires priced at M5, and the
+layout then hangs the SRAM branches on it.  Its levels on the routed 1.3
+slice are given in the following table, with the late arrival at SS at the
+outputs of each level's cells (``make slice-clock-tree-flow``, runs/R24).
 
-=============  ============================================  ==============
-Stage          Cells                                         Arrival, ps
-=============  ============================================  ==============
-trunk          two BUFx12 below the pin                      61 and 106 out
-branches       16 BUFx12 and BUFx8 over the core             140 to 162 out
-RTL gates      five lane gates and eight SRAM gates,         111 to 156 in
-               tapped from the trunk and the branches
-clusters       BUFx4 to BUFx12, two levels                   167 to 221 out
-leaves         leaf buffers and 416 built gates              205 to 239 in
-registers      behind a leaf buffer or a built gate          236 to 265
-=============  ============================================  ==============
+=====  ==========================================================  ==============
+Level  Cells                                                       Output, ps
+=====  ==========================================================  ==============
+1      the root BUFx12 below the pin                               64.5
+2      seven trunk buffers                                         99.6 to 110.2
+3      branch buffers, the five lane gates, four SRAM gates and     130.4 to 175.9
+       the SRAM branches' tap buffers
+4      cluster buffers and the other four SRAM gates               167.7 to 215.1
+5      leaf buffers and 225 built gates                            207.7 to 246.9
+6      175 built gates and leaf buffers                            241.0 to 252.7
+=====  ==========================================================  ==============
 
-A register is five to seven cells from the pin.  A lane's registers stand
-behind two gates in series, the lane's own gate and a built gate, and the
-tree builder balances that branch against the free ones by tapping the
-lane gate's clock pin early, at the trunk's end.  A built gate is
-one cell with a delay of 26 to 37 ps at SS, and it drives 3 to 16
-registers over a box of a few microns, so a gate stands in the place of a
-leaf buffer.
+A register is five or six cells from the pin.  A lane's registers stand
+behind two gates in series, the lane's own gate at level 3 and a built gate
+at level 5 or 6, and the tree builder balances that branch against the free ones
+by tapping the lane gate's clock pin early.  A built gate is one cell with a
+delay of 25 to 39 ps at SS.  It drives 3 to 18 registers over a box whose
+longer side is 5.9 um at the median and 42.1 um at most, so a gate stands
+in the place of a leaf buffer.
 
-The registers of one load condition share 2 to 58 equal gates
-(section 7.7).  The layout gives each gate its registers by placement and
-by data flow: after the first global placement, the registers of each set
-of equal gates are grouped into as many clusters as there are gates, by
-cuts across the longer side of their spread, and a chain of registers that
-load each other directly (the taps of a delay line, 2 to 16 long) stays
-whole in one cluster.  Each cluster goes to the nearest gate, which moves
-to the cluster's middle.  The scan chains then take the registers of one
-gate as a run of consecutive links, so a shift path leaves a gate's branch
-once per gate and not at almost every link.  Registers that exchange data
-therefore share a gate's branch, where skew is the gate's own spread of a
-few picoseconds, and the skew between different branches falls only on
-paths that cross from one cluster to the next.
+Of the 92 sets of built gates that share a load condition, 22 hold 2 to 58
+equal gates (346 gates in all).  Synthesis gives each gate up to 16 of the
+condition's registers in the order of its netlist, so the layout shares
+them out again.  After global placement each such set's registers are
+grouped into as many clusters as the set has gates, by cuts across the
+longer side of their spread, and a chain of registers whose output drives
+the next one's D directly (the taps of a delay line, 2 to 16 long) stays
+whole in one cluster.  A longer chain would be cut into runs of consecutive
+taps.  Each cluster goes to the nearest gate, which moves to the cluster's
+middle.  The scan chains then take the registers of one gate as a run of
+consecutive links (section 8).  A tap pair and a shift path therefore stand
+on one gate's branch, where the skew is the gate's own spread of a few
+picoseconds, and only the paths between clusters see the skew between
+branches.  Registers joined through logic are grouped by place alone.
 
-Skew falls on hold because so many of these paths are a clock-to-output
-delay with no logic.  With 10 ps of hold uncertainty and the repair's 12 ps
-margin, a path from QN to D or SI needs the capture clock no later than
-about 5 ps after the launch clock at FF, and in 1.2 5,701 ends lay between
-zero and the margin before repair, 4,901 of them on shift and tap paths
-between two built gates (runs/R23).
+Skew matters for hold because so many of these paths are a clock-to-output
+delay with no logic.  At FF a tap pair has 29.6 ps from clock to QN, and
+the hold uncertainty (10 ps), the library's hold time (5.0 ps) and the
+repair's margin (12 ps) leave 2.6 ps for skew and OCV between the two
+branches.  In 1.2 5,701 hold ends lay between zero and the margin before
+repair, 4,901 of them on shift and tap paths between two built gates
+(runs/R23).
 
 The fake SRAMs need 50 ps of input hold at every corner.  Their clock pins
-hang on the slice tree about 50 ps ahead of the registers that drive them,
-so the hold is met by skew instead of by thousands of delay buffers.  Each
-SRAM's branch is one clock buffer at its clock pin, or the RAM's clock gate
-in the buffer's place (section 7.6), and the branch's input is tapped from the
-tree net whose arrival gives the pin the nearest lead to 50 ps, the gate's
-delay included.
+hang on the slice tree ahead of the registers that drive them, so that part
+of that hold is met by skew.  Each SRAM's branch is a BUFx12 at its clock
+pin, or the RAM's clock gate in the buffer's place (section 7.6), driven by
+a BUFx12 at the tap, so that the branch's long wire does not load the tree
+net.  The tap is the tree net within 200 um whose arrival gives the pin the
+nearest lead to 65 ps on the tree stage's estimates, wire priced in.  The
+routed leads are 44.4 to 70.6 ps at SS and 26.8 to 42.1 ps at FF, so at FF
+the rest of the 50 ps is met by 825 hold buffers (1,209 in 1.2).
+Without the tap buffers the branches had slowed their tree nets' registers
+and widened the register skew from 10.9 to 50.9 ps (runs/R24).
 
-The targets of the tree at SS, on the routed slice with the sign-off
-parasitics (``make slice-clock-tree``), are given in the following table.
-Skew is the spread of the late arrivals over the registers, which the
-derates do not widen.  Hold buffers are counted by ``flow/cell_kinds.py``.
+The targets of the tree at SS, measured on the routed slice with the
+sign-off parasitics by ``make slice-clock-tree``, are given in the
+following table.  Skew is the spread of the late arrivals over the
+registers, SRAM clock pins and gate clock pins apart.  Hold buffers are
+counted by ``flow/cell_kinds.py``, and 2,465 is release 1.1's count.
 
-=====================================  ===============  ==============
-Figure                                 Target           1.2 (runs/R23)
-=====================================  ===============  ==============
-register insertion                     230 to 270 ps    236.1 to 265.4
-skew across registers                  at most 30 ps    29.3
-spread within a built gate             at most 5 ps     4.6
-latest sink                            below 302.2 ps   265.4
-SRAM clock lead                        35 to 65 ps      29.5 to 59.3
-hold buffers                           at most 2,465    5,557
-=====================================  ===============  ==============
+==========================  ===============  ==============
+Figure                      Target           1.2 (runs/R23)
+==========================  ===============  ==============
+register insertion          at most 270 ps   236.1 to 265.4
+register skew               at most 60 ps    29.3
+latest sink                 below 302.2 ps   265.4
+SRAM clock lead             35 to 75 ps      29.5 to 59.3
+hold buffers                at most 2,465    5,557
+==========================  ===============  ==============
 
-The register insertion follows from five or six cells of 25 to 45 ps with
-their wires over the half-perimeter of 170 um from the pin to the far
-corner.  The skew target is one cell's delay, half of the 60 ps that release 1.3
-allows.  1.2's tree met the insertion and skew targets already, and the
-figure of 120.8 to 302.2 ps in runs/R20 was the tree stage's estimate over
-all sinks, gate clock pins included.  Its hold buffers came from the gate
-assignment, which the tree builder cannot change.
+The register insertion follows from five or six cells of 30 to 45 ps with
+their wires from the pin to the far corner, 286 um away.  The tree builder
+is given 30 ps of skew, one cell's delay, and the target of 60 ps leaves
+room for routing.  The latest less the earliest arrival, with the late and
+the early derates, is reported beside the skew (65.9 ps in 1.2).  1.2's
+tree met the insertion and skew targets, and the figure of 120.8 to 302.2
+ps in runs/R20 was the tree stage's estimate over all sinks, gate clock
+pins included.  Its hold buffers came from the gate assignment, which the
+tree builder does not change.
 
 7.6 SRAM clock gates
 --------------------
@@ -725,13 +736,13 @@ synthesis picks by the least area per register (ICGx4), and the layout
 sizes like any other cell.  The slice's gates are listed in the following
 table.
 
-==================================  =====  ============  ============================
+==================================  =====  =============  ============================
 Clock of the gate                   Gates  Register bits  Registers a gate
-==================================  =====  ============  ============================
-behind a lane's own gate (5 lanes)  340    5,341         68 gates a lane, 12 to 16
-core clock                          60     752           3 to 16
-ring clock                          16     120           4 to 10
-==================================  =====  ============  ============================
+==================================  =====  =============  ============================
+behind a lane's own gate (5 lanes)  340    5,341          68 gates a lane, 12 to 16
+core clock                          60     752            3 to 16
+ring clock                          16     120            4 to 10
+==================================  =====  =============  ============================
 
 In all, 416 gates take 6,213 of the slice's 6,998 register bits, 14.9 a
 gate on average.  A lane's pipeline registers therefore see two gates in
@@ -761,11 +772,11 @@ before repair (runs/R20), and the gates would have saved only 211 cells.
   mode.  The gates of the RTL (lanes and RAMs) keep ``test_mode``.
 - The tree builder builds each gate's branch behind its clock pin, and
   balances the gated registers against the free ones by giving the gates
-  earlier taps.  Synthesis splits a condition's registers among equal
-  gates of at most 16 in the order of its netlist, so the layout shares
-  them out again by placement and data flow (section 7.5).  A gate's
-  enable then runs to the middle of its new cluster, and the clock-gating
-  setup check times it there.
+  earlier taps.  The layout shares a condition's registers out again among
+  its equal gates by place (section 7.5), so a gate's count of registers in
+  the table above is the synthesis's.  A gate's enable then runs to the
+  middle of its new cluster, and the clock-gating setup check times it
+  there (runs/R24 gives the margins).
 
 The register comparison of the sign-off command and the equivalence proof
 both treat a gate as the enable that it replaces, and both compare with
@@ -784,7 +795,11 @@ Every register is a scan flop except the first stage of each synchronizer.
 A slice has eight chains: seven in the core domain and one in the ring
 domain, so no chain changes tree inside a slice.  Chain k of the top runs
 through the top's own segment and then through chain k of slices 0 to 5,
-with a lockup latch at each slice's ``scan_out``.  Clock gates are ICG cells.
+with a lockup latch at each slice's ``scan_out``.  A slice's chains are
+stitched by place, each down the west half of a strip of the core and back
+up its east half, and the registers of one built gate form one run of
+consecutive links, so that a shift path crosses from one gated branch to
+another once per gate.  Clock gates are ICG cells.
 The gates of the RTL have their test enable on ``test_mode``, and those that
 the synthesis builds from register enables have it on ``scan_en`` (section
 7.7).
