@@ -527,3 +527,109 @@ The failing cases of the release are listed in the following table.
        (g) Every testbench run on the 1.2 RTL and netlists, which checks
        every report and ring read bit for bit against the reference
        model, and the side-by-side simulation of the read.
+
+9. Release 1.3: gated clock tree and hand-off views
+===================================================
+
+Release 1.3 shares each load condition's registers out again among its
+equal built gates by place and stitches each gate's registers as one run of
+a scan chain, hangs each SRAM clock branch on a buffer of its own at its
+tap, and reads the views' clock-to-output arcs with the output pin's own
+capacitance (doc/plan.rst sections 7.5, 7.7 and 8, runs/R22 to R24).  The
+plan of the tree was read once against the requirements, the architecture,
+runs/R18, R20 and R23, and the code of the grouping before the flow change
+was committed.  The read timed both layouts on their own databases and
+found thirteen faults, all fixed:
+
+- H1: skew had no definition.  Section 7.5 now defines it as the spread of
+  late arrivals over the registers and reports the latest less the
+  earliest, with both derates, beside it.
+- H2: the stage table quoted figures that no record held.  It now comes
+  from ``make slice-clock-tree-flow`` on the 1.3 slice (runs/R24).
+- H3: the SRAM lead was set at SS while the SRAMs' hold binds at FF, and the
+  bound of 2,465 hold buffers had no source.  Section 7.5 gives the leads
+  at both corners, the hold buffers that cover the rest at FF, and 2,465 as
+  release 1.1's count.
+- H4: a chain longer than a gate's share was split into single registers.
+  It is now cut into runs of at most 16 consecutive taps.
+- H5: the cut could leave a group empty or unbalanced.  Each cut is now
+  the one nearest its target that leaves every group a member, and a set
+  with no more items than gates stays as synthesized.
+- H6: any load on a gate's output was taken as a register.  The stage now
+  stops on a load that is no register's clock pin.
+- H7: the gates' moves and their enables' setup had no figure.  runs/R24
+  gives both.
+- H8: the hold arithmetic of a tap pair did not add up.  Section 7.5 gives
+  the sum.
+- H9: the insertion's derivation used a wrong distance.
+- H10: stale and overstated text in sections 7.5 and 7.7, and no rule of
+  chain order in section 8.
+- H11: the stage's banner and a comment named the wrong run.
+- H12: the chains' lengths changed.  The core chains hold 973 to 985 flops
+  (979 to 980 in 1.2).
+- H13: this section did not exist.
+
+The failing cases of the release are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F9
+     - (a) A chain's last flop stands behind a clock gate whose delay the
+       view leaves out, so the top reads the slice's ``scan_out`` early.
+       (b) The check reads a view's arc without the capacitance that the
+       view gives the output pin, and fails a right view or passes a wrong
+       one.
+       (c) A chain's tail moves with the new order, and the top's shift
+       then fails at the next slice's lockup latch.
+     - Major
+     - The views were right and the check was wrong (runs/R22): the check
+       now reads each clock-to-output arc at the outside load plus the
+       pin's capacitance.  The tails stay where the place-ordered chains
+       end them, and the top's scan stitch still puts each slice's lockup
+       latch at the next slice's ``scan_in``.
+     - (a) The hand-off's view check of the release build, which compares
+       every arc of the six views with the port reports within 10 ps or
+       5%, less than the 25 to 39 ps of a gate.  R22's controls:
+       ``scan_out[3]`` and ``scan_out[4]`` behind one gate, one failing
+       and one passing under the former reading, and a gate made slower,
+       whose arcs grew alike in view and block.
+       (b) ``tests/test_view_timing.py``: a view with a 5 fF pin passes
+       only when read with it, and a view without the pin's capacitance
+       fails against the same block.
+       (c) The scan shift simulation of the routed top, every chain bit for
+       bit through all six slices.
+   * - F10
+     - (a) A gate moved to the middle of its new cluster misses its
+       enable's setup at SS.
+       (b) A tap pair of a delay line on two gated branches misses hold
+       at FF with OCV.
+       (c) An SRAM clock pin loses its lead when the tree moves, and its
+       inputs miss hold.
+       (d) An SRAM branch hung on a tree net slows that net's registers and
+       widens the skew.
+       (e) Registers moved between gates that are not equal change
+       function.
+     - Major
+     - Gates are shared only within a set of the same clock, enable and
+       test enable, traced through buffers and inverter pairs, and keep
+       their count.  Tap chains stay whole under one gate.  Each SRAM
+       branch hangs on a tap buffer, and its tap is chosen by its measured
+       lead.
+     - (a) The sign-off slack check, which times every clock-gating check
+       at SS with OCV and uncertainty; runs/R24 gives the worst built
+       gate's enable margin before and after.
+       (b) The sign-off slack check at FF, and ``flow/hold_classes.py`` on
+       the tree stage's ends before repair.
+       (c) ``make slice-clock-tree`` (the leads at SS and FF), ``make
+       slice-sram-paths`` (write hold at FF) and the sign-off hold at FF.
+       (d) ``make slice-clock-tree``: the register skew at SS on the
+       sign-off parasitics.
+       (e) The sign-off equivalence and register comparison of the slice,
+       and the gate-level runs of the testbench on its final netlist.
