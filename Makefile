@@ -36,6 +36,7 @@ SLICE_DIR     := $(BUILD_DIR)/$(SLICE_TOP)
 SLICE_RTL     := $(wildcard rtl/*.sv) $(wildcard rtl/slice/*.sv)
 SLICE_SDC     := constraints/acq_slice.sdc
 SLICE_SDCS    := $(SLICE_SDC) constraints/acq_slice_common.sdc
+SLICE_SHIFT_SDC := constraints/acq_slice_shift.sdc
 SLICE_VT      := LVT RVT
 SLICE_NETLIST := $(SLICE_DIR)/$(SLICE_TOP).v
 SLICE_FLOW    := flow/slice/settings.tcl
@@ -49,7 +50,7 @@ SLICE_LIBS    := $(foreach corner,ss tt ff,$(SLICE_DIR)/$(SLICE_TOP)_$(corner).l
 # from the placed one (slice-views-placed).
 SLICE_VIEW_SOURCE ?= final
 
-export SLICE_TOP SLICE_SDC SLICE_VT SLICE_NETLIST SLICE_LEF SLICE_LIB SLICE_VIEW_SOURCE
+export SLICE_TOP SLICE_SDC SLICE_SHIFT_SDC SLICE_VT SLICE_NETLIST SLICE_LEF SLICE_LIB SLICE_VIEW_SOURCE
 export SLICE_RESULTS := $(SLICE_DIR)
 
 include tools/slice.mk
@@ -141,7 +142,7 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.stamp
 
 # Timing repair on extracted parasitics, and its routing
 
-$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/route.odb $(SLICE_SDCS) flow/slice/eco.tcl $(SLICE_HOOKS) $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/route.odb $(SLICE_SDCS) $(SLICE_SHIFT_SDC) flow/slice/eco.tcl $(SLICE_HOOKS) $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.stamp

@@ -106,6 +106,21 @@ set capacitance_violators [sta::max_capacitance_violation_count]
 lassign [layout_state $block] old_cells old_nets
 
 global_route -start_incremental
+
+# Shift mode times the slice's ports against the mean clock arrival of both
+# trees, which the flow's two clocks cannot, and hold from the ring inputs
+# came out 10.5 ps under the flow's figure at FF (runs/R24).  Hold is first
+# repaired on the sign-off constraints of that mode, and the functional
+# repair then runs on the flow's own.
+delete_clock -all
+read_sdc $::env(SLICE_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+delete_clock -all
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+
 if {$slew_violators + $capacitance_violators > 0} {
     repair_design
 }
