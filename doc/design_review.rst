@@ -565,7 +565,7 @@ found thirteen faults, all fixed:
 - H10: stale and overstated text in sections 7.5 and 7.7, and no rule of
   chain order in section 8.
 - H11: the stage's banner and a comment named the wrong run.
-- H12: the chains' lengths changed.  The core chains hold 973 to 985 flops
+- H12: the chains' lengths changed.  The core chains hold 969 to 985 flops
   (979 to 980 in 1.2).
 - H13: this section did not exist.
 
