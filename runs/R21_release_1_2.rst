@@ -150,7 +150,9 @@ clock, 3.0 ps at FF, and the SDC read-back gave equal slack in both modes.
 The top's sign-off and the flat timing time the netlists and not these
 views, so the release's figures are not affected.  Moving the chains' last
 flops out from behind the gates would need a new layout and release run,
-and was not done.
+and was not done.  runs/R22 later traced both faults to the check, which
+had read the views without the capacitance that they give each output pin,
+and not to the gates, whose delay the views hold.
 
 6. Not checked
 ==============
