@@ -517,7 +517,7 @@ The failing cases of the release are listed in the following table.
        (c) The register comparison, whose next states include the reset
        cycles, and the gate-level runs of the testbench on the synthesized
        and final netlists, which start from random states.
-       (d) The equivalence step, which passes only on eqcheck's exit 0,
+       (d) The equivalence step, which passes only on the equivalence tool's exit 0,
        and the sign-off equivalence check, which fails on an undecided
        point.
        (e) ``make slice-sram-paths`` (runs/R20) and the routing, DRC and

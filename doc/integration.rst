@@ -17,33 +17,37 @@ clock.  The block reports to the tracking manager on its east edge, and takes
 the time mark, the register ring, the resets and the test controls on its
 north edge.  The core supply enters only at M9 bump pins.
 
-Release 1.2 recovers area from release 1.1 and keeps its function, ports,
-registers and port budgets.  The slice keeps the SRAM clock gates of 1.1
-(doc/plan.rst section 7.6), builds clock gates from the load enables of its
-registers (section 7.7) and stores every odd tap of its FFT delay lines
-inverted (section 10).  The smaller slice gives a smaller block (section
-2.1).  The east edge and the link pins on it have moved, the north edge
-lies lower, and one bump column has gone, so the block has a new abstract.
-Chip integration must take the abstract and every other view of release
-1.2 in place of those of 1.1 (section 9).
+Release 1.3 changes the slice's clock tree and keeps the function, ports,
+registers and port budgets of release 1.2, and the slice's outline and pins.
+The slice shares out the registers of each set of equal built clock gates
+among those gates by placement, and stitches its scan chains gate by gate
+(doc/plan.rst sections 7.5 and 8).  Each SRAM clock branch starts at a tap
+buffer of its own, and the slice's ECO stage repairs hold in shift mode
+first.  The top was laid out again on the new slice views.  Its outline,
+bumps and north pins are those of 1.2, but its east pins lie 0.288 um
+further south (section 2.2), so the block has a new abstract.  Chip
+integration must take the abstract and every other view of release 1.3 in
+place of those of 1.2 (section 9).
 
-Both levels of release 1.2 ended SIGNOFF PASS under the release bars in
-run R21, from a fresh clone of commit 189e4ae.  Its layouts are byte for
-byte those of run R20, made at commit 83d29d3.
+Both levels of release 1.3 ended SIGNOFF PASS under the release bars in
+run R25, from a fresh clone of commit b89b81a, and ``make handoff`` then
+ran on R25's build.  Its layouts are byte for byte those of the record runs
+of R24, made at commit 958ba7f, to which b89b81a adds only documents and
+run records.
 
 Every figure below names the run that made it, in the text or in a Run
-column.  Outside section 8 every such figure is from R21 and was read on
-its build, and where sections 2 and 4 compare with release 1.1 they compare
-with R17.  The outline, pin and bump figures come from the block's
-abstract, its final DEF and the floorplan check.  The flat interface
-figures, the port reports and the hand-off figures come from ``make
-handoff`` on the R21 build, after its sign-off runs.  The flat timing and
-the port reports read the parasitics that each level's sign-off run
-extracted (runs/R18).  Section 8 sets the power of release 1.2 beside that
-of 1.1 (R17) and 1.0 (R14).  The other figures of the earlier releases are
-kept in runs/R14_release.rst, runs/R17_release_1_1.rst and the history of
-this document.  Times are in ps at the block's pins and distances in um
-from the block's southwest corner.
+column.  Outside section 8 every such figure is from R24 or R25, which
+read the same layouts, and was read on their builds.  Where sections 1 to 4 compare with release 1.2 they compare
+with R21.  The outline, pin and bump figures come from the block's abstract
+and its final DEF.  The flat interface figures, the port reports and the
+hand-off figures come from ``make handoff``, run at commit b89b81a on
+R24's build and again on R25's with the same results.  The flat timing and the port reports
+read the parasitics that each level's sign-off run extracted (runs/R18).
+Section 8 sets the power of release 1.3 beside that of 1.2 (R21), 1.1
+(R17) and 1.0 (R14).  The other figures of the earlier releases are kept in
+runs/R14_release.rst, runs/R17_release_1_1.rst, runs/R21_release_1_2.rst
+and the history of this document.  Times are in ps at the block's pins and
+distances in um from the block's southwest corner.
 
 2. Outline and pins
 ===================
@@ -51,7 +55,7 @@ from the block's southwest corner.
 2.1 Outline
 -----------
 
-The block's outline and layers are listed in the following table (R21).
+The block's outline and layers are listed in the following table (R24).
 
 =========================  ==================================================
 Item                       Value
@@ -67,15 +71,14 @@ front-end macro            ``u_frontend``, R0, at (10, 10)
 
 The block must be placed with its southwest corner toward the RF balls of the
 package, because the front-end macro sits in that corner.  No chip wire may
-cross the block on M1 to M9.  The outline is 10.80 um narrower and 6.48 um
-lower than that of release 1.1, so a chip floorplan made for 1.1 must be
-updated from the new abstract.
+cross the block on M1 to M9.  The outline and the places of the slices and
+the macro are those of release 1.2.
 
 2.2 Pins
 --------
 
 Every signal pin lies on the east or the north edge, as listed in the
-following table (R21).  Each pin is 0.024 um wide and 0.084 um deep, and the
+following table (R24).  Each pin is 0.024 um wide and 0.084 um deep, and the
 positions are those of the pin centres along the edge.  Neighbouring pins
 stand 0.096 um apart in the order given.  The south and west edges have no
 pin.
@@ -83,7 +86,7 @@ pin.
 =====  =====  =======================================================  ====================
 Edge   Layer  Pins, in order                                           Position (um)
 =====  =====  =======================================================  ====================
-east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 194.704 to 201.040
+east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 194.416 to 200.752
               ``trk_data[0]`` to ``trk_data[63]`` (67 pins)
 north  M5     ``scan_clk``, ``test_mode``, ``scan_en``,                x 49.260 to 50.988
               ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
@@ -95,9 +98,11 @@ north  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,         x 127.308
 north  M5     ``mark_clk``, ``tmark``                                  x 146.028, 146.124
 =====  =====  =======================================================  ====================
 
-The east pins lie 4.416 um further south than in release 1.1.  The north
-pins keep their x positions on the new north edge at y = 397.44 um.  The
-function of each port is given in doc/interface.rst, section 1.
+The east pins lie 0.288 um (three pin pitches) further south than in
+release 1.2, so a chip floorplan made for 1.2 must take them from the new
+abstract.  The north pins stand where they stood in 1.2, on the north edge
+at y = 397.44 um.  The function of each port is given in doc/interface.rst,
+section 1.
 
 3. Front-end macro and keep-out
 ===============================
@@ -108,13 +113,13 @@ east edge.  A keep-out of 10 um surrounds it inside the block.  The region
 from (0, 0) to (170, 130) holds no standard cell, no VDD or VSS shape and no
 net other than the twelve interface nets of the macro, which leave through M4
 corridors in the east strip of the keep-out to the capture registers just
-outside it.  The floorplan check of the R21 build found no cell, no supply
-shape and no foreign net in the keep-out, among all 202,530 signal shapes of
-the top.
+outside it.  The floorplan check of the R25 build found no cell, no supply
+shape and no foreign net in the keep-out, among all 196,388 signal shapes
+of the top.
 
 The macro's analog supply and ground come only from four dedicated bumps.
 Their M9 pins are 16 x 16 um pads of the macro itself, brought out as pins of
-the block, and are listed in the following table (R21).
+the block, and are listed in the following table (R24).
 
 =======  ==================  ======================
 Net      Bump centre (um)    Pin
@@ -141,7 +146,7 @@ bumps, and the chip must not join them to any other net over the block.
 VDD and VSS enter the block only at bump pins on M9, on a 40 um grid that
 starts at (25, 25).  Bump columns alternate between VDD and VSS, and each pin
 is a 4 x 16 um piece of the M9 strap under a 16 um pad.  The array is
-listed in the following table (R21).
+listed in the following table (R24).
 
 =====  =====  ===================================  ==============
 Net    Bumps  Columns (bump centre x, um)          Rows (y, um)
@@ -150,14 +155,13 @@ VDD    74     25, 105, 185 ... 585, every 80 um     25 to 385
 VSS    74     65, 145, 225 ... 625, every 80 um     25 to 385
 =====  =====  ===================================  ==============
 
-In the four columns from x = 25 to 145 um the bumps start at y = 145 um,
-above the keep-out.  Of the 160 grid sites, 148 carry a core bump, four
-carry the analog bumps of section 3 and eight stay empty.  The VDD column
-at x = 665 um of release 1.1 does not fit the narrower outline.  From M9
-the core supply runs down through M8 strap pairs of 2 um every 6 um and M7
-pairs every 5.4 um to the M6 strap pins of the slices and the rails of the
-top.  The drop figures of section 4.2 assume that every one of the 148 core
-bumps is connected.
+The array is that of release 1.2.  In the four columns from x = 25 to
+145 um the bumps start at y = 145 um, above the keep-out.  Of the 160 grid
+sites, 148 carry a core bump, four carry the analog bumps of section 3 and
+eight stay empty.  From M9 the core supply runs down through M8 strap pairs
+of 2 um every 6 um and M7 pairs every 5.4 um to the M6 strap pins of the
+slices and the rails of the top.  The drop figures of section 4.2 assume
+that every one of the 148 core bumps is connected.
 
 4.2 IR drop
 -----------
@@ -174,16 +178,16 @@ of the chip is not included.  The figures are listed in the following table.
 =======  ===================================  ======================  ======================
 Rail     Top, limit 2.5%                      Slice, limit 0.5%       Total, limit 3%
 =======  ===================================  ======================  ======================
-VDD      0.751%, 5.26 mV (R21)                0.320%, 2.24 mV (R21)   0.993%, 6.95 mV (R21)
-VSS      1.373%, 9.61 mV at u_slice3 (R21)    0.349%, 2.44 mV (R21)   1.722%, 12.05 mV (R21)
-AVDD     0% (R21)                             none                    0% (R21)
-AVSS     0% (R21)                             none                    0% (R21)
+VDD      0.672%, 4.71 mV at u_slice5 (R24)    0.320%, 2.24 mV (R24)   0.993%, 6.95 mV (R25)
+VSS      1.372%, 9.61 mV at u_slice3 (R24)    0.340%, 2.38 mV (R24)   1.712%, 11.98 mV (R25)
+AVDD     0% (R24)                             none                    0% (R25)
+AVSS     0% (R24)                             none                    0% (R25)
 =======  ===================================  ======================  ======================
 
 ``make ir-total`` adds the worst drop inside a slice to the top's drop at
-each slice, where each slice's pins draw 58.4 mA of each rail in R21.  AVDD
-and AVSS read 0% because the views of the macro
-state no current (section 9.2).
+each slice, where each slice's pins draw 58.4 mA of each rail (R25).  AVDD
+and AVSS read 0% because the views of the macro state no current (section
+9.2).
 
 5. Clocks and port timing
 =========================
@@ -210,8 +214,8 @@ The core clock is no port of the block.  A neighbour on the link or the time
 mark times its transfers from link_clk or mark_clk at the pin of the block.
 Both clocks leave at the mean arrival of the core clock at the registers,
 against which the budgets of the link and the time mark are set.  In the flat
-timing at SS, link_clk reaches its pin 434.70 ps (early) to 490.24 ps (late)
-after the edge at ``clk_out``, and 271.93 to 306.58 ps at FF (R21).
+timing at SS, link_clk reaches its pin 452.59 ps (early) to 509.32 ps (late)
+after the edge at ``clk_out``, and 280.58 to 315.82 ps at FF (R24).
 The core, ring and scan clocks are asynchronous, and no path between them is
 timed at the ports.  In shift mode the muxes at the tree roots select
 scan_clk, which link_clk and mark_clk then carry, while the clock of the macro
@@ -233,12 +237,12 @@ func mode).
 ===================================  ==============  ========  ========  ===============
 Figure                               Limit           SS        FF        Run
 ===================================  ==============  ========  ========  ===============
-valid after the link_clk edge        at most 544.6   502.29    310.91    R21
-changes after the link_clk edge      at least 10     121.74    62.62     R21
-setup margin                                         42.31     233.69    R21
-hold margin                                          111.74    52.62     R21
-setup slack, mean arrival (SDC)                      59.24     242.17    R21
-hold slack, mean arrival (SDC)                       66.71     28.09     R21
+valid after the link_clk edge        at most 544.6   458.19    289.54    R24
+changes after the link_clk edge      at least 10     121.00    62.53     R24
+setup margin                                         86.41     255.06    R24
+hold margin                                          111.00    52.53     R24
+setup slack, mean arrival (SDC)                      72.99     251.80    R24
+hold slack, mean arrival (SDC)                       67.65     29.29     R24
 ===================================  ==============  ========  ========  ===============
 
 For an input, the neighbour may take its budget after the forwarded edge
@@ -251,19 +255,19 @@ that long before the edge.
 =========================  =========  ========  =======  ========  ========  ============
 Figure                     Port       Clock     Limit    SS        FF        Run
 =========================  =========  ========  =======  ========  ========  ============
-setup needed at the pin    trk_ready  link_clk  574.6    263.84    143.15    R21
-hold needed at the pin     trk_ready  link_clk  0        -136.34   -51.24    R21
-setup margin               trk_ready  link_clk           310.76    431.45    R21
-hold margin                trk_ready  link_clk           136.34    51.24     R21
-setup needed at the pin    tmark      mark_clk  474.6    247.38    133.86    R21
-hold needed at the pin     tmark      mark_clk  0        -101.15   -40.72    R21
-setup margin               tmark      mark_clk           227.22    340.74    R21
-hold margin                tmark      mark_clk           101.15    40.72     R21
+setup needed at the pin    trk_ready  link_clk  574.6    282.46    147.21    R24
+hold needed at the pin     trk_ready  link_clk  0        -151.25   -57.39    R24
+setup margin               trk_ready  link_clk           292.14    427.39    R24
+hold margin                trk_ready  link_clk           151.25    57.39     R24
+setup needed at the pin    tmark      mark_clk  474.6    260.06    135.14    R24
+hold needed at the pin     tmark      mark_clk  0        -98.90    -32.05    R24
+setup margin               tmark      mark_clk           214.54    339.46    R24
+hold margin                tmark      mark_clk           98.90     32.05     R24
 =========================  =========  ========  =======  ========  ========  ============
 
 Against the mean arrival, as the SDC sets the budgets, ``trk_ready`` has
-243.81 ps of setup slack and 108.21 ps of hold slack at SS, and ``tmark``
-155.65 and 83.95 ps (R21).  In shift mode the link and the time
+226.84 ps of setup slack and 108.85 ps of hold slack at SS, and ``tmark``
+122.02 and 113.28 ps (R24).  In shift mode the link and the time
 mark are idle and keep only a bound of 5.5 ns without a hold check.  The
 Liberty views of the block carry no arc of these ports against link_clk or
 mark_clk.  The chip times them from the figures above or from the netlists,
@@ -280,30 +284,30 @@ reach a register.  The inputs therefore need a long hold after the clock
 edge at the pin.  The port reports of the hand-off time the routed top on
 the parasitics of its sign-off run.  Their figures against each clock at
 its own pin are listed in the following table, with derates and
-reconvergence credit but without clock uncertainty (R21 hand-off,
+reconvergence credit but without clock uncertainty (R24 hand-off,
 ``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of each group).
 ``scan_out`` changes after the falling edge of scan_clk.
 
 =====================================  ==========  ==========  ========  ========  ========
 Figure                                 Clock       SS          TT        FF        Ports
 =====================================  ==========  ==========  ========  ========  ========
-setup needed at the pin                ring_clk    13.75       -25.58    -43.49    ring_in
-hold needed at the pin                 ring_clk    409.10      312.08    256.83    ring_in
-valid after the edge                   ring_clk    1052.55     754.24    592.05    ring_out
-changes after the edge                 ring_clk    801.62      580.04    453.11    ring_out
-setup needed at the pin                scan_clk    -32.86      -60.45    -62.61    scan_in
-hold needed at the pin                 scan_clk    502.27      384.21    320.30    scan_in
-setup needed at the pin                scan_clk    754.53      488.11    351.06    scan_en
-hold needed at the pin                 scan_clk    457.48      350.80    291.43    scan_en
-valid after the falling edge           scan_clk    1060.22     787.12    631.56    scan_out
-changes after the falling edge         scan_clk    862.22      644.49    519.45    scan_out
+setup needed at the pin                ring_clk    -9.08       -50.33    -65.43    ring_in
+hold needed at the pin                 ring_clk    376.57      297.03    247.41    ring_in
+valid after the edge                   ring_clk    1118.85     799.35    621.03    ring_out
+changes after the edge                 ring_clk    843.61      609.88    475.10    ring_out
+setup needed at the pin                scan_clk    88.56       10.79     -21.69    scan_in
+hold needed at the pin                 scan_clk    456.80      354.70    298.28    scan_in
+setup needed at the pin                scan_clk    943.61      592.65    416.67    scan_en
+hold needed at the pin                 scan_clk    364.23      296.21    259.06    scan_en
+valid after the falling edge           scan_clk    1021.22     770.24    626.64    scan_out
+changes after the falling edge         scan_clk    837.17      629.88    511.01    scan_out
 =====================================  ==========  ==========  ========  ========  ========
 
 In the ring rows, ring_in stands for ``ring_in_data`` and ``ring_in_valid``
 and ring_out for ``ring_out_data`` and ``ring_out_valid``.  Against the
-budgets, the flat timing at SS leaves 4,880.02 ps of setup slack on the ring
-inputs and 4,969.04 ps on the ring outputs in func mode, and 4,735.01 ps on
-``scan_in`` and 59.27 ps on ``scan_out`` in shift mode (R21).
+budgets, the flat timing at SS leaves 4,888.85 ps of setup slack on the ring
+inputs and 4,875.11 ps on the ring outputs in func mode, and 4,662.52 ps on
+``scan_in`` and 77.56 ps on ``scan_out`` in shift mode (R24).
 
 6. Resets
 =========
@@ -375,28 +379,29 @@ The block has eight chains, seven in the core domain and one in the ring
 domain.  Chain k runs from ``scan_in[k]`` through the top's segment and then
 chain k of slices 0 to 5 to ``scan_out[k]``, with a lockup latch at the end
 of the top's segment and one after each slice, seven a chain and 56 in all.
-The chains are listed in the following table (R21).
+The chains are listed in the following table (R25).
 
 =====  ======  ===========  =========  ===========  =======  =========
 Chain  Domain  Top segment  Per slice  Flops        Latches  Output
 =====  ======  ===========  =========  ===========  =======  =========
-0      core    106          979        5,980        7        true
-1      core    107          980        5,987        7        inverted
-2      core    106          980        5,986        7        true
-3      core    107          980        5,987        7        inverted
-4      core    106          980        5,986        7        true
-5      core    107          980        5,987        7        inverted
-6      core    107          980        5,987        7        inverted
+0      core    106          985        6,016        7        true
+1      core    107          979        5,981        7        inverted
+2      core    106          985        6,016        7        true
+3      core    107          984        6,011        7        inverted
+4      core    106          969        5,920        7        true
+5      core    107          983        6,005        7        inverted
+6      core    107          974        5,951        7        inverted
 7      ring    109          134        913          7        inverted
 =====  ======  ===========  =========  ===========  =======  =========
 
-The chains hold 42,813 scan flops.  A chain whose output is inverted
-delivers the complement of the bits shifted in.  At 100 MHz the longest
-chain takes 59.87 us to load.  The shift simulation of the routed top of R21
-sent a pattern through every chain while the front-end model changed its
-samples all through the shift, and received every chain's pattern bit for
-bit, while the gain taken at each of the macro's 65,398 edges read 100000
-(32) with no change.
+The chains hold 42,813 scan flops, as in release 1.2, but the slice's
+chains are stitched gate by gate and their lengths have changed.  A chain
+whose output is inverted delivers the complement of the bits shifted in.
+At 100 MHz the longest chain takes 60.16 us to load.  The shift simulation
+of the routed top of R25 sent a pattern through every chain while the
+front-end model changed its samples all through the shift, and received
+every chain's pattern bit for bit, while the gain taken at each of the
+macro's 65,701 edges read 100000 (32) with no change.
 
 7.3 Gain word in test mode
 --------------------------
@@ -417,9 +422,9 @@ Bits      Gate                                      Value in test mode
 
 In function the gates pass the register.  The gain register is reset at the
 first core edge after ``test_mode`` falls, so the macro sees at most one
-cycle of the register's scan value before 32.  The R21 build holds these
-gates, and the gain path's flat timing in R21 leaves +104.84 ps of setup and
-+121.28 ps of hold at SS, and +199.06 and +46.03 ps at FF, in func mode.
+cycle of the register's scan value before 32.  The R24 build holds these
+gates, and the gain path's flat timing in R24 leaves +113.12 ps of setup and
++114.69 ps of hold at SS, and +202.46 and +43.36 ps at FF, in func mode.
 
 8. Power
 ========
@@ -432,31 +437,35 @@ simulation without cell delays, which leaves glitch power out.  Release
 1.1 gates the clock of each single-port RAM with its chip enable
 (doc/plan.rst section 7.6).  Release 1.2 keeps those gates and adds the
 register clock gates and the inverted delay-line taps of sections 7.7 and
-10.  The figures of 1.2 stand beside those of 1.1 and 1.0.
+10.  Release 1.3 keeps all of them and changes the slice's clock tree
+(doc/plan.rst section 7.5).  The figures of 1.3 stand beside those of 1.2,
+1.1 and 1.0.
 
-==========================================  ===========  ===========  ===========
-Part                                        1.2 (mW)     1.1 (mW)     1.0 (mW)
-==========================================  ===========  ===========  ===========
-whole block                                 247.39       252.73       388.03
-six slices, each                            40.91        41.80        64.36
-of which each slice's SRAMs, from views     6.95         6.95         29.35
-of which each slice's SRAMs, assumed        30.50        30.50        30.50
-the top's own cells                         1.93         1.90         1.90
-front-end macro                             not counted  not counted  not counted
-==========================================  ===========  ===========  ===========
+==========================================  ===========  ===========  ===========  ===========
+Part                                        1.3 (mW)     1.2 (mW)     1.1 (mW)     1.0 (mW)
+==========================================  ===========  ===========  ===========  ===========
+whole block                                 247.19       247.39       252.73       388.03
+six slices, each                            40.89        40.91        41.80        64.36
+of which each slice's SRAMs, from views     6.95         6.95         6.95         29.35
+of which each slice's SRAMs, assumed        30.50        30.50        30.50        30.50
+the top's own cells                         1.88         1.93         1.90         1.90
+front-end macro                             not counted  not counted  not counted  not counted
+==========================================  ===========  ===========  ===========  ===========
 
-The 1.2 figures are those of run R21, the 1.1 figures those of R17 and the
-1.0 figures those of R14.  The figure of the block counts each slice with
-the power of its own run.  At 0.7 V the
-247.39 mW is a supply current of about 353 mA, 58 mA of it in each slice.
-The energy of the workload is 47.96 uJ (48.99 uJ in 1.1 and 75.22 uJ in
-1.0).  A slice draws 0.89 mW less than in 1.1, all of it outside the
-SRAMs.
+The 1.3 figures are those of run R24, the 1.2 figures those of R21, the 1.1
+figures those of R17 and the 1.0 figures those of R14.  The figure of the
+block counts each slice with the power of its own run.  At 0.7 V the
+247.19 mW is a supply current of about 353 mA, 58 mA of it in each slice.
+The energy of the workload is 47.92 uJ (47.96 uJ in 1.2, 48.99 uJ in 1.1
+and 75.22 uJ in 1.0).  A slice draws 0.02 mW less than in 1.2, all of it
+outside the SRAMs.  The ten tap buffers of the SRAM clock branches add
+15 uW to the clock tree, and the fewer hold buffers save 48 uW
+(runs/R24).
 
 Each SRAM's power is formed in two parts.  The first is its view's: the
 internal energy of its clock edges, at the rate at which the workload's
 activity gives them at its clock pin, and its leakage.  The following
-figures are those of R21, which match R17's.  The views charge
+figures are those of R24, which match R21's and R17's.  The views charge
 1.345 pJ to every edge whether or not the RAM is enabled, so a RAM on the
 free clock draws 2.82 mW (the 64x64, with two clock pins, 5.64 mW), and a
 gated RAM draws in proportion to its access duty: 0.011 mW for a lane's
@@ -508,29 +517,22 @@ File                                       Contents
 
 The three parasitics files of a level are equal, because the kit has one
 set of extraction rules.  The following figures come from ``make handoff``
-on the R21 build.  The written SDC files gave the same worst slack as the
-project's SDC on the hand-off netlists at SS in both modes
-(``sdc_readback.rpt``).  The block's Liberty views lie within 10 ps or 5% of
-the routed top at every corner.  Their largest difference is on
-``ring_out_data[6]`` against scan_clk, whose clock-to-output in the view is
-8.83 ps (0.7%) short at SS.
+on R25's build at commit b89b81a.  The written SDC files gave the same worst
+slack as the project's SDC on the hand-off netlists at SS in both modes
+(``sdc_readback.rpt``).  The hand-off's slice views are written on the
+slice's sign-off parasitics, as its port reports are.  The Liberty views of
+both levels lie within 10 ps or 5% of the routed levels at every corner,
+and the view check found no fault (``view_timing.rpt``).  The block's
+largest difference is the hold of ``ring_in_valid`` against ring_clk at
+SS, which the view gives 5.21 ps (1.5%) longer than the routed top.  The
+slice's largest is the clock-to-output of ``scan_out[6]`` at SS, 0.62 ps
+(0.15%) longer in the view.  ``make handoff`` then wrote the ``MANIFEST``
+over all 32 files.
 
-The slice's views failed the same comparison on four arcs.  The
-clock-to-output of ``scan_out[2]`` and ``scan_out[4]`` in the view is short
-of the routed slice at SS and TT, by up to 26.1 ps (6.3%) on
-``scan_out[2]`` at SS, where 20.8 ps is allowed.  The hand-off's slice views
-are written on the slice's sign-off parasitics, as its port reports are.
-The views hold these arcs correctly.  Each view gives an output pin the
-capacitance of the slice's own wire from its port buffer to the pin
-(7.2 fF on ``scan_out[2]`` and 6.7 fF on ``scan_out[4]``), which a timer
-that reads the view adds to the outside load, and the check read the
-tables at 10 fF alone (runs/R22).  The check now adds the pin's capacitance.
-The
-flat timing reads the netlists and meets every path from the slices'
-``scan_out`` pins.  Because the comparison failed, make stopped before it copied
-``view_timing.rpt`` and wrote the ``MANIFEST``.  The hand-off of R21 thus
-holds 31 of its 32 files without checksums, and ``sha256sum -c`` was not
-run.
+The hand-off of release 1.2 (R21) stopped at this check on the
+clock-to-output of ``scan_out[2]`` and ``scan_out[4]`` and wrote no
+``MANIFEST``, because the check read the slice's views without the output
+pins' own capacitance (runs/R22).
 
 9.2 Estimates
 -------------
@@ -552,8 +554,8 @@ changing after 120 ps and valid by 620 ps, gain setup 620 ps and hold
 30 ps), with the same figures at every corner.  The following figures rest on
 them and are estimates:
 
-- the timing of the front-end pins, where the flat timing of R21 measured
-  +104.8 ps on the gain setup and +42.8 ps on the sample hold at SS
+- the timing of the front-end pins, where the flat timing of R24 measured
+  +113.1 ps on the gain setup and +48.3 ps on the sample hold at SS
 - every clock insertion measured from ``u_frontend/clk_out``, where the core
   clock is defined, such as the link_clk figures of section 5.1
 - the macro's power, which the views leave out, and the 0% drop on AVDD and
@@ -568,17 +570,14 @@ the top or of the slices' ring and scan nodes, and rest on neither model.
 
 The items that remain open are the following:
 
-- The hand-off has not run since R21, whose view check failed on
-  ``scan_out[2]`` and ``scan_out[4]`` because it left out the output pins'
-  own capacitance (section 9.1, runs/R22), so no ``MANIFEST`` exists yet.
 - The DRC deck of the sign-off command runs on a sample of windows that it
-  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R21.
+  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R25.
   The other windows were not checked.
 - The block's Liberty views carry no arc of the link and time-mark ports
   against link_clk and mark_clk (section 5.2).  The port tables and the
   flat figures of section 5 stand in for them.
 - The SRAM and front-end views are estimates (section 9.2).
 
-The testbench's twelve runs took 24.8 s at the slice and 24.9 s at the top
-in R21 (``rtl_simulation_s`` of each level's sign-off report), under the
+The testbench's twelve runs took 25.8 s at the slice and 36.9 s at the top
+in R25 (``rtl_simulation_s`` of each level's sign-off report), under the
 40 s that the sign-off command advises for gate-level runs and mutants.
