@@ -80,7 +80,7 @@ $(SLICE_NETLIST): $(SLICE_DIR)/synth.stamp
 
 # Floorplan, scan and power grid
 
-$(SLICE_DIR)/floorplan.stamp: $(SLICE_NETLIST) $(SLICE_SDCS) flow/slice/floorplan.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+$(SLICE_DIR)/floorplan.stamp: $(SLICE_NETLIST) $(SLICE_SDCS) flow/slice/floorplan.tcl flow/pins.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.stamp
@@ -262,7 +262,7 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.stamp
 
 # Floorplan, scan and power grid
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SDC) flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_VIEWS) $(TOP_LEFS) FORCE
+$(TOP_DIR)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SDC) flow/top/floorplan.tcl flow/pins.tcl $(TOP_FLOW) $(TOP_VIEWS) $(TOP_LEFS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp

@@ -15,6 +15,7 @@ from pathlib import Path
 
 from layout import (DEF_NAMES, clip, inside, layer_number, net_shapes, overlap, pin_shapes, placed_box,
                     placed_shapes, read_def, read_lef)
+from pin_table import PinTableError, compare_pins, planned_pins, read_pin_groups
 
 TARGET_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.15
@@ -281,6 +282,19 @@ def check_pins(design, failures):
     print(f"pins: {sides['east']} on the east edge, {sides['north']} on the north edge")
 
 
+def check_pin_places(design, widths, floorplan, failures):
+    actual = {name: pin_shapes(pin) for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    try:
+        pitch, depth, groups = read_pin_groups(floorplan)
+        planned = planned_pins(groups, pitch, depth, widths, actual, design.die)
+    except PinTableError as error:
+        failures.append(str(error))
+        return
+    misplaced = compare_pins(planned, actual)
+    failures.extend(misplaced)
+    print(f"pin places: {len(planned) - len(misplaced)} of {len(planned)} pins at the places of the pin table")
+
+
 def check_routing(design, masters, widths, slice_boxes, settings, failures):
     top = layer_number(settings["max_routing_layer"][0])
     layers = settings["signal_layers"]
@@ -344,6 +358,8 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF of the top")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, macro or slice LEF")
     parser.add_argument("--settings", default=Path(__file__).resolve().parents[1] / "flow" / "top" / "settings.tcl")
+    parser.add_argument("--floorplan", default=Path(__file__).resolve().parents[1] / "flow" / "top" / "floorplan.tcl",
+                        help="floorplan script whose pin table places the pins")
     arguments = parser.parse_args()
 
     masters, widths, vias = read_lef(arguments.lef)
@@ -365,6 +381,7 @@ def main():
             check_analog(design, masters, frontend, failures)
         slice_boxes = check_slices(design, masters, failures)
         check_pins(design, failures)
+        check_pin_places(design, widths, arguments.floorplan, failures)
         check_routing(design, masters, widths, slice_boxes, settings, failures)
 
     for failure in failures:

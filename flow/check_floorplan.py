@@ -9,6 +9,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "checks"))
+import layout
+from pin_table import PinTableError, compare_pins, planned_pins, read_pin_groups
+
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
               "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -132,6 +136,22 @@ def check_pins(design, settings, failures):
                 failures.append(f"pin {name} is on {layer}")
 
 
+def check_pin_places(def_file, lef_dir, floorplan, failures):
+    design = layout.read_def(def_file)
+    _, widths, _ = layout.read_lef(sorted(str(lef) for lef in Path(lef_dir).glob("*tech*.lef")))
+    actual = {name: layout.pin_shapes(pin) for name, pin in design.pins.items()
+              if pin["use"] not in ("POWER", "GROUND")}
+    try:
+        pitch, depth, groups = read_pin_groups(floorplan)
+        planned = planned_pins(groups, pitch, depth, widths, actual, design.die)
+    except PinTableError as error:
+        failures.append(str(error))
+        return
+    misplaced = compare_pins(planned, actual)
+    failures.extend(misplaced)
+    print(f"pin places: {len(planned) - len(misplaced)} of {len(planned)} pins at the places of the pin table")
+
+
 def check_macros(design, sizes, failures):
     dbu = design["dbu"]
     x0, _, x1, _ = [value / dbu for value in design["die"]]
@@ -253,6 +273,8 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed slice to its floorplan and scan targets.")
     parser.add_argument("def_file", help="placed slice DEF")
     parser.add_argument("--settings", default=Path(__file__).parent / "slice" / "settings.tcl")
+    parser.add_argument("--floorplan", default=Path(__file__).parent / "slice" / "floorplan.tcl",
+                        help="floorplan script whose pin table places the pins")
     parser.add_argument("--lef-dir", default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                         / "platforms" / "asap7" / "lef")
     arguments = parser.parse_args()
@@ -264,6 +286,7 @@ def main():
     failures = []
     check_outline(design, settings, sizes, failures)
     check_pins(design, settings, failures)
+    check_pin_places(arguments.def_file, arguments.lef_dir, arguments.floorplan, failures)
     check_macros(design, sizes, failures)
     check_layers(settings, failures)
     check_chains(design, settings, failures)

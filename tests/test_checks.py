@@ -409,10 +409,21 @@ def floorplan_def(die_width=676080, frontend=(10000, 10000), cell=(300000, 20000
         f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
 
 
-def run_floorplan(tmp_path, text):
+PIN_TABLE = """set pin_pitch 0.096
+set pin_depth 0.084
+set pin_groups {
+    link   east   M4  199.788  {trk_valid}
+    test   north  M5   20.000  {scan_in[*]}
+}
+"""
+
+
+def run_floorplan(tmp_path, text, pin_table=PIN_TABLE):
     (tmp_path / "cells.lef").write_text(FLOORPLAN_LEF)
     (tmp_path / "top.def").write_text(text)
-    return run_check("floorplan_top.py", tmp_path / "top.def", "--lef", tmp_path / "cells.lef")
+    (tmp_path / "floorplan.tcl").write_text(pin_table)
+    return run_check("floorplan_top.py", tmp_path / "top.def", "--lef", tmp_path / "cells.lef",
+                     "--floorplan", tmp_path / "floorplan.tcl")
 
 
 def test_floorplan_top_passes_on_planned_floorplan(tmp_path):
@@ -422,6 +433,7 @@ def test_floorplan_top_passes_on_planned_floorplan(tmp_path):
     assert "slices: spine 10.800 um, channels 10.152 10.152 10.152 10.152 um" in output
     assert "analog supply: 4 bump pins of AVDD and AVSS" in output
     assert "routing: 4 signal shapes, 0 nets above M7, 0 nets off M7 over a slice" in output
+    assert "pin places: 2 of 2 pins at the places of the pin table" in output
     assert "top floorplan: PASS" in output
 
 
@@ -436,6 +448,8 @@ def test_floorplan_top_passes_on_planned_floorplan(tmp_path):
     ({"extra_analog_pin": True}, "FAIL AVDD and AVSS have 5 bump pins, not 4"),
     ({"orients": {3: "FS"}}, "FAIL u_slice3 in the south row is MX, not R0"),
     ({"link_pin": (600000, 403878)}, "FAIL pin trk_valid is not on the east edge"),
+    ({"link_pin": (676038, 199884)},
+     "FAIL pin trk_valid stands at M4 (676.038, 199.884), not at its planned M4 (676.038, 199.788)"),
     ({"extra_wire": "\n      NEW M5 ( 400000 250000 ) ( * 260000 )"},
      "FAIL 1 nets cross a slice off M7, such as trk_valid"),
 ])
@@ -443,6 +457,48 @@ def test_floorplan_top_fails_on_each_target(tmp_path, change, message):
     code, output = run_floorplan(tmp_path, floorplan_def(**change))
     assert code == 1
     assert message in output, output
+
+
+@pytest.mark.parametrize("pin_table, message", [
+    (PIN_TABLE.replace("{trk_valid}", "{trk_valid trk_ready}"), "FAIL pin group link: no pin matches trk_ready"),
+    (PIN_TABLE.replace("{scan_in[*]}", ""), "FAIL unreadable pin group line: test   north  M5   20.000"),
+    (PIN_TABLE.replace("set pin_pitch 0.096\n", ""), "sets no pin_pitch"),
+    (PIN_TABLE.replace("    link   east   M4  199.788  {trk_valid}\n", ""),
+     "FAIL pin trk_valid is in no planned pin group"),
+])
+def test_floorplan_top_fails_on_pin_table(tmp_path, pin_table, message):
+    code, output = run_floorplan(tmp_path, floorplan_def(), pin_table)
+    assert code == 1
+    assert message in output, output
+
+
+SLICE_TECH_LEF = "".join(f"LAYER M{number}\n  TYPE ROUTING ;\n  WIDTH 0.024 ;\nEND M{number}\n" for number in (4, 5))
+
+
+def slice_pin_def(scan_x=124716):
+    pins = [("clk", 54636), ("scan_in[0]", scan_x), ("scan_in[1]", scan_x + 96)]
+    lines = [f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
+             f"      + LAYER M5 ( -12 -42 ) ( 12 42 )\n      + FIXED ( {x} 188418 ) N ;" for name, x in pins]
+    return "\n".join(["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN acq_slice ;",
+                      "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 152064 188460 ) ;",
+                      f"PINS {len(pins)} ;", *lines, "END PINS", "END DESIGN", ""])
+
+
+@pytest.mark.parametrize("scan_x, failures", [(124716, 0), (124812, 2)])
+def test_slice_pin_places(tmp_path, scan_x, failures):
+    sys.path.insert(0, str(ROOT / "flow"))
+    import check_floorplan
+    (tmp_path / "lef").mkdir()
+    (tmp_path / "lef" / "tech.lef").write_text(SLICE_TECH_LEF)
+    (tmp_path / "slice.def").write_text(slice_pin_def(scan_x))
+    (tmp_path / "floorplan.tcl").write_text("set pin_pitch 0.096\nset pin_depth 0.084\nset pin_groups {\n"
+                                            "    clocks  north  M5   54.636  {clk}\n"
+                                            "    test    north  M5  124.716  {scan_in[*]}\n}\n")
+    found = []
+    check_floorplan.check_pin_places(tmp_path / "slice.def", tmp_path / "lef", tmp_path / "floorplan.tcl", found)
+    assert len(found) == failures, found
+    if failures:
+        assert "pin scan_in[0] stands at M5 (124.812, 188.418), not at its planned M5 (124.716, 188.418)" in found
 
 
 # -----------------------------------------------------------------------------

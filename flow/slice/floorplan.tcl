@@ -197,32 +197,20 @@ if {$aspect > $max_aspect} {
 # Pins
 # ============================================================================
 
-# Every pin faces the spine on the north edge, grouped by interface from
-# west to east: broadcast above the correlator, clocks, report, ring and
-# test.
-set die_width [expr {$core_width + 2 * $core_margin}]
-set interfaces {
-    broadcast {0.10 0.32} {rst_n bc_valid bc_epoch bc_window bc_i[*] bc_q[*]}
-    clocks    {0.33 0.36} {clk ring_clk}
-    report    {0.37 0.63} {rpt_ready rpt_valid rpt_data[*]}
-    ring      {0.65 0.80} {ring_rst_n ring_in_valid ring_in_data[*] ring_out_rst_n ring_out_valid ring_out_data[*]}
-    test      {0.82 0.95} {test_mode scan_en scan_in[*] scan_out[*]}
+# Every pin faces the spine on the north edge, where it stood in release
+# 1.2, grouped by interface from west to east: broadcast above the
+# correlator, clocks, report, ring and test.
+set pin_pitch 0.096
+set pin_depth 0.084
+set pin_groups {
+    broadcast  north  M5   47.916  {rst_n bc_valid bc_epoch bc_window bc_i[*] bc_q[*]}
+    clocks     north  M5   54.636  {clk ring_clk}
+    report     north  M5   76.332  {rpt_ready rpt_valid rpt_data[*]}
+    ring       north  M5   98.892  {ring_rst_n ring_in_valid ring_in_data[*] ring_out_rst_n ring_out_valid ring_out_data[*]}
+    test       north  M5  124.716  {test_mode scan_en scan_in[*] scan_out[*]}
 }
-foreach {interface span patterns} $interfaces {
-    set names {}
-    foreach pattern $patterns {
-        set group {}
-        foreach port [get_ports $pattern] {
-            lappend group [get_full_name $port]
-        }
-        lappend names {*}[lsort -dictionary $group]
-    }
-    lassign $span start end
-    set region [format "%s:%.2f-%.2f" $pin_edge [expr {$start * $die_width}] [expr {$end * $die_width}]]
-    set_io_pin_constraint -pin_names $names -region $region
-    set_io_pin_constraint -pin_names $names -group -order
-}
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+source [file dirname $flow_dir]/pins.tcl
+place_pin_groups $pin_groups $pin_pitch $pin_depth
 
 # ============================================================================
 # Results

@@ -28,7 +28,6 @@ set frozen_core_height 0
 # Pins and routing
 # ============================================================================
 
-set pin_edge           top
 set pin_hor_layer      M4
 set pin_ver_layer      M5
 set min_routing_layer  M2

@@ -266,40 +266,22 @@ foreach layer $signal_layers {
 # Pins
 # ============================================================================
 
-# Link pins on the east edge level with the spine, the ring, time mark,
-# reset and test pins on the north edge above the west column, each group
-# in the order of the units that it serves from west to east.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set group {}
-        foreach port [get_ports $pattern] {
-            lappend group [get_full_name $port]
-        }
-        lappend names {*}[lsort -dictionary $group]
-    }
-    return $names
+# Every pin stands where it stood in release 1.2, so that a chip floorplan
+# keeps its pins from release to release.  The link group faces the spine
+# on the east edge, and the test, reset, ring and time-mark groups stand on
+# the north edge above the west column, each in the order of the units that
+# it serves from west to east.
+set pin_pitch 0.096
+set pin_depth 0.084
+set pin_groups {
+    link   east   M4  194.704  {link_clk trk_ready trk_valid trk_data[*]}
+    test   north  M5   49.260  {scan_clk test_mode scan_en scan_in[*] scan_out[*]}
+    reset  north  M5   61.164  {core_rst_n}
+    ring   north  M5  127.308  {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
+    mark   north  M5  146.028  {mark_clk tmark}
 }
-
-set link_pins [port_names {link_clk trk_ready trk_valid trk_data[*]}]
-set link_low  [expr {$spine_south - 4.0}]
-set link_high [expr {$spine_north + 4.0}]
-set_io_pin_constraint -pin_names $link_pins -region [format "right:%.2f-%.2f" $link_low $link_high]
-set_io_pin_constraint -pin_names $link_pins -group -order
-
-set north_groups [list \
-    test  {0.06 0.30} {scan_clk test_mode scan_en scan_in[*] scan_out[*]} \
-    reset {0.32 0.36} {core_rst_n} \
-    ring  {0.38 0.76} {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]} \
-    mark  {0.78 0.86} {mark_clk tmark}]
-foreach {group span patterns} $north_groups {
-    lassign $span start end
-    set names [port_names $patterns]
-    set region [format "top:%.2f-%.2f" [expr {$start * $keepout_east}] [expr {$end * $keepout_east}]]
-    set_io_pin_constraint -pin_names $names -region $region
-    set_io_pin_constraint -pin_names $names -group -order
-}
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+source [file dirname $flow_dir]/pins.tcl
+place_pin_groups $pin_groups $pin_pitch $pin_depth
 
 # ============================================================================
 # Taps
