@@ -398,6 +398,7 @@ include tools/ci.mk
 include tools/checks.mk
 include tools/flat.mk
 include tools/correlation.mk
+include tools/trace.mk
 
 # ============================================================================
 # Clock tree of the routed slice
@@ -427,6 +428,40 @@ $(CLOCK_TREE_DIR)/$(SLICE_TOP)_%.txt: $(CLOCK_TREE_INPUTS)
 	@rm -f $(basename $@).tsv
 	CLOCK_TREE_CORNER=$* CLOCK_TREE_DB=$< CLOCK_TREE_SDC=$(SLICE_SDC) CLOCK_TREE_SPEF=$(call signoff_spef,$(SLICE_TOP),$*) \
 	    CLOCK_TREE_CLOCK=clk_core CLOCK_TREE_OUT=$(basename $@) $(SLICE_STAGE) flow/clock_tree.tcl > $(basename $@).log 2>&1
+
+# ============================================================================
+# Output ports of both levels
+# ============================================================================
+
+# Each level in a session of its own, at SS in functional mode, on the
+# parasitics of its sign-off run, beside which the summary sets the slack
+# that sign-off read.  The inputs are checked rather than made, so that a
+# finished build is traced as it stands.
+PORT_TRACE_DIR    ?= $(BUILD_DIR)/port_trace
+PORT_TRACE_TIMING  = $(BUILD_DIR)/signoff/$(1)/timing/func/SS/sta.tsv
+PORT_TRACE_INPUTS  = $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb $(SLICE_LIB) \
+                     $(call signoff_spef,$(SLICE_TOP),ss) $(call signoff_spef,$(TOP_TOP),ss) \
+                     $(call PORT_TRACE_TIMING,$(SLICE_TOP)) $(call PORT_TRACE_TIMING,$(TOP_TOP))
+
+.PHONY: port-trace
+port-trace:
+	@for file in $(PORT_TRACE_INPUTS); do \
+	    test -r $$file || { echo "port trace: missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(PORT_TRACE_DIR)
+	@rm -f $(PORT_TRACE_DIR)/*.tsv $(PORT_TRACE_DIR)/summary.rst
+	PORT_TRACE_LEVEL=slice SLICE_CORNERS=ss PORT_TRACE_DB=$(SLICE_DIR)/final.odb \
+	    PORT_TRACE_SDC=constraints/$(SLICE_TOP)_func.sdc PORT_TRACE_SPEF=$(call signoff_spef,$(SLICE_TOP),ss) \
+	    PORT_TRACE_TABLE=$(PORT_TRACE_DIR)/$(SLICE_TOP)_ss.tsv \
+	    $(SLICE_STAGE) flow/port_trace.tcl > $(PORT_TRACE_DIR)/$(SLICE_TOP)_ss.log 2>&1
+	SIGNOFF_MODE=func PORT_TRACE_LEVEL=top TOP_CORNERS=ss PORT_TRACE_DB=$(TOP_DIR)/final.odb \
+	    PORT_TRACE_SDC=$(TOP_SDC) PORT_TRACE_SPEF=$(call signoff_spef,$(TOP_TOP),ss) \
+	    PORT_TRACE_TABLE=$(PORT_TRACE_DIR)/$(TOP_TOP)_ss.tsv \
+	    $(TOP_STAGE) flow/port_trace.tcl > $(PORT_TRACE_DIR)/$(TOP_TOP)_ss.log 2>&1
+	$(PYTHON_EXE) flow/port_summary.py \
+	    --table $(SLICE_TOP)=$(PORT_TRACE_DIR)/$(SLICE_TOP)_ss.tsv --table $(TOP_TOP)=$(PORT_TRACE_DIR)/$(TOP_TOP)_ss.tsv \
+	    --signoff $(SLICE_TOP)=$(call PORT_TRACE_TIMING,$(SLICE_TOP)) --signoff $(TOP_TOP)=$(call PORT_TRACE_TIMING,$(TOP_TOP)) \
+	    --out $(PORT_TRACE_DIR)/summary.rst
 
 # ============================================================================
 # Hand-off views
