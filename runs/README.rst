@@ -41,4 +41,5 @@ R22    674b4da  acq_slice   final, flow        +25.9     0        +12.0   0     
 R23    189e4ae  acq_slice   tree, sign-off RC  -         -        -       -         -      28,658 die
 R24    958ba7f  both        record (sign-off)  +25.7     0        +11.8   0         0      264,409 die
 R25    b89b81a  both        release sign-off   +25.7     0        +11.8   0         0      264,409 die
+R26    b89b81a  both        output port trace  -         -        -       -         -      264,409 die
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
