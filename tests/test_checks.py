@@ -502,6 +502,44 @@ def test_slice_pin_places(tmp_path, scan_x, failures):
 
 
 # -----------------------------------------------------------------------------
+# Link valid through a core reset
+# -----------------------------------------------------------------------------
+
+LINK_GATE = "assign trk_valid = link_valid & link_rst_n;"
+LINK_CLEAR = "always_ff @(posedge clk or negedge rst_n) begin"
+
+
+def run_link_reset(tmp_path, old="", new=""):
+    files = []
+    for name in ("rtl/top/merge_queue.sv", "rtl/top/merge_stage.sv", "rtl/top/peak_merge.sv",
+                 "checks/link_reset/link_reset_tb.sv"):
+        text = (ROOT / name).read_text()
+        if old and name.endswith("peak_merge.sv"):
+            assert old in text
+            text = text.replace(old, new)
+        (tmp_path / Path(name).name).write_text(text)
+        files.append(Path(name).name)
+    (tmp_path / "files.f").write_text("\n".join(files) + "\n")
+    command = OPEN_SIMULATOR.format(files="files.f", top="link_reset_tb")
+    result = subprocess.run(command, shell=True, cwd=tmp_path, capture_output=True, text=True)
+    return result.stdout
+
+
+def test_link_reset_passes_on_the_design(tmp_path):
+    assert "link reset: PASS" in run_link_reset(tmp_path)
+
+
+@pytest.mark.parametrize("old, new", [
+    (LINK_GATE, "assign trk_valid = link_valid;"),
+    (LINK_CLEAR, "always_ff @(posedge clk) begin"),
+])
+def test_link_reset_fails_when_valid_waits_for_an_edge(tmp_path, old, new):
+    output = run_link_reset(tmp_path, old, new)
+    assert "FAIL trk_valid is 1 0.1 ns after rst_n fell, before the next clock edge" in output, output
+    assert "link reset: PASS" not in output
+
+
+# -----------------------------------------------------------------------------
 # SLVT share
 # -----------------------------------------------------------------------------
 

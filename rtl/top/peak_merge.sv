@@ -24,6 +24,7 @@ module peak_merge (
   logic [63:0]              middle_data;
   logic                     middle_take;
   logic                     link_valid;
+  logic                     link_rst_n;
 
   // ---------------------------------------------------------------------
   // Reset hold
@@ -129,8 +130,21 @@ module peak_merge (
     .out_ready   (trk_ready)
   );
 
-  // The reset is asserted asynchronously, so the link drops valid at once
-  // rather than offering a word at the first edge of the reset.
-  assign trk_valid = link_valid & rst_n;
+  // ---------------------------------------------------------------------
+  // Link reset
+  // ---------------------------------------------------------------------
+
+  // The link drops valid as soon as the core reset asserts, rather than
+  // offering a word at the first edge of the reset.  A stage beside the
+  // link gates the port, so no output is timed from the reset synchronizer
+  // in the west column.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      link_rst_n <= 1'b0;
+    else
+      link_rst_n <= 1'b1;
+  end
+
+  assign trk_valid = link_valid & link_rst_n;
 
 endmodule
