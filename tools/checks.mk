@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR         := $(BUILD_DIR)/checks
-CHECKS_STEPS       := scan-slice scan-top startup floorplan-top slvt-share broadcast-latency
+CHECKS_STEPS       := scan-slice scan-top startup link-reset floorplan-top slvt-share broadcast-latency
 
 # The slice is checked routed and the top at its last stage so far.
 CHECKS_SLICE_STAGE ?= final
@@ -87,6 +87,22 @@ checks-startup: checks/startup_unknowns.py
 	cd $(CHECKS_DIR)/startup && poppy sim -f files.f --top startup_tb --seed 1 -nospecify > simulation.log 2>&1; \
 	    echo "simulator exit $$?" >> simulation.log
 	python3 checks/startup_unknowns.py $(CHECKS_DIR)/startup/simulation.log
+
+# ============================================================================
+# Link valid through an asynchronous core reset
+# ============================================================================
+
+CHECKS_LINK_FILES := rtl/top/merge_queue.sv rtl/top/merge_stage.sv rtl/top/peak_merge.sv \
+                     checks/link_reset/link_reset_tb.sv
+
+checks-link-reset:
+	@mkdir -p $(CHECKS_DIR)/link_reset
+	@printf '%s\n' $(abspath $(CHECKS_LINK_FILES)) > $(CHECKS_DIR)/link_reset/files.f
+	cd $(CHECKS_DIR)/link_reset && poppy sim -f files.f --top link_reset_tb --seed 1 > simulation.log 2>&1; \
+	    echo "simulator exit $$?" >> simulation.log
+	@cat $(CHECKS_DIR)/link_reset/simulation.log
+	grep -q '^link reset: PASS' $(CHECKS_DIR)/link_reset/simulation.log
+	grep -q '^simulator exit 0' $(CHECKS_DIR)/link_reset/simulation.log
 
 # ============================================================================
 # Floorplan and thresholds
