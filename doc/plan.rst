@@ -77,14 +77,31 @@ The core and ring domains have their own reset inputs, ``core_rst_n`` and
 ``ring_rst_n``.  Each is asserted asynchronously and released through a
 two-stage synchronizer in the top, and then acts as a synchronous reset in
 its domain.  Registers use synchronous reset, because no ASAP7 scan flop has
-an asynchronous one.
+an asynchronous one.  The synchronizers' stages and the link reset stage
+below are the only flops with an asynchronous clear, and they stand outside
+the scan chains.
 
 The core reset reaches each slice through as many register stages as the
 sample broadcast, so the first broadcast sample after a reset never meets a
 slice still in reset.  The ring reset enters the ring at the top's node and
 travels along the ring beside the data, one stage per node.
 ``ring_out_valid`` is also forced low while the top's raw ring reset is
-asserted.
+asserted.  That pin stands next to the port's in the ring group, and the
+path is bounded by the 10 ns of the ring interface, with 5.2 ns to spare
+(runs/R26).
+
+``trk_valid`` must fall as soon as ``core_rst_n`` falls.  Up to release 1.3
+the link's valid was gated by the synchronized core reset itself, which
+comes from the synchronizer beside the front-end macro in the west column.
+The output was then timed from that synchronizer, across 566 um of the die
+to the east edge (runs/R26), and a layout with the link pins at their fixed
+places missed setup on that path (runs/R25, section 5).  From release 1.4 a
+link reset stage beside the link register gates the port.  The synchronized
+reset clears it asynchronously, and it is set at the next core edge after
+the reset is released, two edges before the merge leaves its reset.  The
+port is then timed from two registers next to its pin, and the path across
+the die ends at the stage's clear pin, where it is checked for recovery
+over a whole cycle.
 
 A port accepts transfers from the fourth clock edge of its domain after its
 reset input rises.  The synchronizer releases the reset after two edges, or
@@ -454,7 +471,56 @@ counted again.  Its global route ended with one track of overflow on one
 edge, as the routes of 1.1 did, and detailed routing left no violation
 (runs/R20).
 
-6.4 Power
+6.4 Pins
+--------
+
+Chip integration keeps a block's pins where they are from release to
+release, so every signal pin of both levels stands at a fixed place.  Up to
+release 1.3 the pin placer set each group within a span, and it placed the
+group by the netlist, so the top's east group moved 0.288 um south when the
+slice's views changed in 1.3.  From release 1.4 each floorplan script holds
+a pin table, with each group's edge, layer, first pin and ports in order,
+and places every pin from it.  The places are those of release 1.2.  The
+pins of a group follow one another at 0.096 um, every second track of M4 or
+M5, and each pin is 0.024 um wide and 0.084 um deep.  The floorplan checks
+compare every pin's layer and shape with the table.
+
+The groups of the top are given in the following table.  The link group
+lies within the spine (y 192.780 to 203.040 um), level with the link
+register, and the other groups lie on the north edge above the west column,
+each over the units that it serves.
+
+======  =====  =====  ===================  ====================================================
+Group   Edge   Layer  First pin (um)       Ports, in order
+======  =====  =====  ===================  ====================================================
+link    east   M4     y 194.704            ``link_clk``, ``trk_ready``, ``trk_valid``,
+                                           ``trk_data[0]`` to ``[63]``
+test    north  M5     x 49.260             ``scan_clk``, ``test_mode``, ``scan_en``,
+                                           ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+reset   north  M5     x 61.164             ``core_rst_n``
+ring    north  M5     x 127.308            ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+                                           ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``,
+                                           ``ring_out_data[0]`` to ``[7]``
+mark    north  M5     x 146.028            ``mark_clk``, ``tmark``
+======  =====  =====  ===================  ====================================================
+
+The slice's groups lie on its north edge, which faces the spine, as given
+in the following table.  The broadcast group stands above the correlator,
+and the report group above the peak tracker.
+
+==========  =====  ===================  ============================================================
+Group       Layer  First pin (um)       Ports, in order
+==========  =====  ===================  ============================================================
+broadcast   M5     x 47.916             ``rst_n``, ``bc_valid``, ``bc_epoch``, ``bc_window``,
+                                        ``bc_i[0:1]``, ``bc_q[0:1]``
+clocks      M5     x 54.636             ``clk``, ``ring_clk``
+report      M5     x 76.332             ``rpt_ready``, ``rpt_valid``, ``rpt_data[0]`` to ``[63]``
+ring        M5     x 98.892             ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0:7]``,
+                                        ``ring_out_rst_n``, ``ring_out_valid``, ``ring_out_data[0:7]``
+test        M5     x 124.716            ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+==========  =====  ===================  ============================================================
+
+6.5 Power
 ---------
 
 The top routes signals on M1 to M7.  M8 and M9 carry only supply.  The
@@ -791,7 +857,9 @@ registers at random values and fail the runs that read them.
 8. Scan and test
 ================
 
-Every register is a scan flop except the first stage of each synchronizer.
+Every register is a scan flop except the stages of the two reset
+synchronizers and the link reset stage (section 2.3), whose asynchronous
+clear no ASAP7 scan flop has.
 A slice has eight chains: seven in the core domain and one in the ring
 domain, so no chain changes tree inside a slice.  Chain k of the top runs
 through the top's own segment and then through chain k of slices 0 to 5,
