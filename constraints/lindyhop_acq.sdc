@@ -243,11 +243,6 @@ set_false_path -hold -from $reset_inputs
 set_max_delay $ring_period -ignore_clock_latency \
   -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 
-# Any other way from a reset pin to an output runs through the test bypass
-# of a synchronizer, which only scan uses, and no output is read while the
-# chains shift.  Those paths are not timed.
-set_false_path -from $reset_inputs -to [concat $link_outputs [get_ports {ring_out_data[*]}]]
-
 # ===========================================================================
 # Clock crossings
 # ===========================================================================
