@@ -112,7 +112,13 @@ $(SLICE_DIR)/scan_stitch.stamp: $(SLICE_DIR)/global_place.odb flow/slice/scan_st
 $(SLICE_DIR)/scan_stitch.odb: $(SLICE_DIR)/scan_stitch.stamp
 	$(SLICE_STAGE) flow/slice/scan_stitch.tcl > $(SLICE_DIR)/scan_stitch.log 2>&1
 
-$(SLICE_DIR)/detail_place.stamp: $(SLICE_DIR)/scan_stitch.odb $(SLICE_SDCS) flow/slice/detail_place.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
+$(SLICE_DIR)/spares.stamp: $(SLICE_DIR)/scan_stitch.odb flow/slice/spares.tcl flow/spare_groups.tcl $(SLICE_FLOW) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/spares.odb: $(SLICE_DIR)/spares.stamp
+	$(SLICE_STAGE) flow/slice/spares.tcl > $(SLICE_DIR)/spares.log 2>&1
+
+$(SLICE_DIR)/detail_place.stamp: $(SLICE_DIR)/spares.odb $(SLICE_SDCS) flow/slice/detail_place.tcl $(SLICE_FLOW) $(SLICE_VIEWS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(SLICE_DIR)/detail_place.odb: $(SLICE_DIR)/detail_place.stamp
@@ -294,7 +300,13 @@ $(TOP_DIR)/scan_stitch.stamp: $(TOP_DIR)/global_place.odb flow/top/scan_stitch.t
 $(TOP_DIR)/scan_stitch.odb: $(TOP_DIR)/scan_stitch.stamp
 	$(TOP_STAGE) flow/top/scan_stitch.tcl > $(TOP_DIR)/scan_stitch.log 2>&1
 
-$(TOP_DIR)/detail_place.stamp: $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) flow/top/detail_place.tcl $(TOP_FLOW) $(TOP_VIEWS) FORCE
+$(TOP_DIR)/spares.stamp: $(TOP_DIR)/scan_stitch.odb flow/top/spares.tcl flow/spare_groups.tcl $(TOP_FLOW) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/spares.odb: $(TOP_DIR)/spares.stamp
+	$(TOP_STAGE) flow/top/spares.tcl > $(TOP_DIR)/spares.log 2>&1
+
+$(TOP_DIR)/detail_place.stamp: $(TOP_DIR)/spares.odb $(TOP_SDC) flow/top/detail_place.tcl $(TOP_FLOW) $(TOP_VIEWS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/detail_place.odb: $(TOP_DIR)/detail_place.stamp

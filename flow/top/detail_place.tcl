@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 set_thread_count $thread_count
 
 set results $::env(TOP_RESULTS)
-read_db $results/scan_stitch.odb
+read_db $results/spares.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/dont_use.tcl
 read_sdc $::env(TOP_SDC)

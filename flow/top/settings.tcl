@@ -54,6 +54,22 @@ set ring_chains        1
 set lockup_master      DLLx1_ASAP7_75t_R
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Every register of the top must lie within spare_reach of a group, and
+# each unit region gets one at its middle.  Groups are sited for
+# spare_margin less, since legalization moves their cells.
+set spare_reach        60.0
+set spare_margin       10.0
+set spare_grid         2.0
+set spare_vt           LVT
+set spare_cells        {inv1 INVx1 inv4 INVx4 buf2 BUFx2 buf4 BUFx4 nand2 NAND2x1 nor2 NOR2x1
+                        aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x1 ao22 AO22x1 flop SDFHx1}
+set spare_high_inputs  {nand2 aoi22 ao22 xor2}
+set spare_regions      {capture west_column spine_0 spine_1 spine_2 link}
+
+# ============================================================================
 # Placement
 # ============================================================================
 
