@@ -51,6 +51,7 @@ class Master:
         self.size = (0.0, 0.0)
         self.pins = {}
         self.uses = {}
+        self.directions = {}
         self.obstructions = []
 
 
@@ -93,6 +94,8 @@ def read_lef(paths):
                     master.pins[pin] = []
                 elif key == "USE" and pin:
                     master.uses[pin] = words[1]
+                elif key == "DIRECTION" and pin:
+                    master.directions[pin] = words[1]
                 elif key == "OBS":
                     pin = None
                     in_obstruction = True
