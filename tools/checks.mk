@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR         := $(BUILD_DIR)/checks
-CHECKS_STEPS       := scan-slice scan-top startup link-reset floorplan-top slvt-share broadcast-latency
+CHECKS_STEPS       := scan-slice scan-top startup link-reset floorplan-top slvt-share broadcast-latency \
+                      spares-slice spares-top
 
 # The slice is checked routed and the top at its last stage so far.
 CHECKS_SLICE_STAGE ?= final
@@ -118,8 +119,23 @@ checks-broadcast-latency: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) checks/b
 	python3 checks/broadcast_latency.py $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+CHECKS_SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                    $(foreach sram,fakeregfile_64x64 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(sram).lef)
+
+checks-spares-slice: $(SLICE_DIR)/$(CHECKS_SLICE_STAGE).odb checks/spares.py
+	python3 checks/spares.py $(SLICE_DIR)/$(CHECKS_SLICE_STAGE).def --level slice --plan $(SLICE_DIR)/spares.tsv \
+	    $(addprefix --lef ,$(CHECKS_SLICE_LEFS))
+
+checks-spares-top: $(TOP_DIR)/$(CHECKS_TOP_STAGE).odb checks/spares.py
+	python3 checks/spares.py $(CHECKS_TOP_DEF) --level top --plan $(TOP_DIR)/spares.tsv $(addprefix --lef ,$(CHECKS_LEFS))
+
+# ============================================================================
 # Tests of the checks
 # ============================================================================
 
 checks-tests:
-	python3 -m pytest -q tests/test_checks.py
+	python3 -m pytest -q tests/test_checks.py tests/test_spares.py
