@@ -59,7 +59,8 @@ set lockup_master      DLLx1_ASAP7_75t_R
 
 # Every register of the top must lie within spare_reach of a group, and
 # each unit region gets one at its middle.  Groups are sited for
-# spare_margin less, since legalization moves their cells.
+# spare_margin less, since legalization moves their cells, and stand half
+# a group's length (spare_clearance) clear of the keep-out.
 set spare_reach        60.0
 set spare_margin       10.0
 set spare_grid         2.0
@@ -68,6 +69,7 @@ set spare_cells        {inv1 INVx1 inv4 INVx4 buf2 BUFx2 buf4 BUFx4 nand2 NAND2x
                         aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x1 ao22 AO22x1 flop SDFHx1}
 set spare_high_inputs  {nand2 aoi22 ao22 xor2}
 set spare_regions      {capture west_column spine_0 spine_1 spine_2 link}
+set spare_clearance    3.0
 
 # ============================================================================
 # Placement

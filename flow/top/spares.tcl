@@ -29,8 +29,8 @@ proc grown {box width} {
 # ============================================================================
 
 # The top's logic stands in its unit regions and in the spine between the
-# slice rows.  Sites keep a margin from the keep-out, whose blockage the
-# points to cover stop at.
+# slice rows.  The points to cover stop at the keep-out's blockage, and
+# sites stand clear of it.
 set covered {}
 set region_boxes [dict create]
 foreach region [$block getRegions] {
@@ -71,7 +71,7 @@ foreach blockage [$block getBlockages] {
 }
 set margins $halos
 foreach box $keepouts {
-    lappend margins [grown $box $spare_margin]
+    lappend margins [grown $box $spare_clearance]
 }
 set points     [spare_sample_points $covered [concat $halos $keepouts] $spare_grid]
 set candidates [spare_sample_points $covered $margins $spare_grid]
@@ -104,6 +104,24 @@ set reach  [expr {$spare_reach - $spare_margin}]
 set sites  [spare_sites $points $candidates $seeds $reach $spare_grid]
 set groups [insert_spare_groups $block $sites $spare_cells $spare_high_inputs \
                 [dict get {LVT L RVT R SLVT SL} $spare_vt] $results/spares.tsv]
+
+# The regions keep other cells out, so a group sited in one joins the
+# region's own group of units, or legalization pushes its cells out of the
+# region to both ends.
+set kinds [concat tielo tiehi [dict keys $spare_cells]]
+set index 0
+foreach site $sites {
+    lassign $site x y
+    dict for {name boxes} $region_boxes {
+        if {[inside_any $x $y $boxes]} {
+            set group [$block findGroup $name]
+            foreach kind $kinds {
+                $group addInst [$block findInst [format "spare_g%02d_%s" $index $kind]]
+            }
+        }
+    }
+    incr index
+}
 global_connect
 puts [format "Spare groups: %d on %d sample points, reach %.1f um" $groups [llength $points] $reach]
 
