@@ -7,8 +7,9 @@
 # each leaf instance, and activity/activity.tcl, the toggle rate and high
 # share of each pin that the power was computed with) and prints, as a
 # reStructuredText table, the power of each SRAM with its chip enable's duty
-# and its clock pin's rising edges per core cycle, then the flip-flops, the clock
-# tree, the clock gates, the other buffers and inverters and the other logic.
+# and its clock pin's rising edges per core cycle, then the spare cells, the
+# flip-flops, the clock tree, the clock gates, the other buffers and inverters
+# and the other logic.
 # The assumed SRAM power of the limits file ([power] macro_mw), which the
 # sign-off configuration adds to each instance, is listed as its own row, so
 # that the rows add up to the run's power_mw.
@@ -23,6 +24,7 @@ import tomllib
 from pathlib import Path
 
 SRAM_PREFIX  = ("fakeram", "fakeregfile")
+SPARE        = re.compile(r"^spare_")
 CLOCK_TREE   = re.compile(r"^(clkbuf_|clkload|sram_clock_buffer_|ring_clock_delay_)")
 FLIP_FLOP    = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE   = re.compile(r"^ICG")
@@ -60,7 +62,7 @@ def main():
                                              "leakage_w", "total_w"]:
         sys.exit(f"{table}: unexpected header")
 
-    parts = {name: 0.0 for name in ("flip-flops", "clock tree", "clock gates",
+    parts = {name: 0.0 for name in ("spare cells", "flip-flops", "clock tree", "clock gates",
                                     "other buffers and inverters", "other logic, fill and taps")}
     counts = dict.fromkeys(parts, 0)
     srams  = []
@@ -80,7 +82,9 @@ def main():
             duty  = enable[1] if enable else None
             srams.append((name, cell, internal, switching, leakage, total, duty, edges))
             continue
-        if CLOCK_TREE.match(name):
+        if SPARE.match(name):
+            part = "spare cells"
+        elif CLOCK_TREE.match(name):
             part = "clock tree"
         elif CLOCK_GATE.match(cell):
             part = "clock gates"
