@@ -185,7 +185,7 @@ $(SLICE_DIR)/picture.stamp: $(SLICE_DIR)/final.odb flow/slice/picture.tcl FORCE
 
 doc/images/$(SLICE_TOP).png: $(SLICE_DIR)/picture.stamp
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_FILE=$@ $(OPENROAD) -no_init -gui -exit flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
 
 $(SLICE_DIR)/clock_picture.stamp: $(SLICE_DIR)/final.odb flow/slice/clock_picture.tcl FORCE
 	$(call content_stamp,$(SLICE_DIR)/final.def flow/slice/clock_picture.tcl)
@@ -375,7 +375,7 @@ $(TOP_DIR)/picture.stamp: $(TOP_DIR)/final.odb flow/top/picture.tcl FORCE
 
 doc/images/$(TOP_TOP).png: $(TOP_DIR)/picture.stamp
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_FILE=$@ $(OPENROAD) -no_init -gui -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # Picture of the assembled block from its merged GDS.  M2 and M3 show the
 # logic, the SRAMs stand out as empty, and the cell frames mark the slices.
