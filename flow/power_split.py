@@ -125,10 +125,10 @@ def main():
     print(rule)
     print()
 
-    summary = [("SRAMs, from their views", f"{1e3 * sram_total:.3f}", str(len(srams)))]
-    summary += [(part, f"{1e3 * value:.3f}", str(counts[part])) for part, value in parts.items()]
-    summary.append(("SRAMs, assumed (macro_mw)", f"{assumed_total:.3f}", str(len(srams))))
-    summary.append(("total", f"{1e3 * grand:.3f}", ""))
+    summary = [("SRAMs, from their views", f"{1e3 * sram_total:.4f}", str(len(srams)))]
+    summary += [(part, f"{1e3 * value:.4f}", str(counts[part])) for part, value in parts.items()]
+    summary.append(("SRAMs, assumed (macro_mw)", f"{assumed_total:.4f}", str(len(srams))))
+    summary.append(("total", f"{1e3 * grand:.4f}", ""))
     header = ("Part", "mW", "Instances")
     widths = [max(len(row[index]) for row in summary + [header]) for index in range(3)]
     rule   = "  ".join("=" * width for width in widths)
