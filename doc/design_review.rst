@@ -633,3 +633,39 @@ The failing cases of the release are listed in the following table.
        sign-off parasitics.
        (e) The sign-off equivalence and register comparison of the slice,
        and the gate-level runs of the testbench on its final netlist.
+
+10. Spare cells
+===============
+
+Section 6.5 of the plan adds groups of spare cells to both levels for
+metal-only changes.  The section has not yet been read independently.  The
+request that asked for the spares named three failing cases, which are
+listed in the following table with the tests that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F11
+     - (a) A spare's input floats, so the cell draws crowbar current and
+       its output toggles at random.
+       (b) A spare flop is found on a scan chain, so the chain's length
+       and order differ from the shift test's.
+       (c) A repair step removes or resizes a spare, so a later fix finds
+       a different cell or none.
+     - Major
+     - Every input is tied to the group's TIELO or TIEHI and every output
+       is open.  Spares are inserted after scan stitching, and the flop's
+       D, SI, SE and clock are tied.  Every spare and tie net is
+       dont_touch.
+     - ``checks/spares.py`` on the final DEF of each level
+       (``make checks-spares-slice``, ``checks-spares-top``), against the
+       list that the spares stage wrote.  ``tests/test_spares.py`` fails
+       the check on (a) an input taken off its tie net, (b) a spare flop
+       whose SI is on a chain's net and one whose QN drives another cell,
+       and (c) a spare resized from NAND2x1 to NAND2x2 and one removed.

@@ -537,6 +537,103 @@ and 0.5% inside a slice, which is fed over its whole M6 strap set.  The SRAM
 power assumed for the drop is 4 mW per 256x128, 2.5 mW per 256x64 and 3 mW
 per 64x64.
 
+6.5 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a small logic fix after
+the layout is frozen can be made in the metal layers alone.  Every group
+holds the cells of the following table, all of the first threshold (LVT),
+as the registers are.  Each input is tied to one of the group's two tie
+cells and each output is left open.
+
+========  =========  ===========  ====================================
+Kind      Cell       Area (um2)   Use
+========  =========  ===========  ====================================
+inv1      INVx1      0.044        an inverted enable or select
+inv4      INVx4      0.087        a stronger inverter on a longer net
+buf2      BUFx2      0.073        a repeater for a moved or added load
+buf4      BUFx4      0.102        a repeater for the top's longer nets
+nand2     NAND2x1    0.087        an added AND term
+nor2      NOR2x1     0.087        an added OR term
+aoi22     AOI22x1    0.146        a changed two-term condition
+oai22     OAI22x1    0.146        a changed two-term condition
+xor2      XOR2x1     0.175        a polarity under control, a compare
+ao22      AO22x1     0.131        a 2:1 multiplexer, with inv1 on the
+                                  select
+flop      SDFHx1     0.365        one added register
+tielo     TIELOx1    0.044        low inputs
+tiehi     TIEHIx1    0.044        high inputs
+========  =========  ===========  ====================================
+
+The mix covers the usual fixes.  A changed condition is rebuilt from
+NAND2, NOR2, AOI22 or OAI22 with the inverters.  An added term goes into an
+existing enable through NAND2 or NOR2 and an inverter.  An inverted enable
+takes INVx1, or XOR2 where the polarity must follow another signal.  One
+added register takes the flop, with AO22 and INVx1 as its load multiplexer.
+The kit's libraries have no multiplexer cell, so AO22 stands in for one.
+The buffers drive the new wire where a fix moves a load.  A group takes
+1.53 um2.
+
+The groups' pitch follows from the delay that a fix through a spare adds.
+A spare at the reach D from the cells that it joins adds two wires of about
+D each to the path.  With the kit's mean signal wire of 32.3 ohm and
+0.173 fF per um and the LVT libraries at SS, a BUFx2 spare at 30 um adds
+about 13 ps on its driver for the input wire, 36 ps of its own with the
+output wire, and 5 ps in the two wires' resistance, about 54 ps in all.  At
+the top a BUFx4 spare at 60 um adds about 26, 43 and 20 ps, about 89 ps.
+On the routed layouts of the spares build (runs/R26), 124 of the slice's
+22,925 endpoints (0.5%) and 16 of the top's 5,036 (0.3%) have less setup
+slack than that at SS, so nearly every path can take a fix at the reach,
+and the few others need the nearest group or a larger spare.  The slice's
+reach is therefore 30 um.  The top's logic is spread thinly along the
+spine, and its reach of 60 um keeps its groups few.
+
+Groups are sited on a staggered lattice, with rows the reach apart and two
+reaches between groups in a row, which leaves no point of the plane
+farther than the reach from a group.  The lattice is taken 5 um short in
+the slice and 10 um at the top, so that legalization cannot move a group
+past its reach.  A lattice point on an SRAM or off the logic area is
+dropped, the points that it leaves uncovered get groups of their own, and
+the lattice is tried at 25 shifts to keep the count low.  At the top every
+unit region gets a group at its middle, so each merge point of the spine
+(the three merge queues and the link stage) has one, and the capture and
+west column regions have theirs.  A group sited in a region joins the
+region's instance group, because the regions keep other cells out.  No
+group stands within 3 um of the keep-out.
+
+The counts of the spares build are given in the following table.
+
+==========  ======  =====  ==========  ==============  ===============  ===============
+Level       Groups  Cells  Area (um2)  Share of cells  Farthest target  Reach
+==========  ======  =====  ==========  ==============  ===============  ===============
+acq_slice   32      416    49.0        0.86%           26.7 um (cell)   30 um, any cell
+lindyhop    9       117    13.8        1.89%           49.6 um          60 um, registers
+==========  ======  =====  ==========  ==============  ===============  ===============
+
+The slice's spares are 0.86% of its 5,709 um2 of standard cells, within the
+3% allowed.  The floorplan sizes the core from the synthesized netlist,
+which has no spares, so the slice's outline, its channels and the
+utilization of 52.0% at the floorplan are those of release 1.3.  Counted
+with the spares, the utilization at the floorplan is 52.2%.
+
+Spares are inserted after scan stitching and before detailed placement, so
+no spare flop is ever stitched.  The flop's D, SI and SE and its clock are
+tied low.  A tied clock keeps the flop off the clock tree, whose builder
+stops on a dont_touch flop, and off the clock power.  A fix that uses the
+flop connects its clock to the nearest leaf net of the tree.  That adds its
+clock pin and up to 30 um of wire, about 6 fF, to the leaf, which delays the
+leaf's registers by up to about 8 ps behind a BUFx4 and the new flop by
+that and its wire, so setup and hold of both must be checked again.  The new register
+also stays off the scan chains unless the fix restitches one.
+
+Every spare cell and tie net is dont_touch, so no repair, resizing, hold
+buffering or buffer removal touches it, and every spare's name starts with
+``spare_`` (group 7's NAND2 is ``spare_g07_nand2``).  The spares stage writes
+its list of groups and cells (``spares.tsv``), and ``checks/spares.py``
+holds the final DEF of each level to that list: every spare present with
+its planned cell, every input on a tie cell, every output open, no spare
+flop on a chain, and the reach and area above.
+
 7. Clock tree and budgets
 =========================
 
