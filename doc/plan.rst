@@ -598,8 +598,8 @@ the lattice is tried at 25 shifts to keep the count low.  At the top every
 unit region gets a group at its middle, so each merge point of the spine
 (the three merge queues and the link stage) has one, and the capture and
 west column regions have theirs.  A group sited in a region joins the
-region's instance group, because the regions keep other cells out.  No
-group stands within 3 um of the keep-out.
+region's instance group, because the regions keep other cells out.
+Sites stand at least 3 um, half a group's length, clear of the keep-out.
 
 The counts of the spares build are given in the following table.
 
