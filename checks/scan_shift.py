@@ -29,6 +29,8 @@ MACRO_OUTPUTS = {"fakeregfile_64x64": {"rdata_out"},
 SAMPLE_OUTPUTS = ("sample_i[0]", "sample_i[1]", "sample_q[0]", "sample_q[1]", "sample_strobe")
 PASS_THROUGH = ("BUF", "HB", "INV")
 LATCHES = ("DLL", "DHL")
+# Spare flops stay off the chains; checks/spares.py holds their inputs tied.
+SPARE_PREFIX = "spare_"
 SHIFT_PERIOD_NS = 10
 EXTRA_CYCLES = 256
 
@@ -168,6 +170,10 @@ def scan_flops(design, blocks, prefix=""):
         elif "SI" in pins:
             flops.add(prefix + name)
     return flops
+
+
+def is_spare(name):
+    return name.rsplit("/", 1)[-1].startswith(SPARE_PREFIX)
 
 
 # -----------------------------------------------------------------------------
@@ -412,10 +418,12 @@ def main():
                 failures.append(f"chain {chain.index} changes clock inside {owner}: {', '.join(heads)}")
 
     flops = scan_flops(design, blocks)
-    unchained = flops - chained
+    spares = {name for name in flops - chained if is_spare(name)}
+    unchained = flops - chained - spares
     if unchained:
         failures.append(f"{len(unchained)} of {len(flops)} scan flops are in no chain, such as {sorted(unchained)[0]}")
-    print(f"{top}: {len(flops)} scan flops, {len(chained)} on {width} chains, clocks {' '.join(clocks)}")
+    print(f"{top}: {len(flops)} scan flops, {len(chained)} on {width} chains, {len(spares)} spare flops off them,"
+          f" clocks {' '.join(clocks)}")
     traced = time.time()
 
     # simulation

@@ -94,14 +94,20 @@ OPEN_SIMULATOR = ("verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
 
 
 def scan_block(second_enable="scan_en", third_input="q1n", third_clock="clk", frontend=False,
-               gain="6'b100000"):
+               gain="6'b100000", loose_flop=None):
     """Two chains: three flops across a clock gate with an inverter between
     them, and two flops with a buffer and a lockup latch between them.  With
-    a front-end macro, its samples feed the first flop's data pin."""
+    a front-end macro, its samples feed the first flop's data pin.  A loose
+    flop has every input on a tie cell and stands in no chain."""
     macro = ""
+    if loose_flop:
+        macro += f"""
+ wire tied_low;
+ TIELOx1_ASAP7_75t_R {loose_flop}_tielo (.L(tied_low));
+ SDFHx1_ASAP7_75t_L {loose_flop} (.CLK(tied_low), .D(tied_low), .SE(tied_low), .SI(tied_low), .QN());"""
     first_data = "data_in"
     if frontend:
-        macro = f"""
+        macro += f"""
  wire fe_clk;
  wire [1:0] fe_i;
  wire [1:0] fe_q;
@@ -209,6 +215,19 @@ def test_scan_shift_fails_on_broken_chain(tmp_path):
     assert code == 1
     assert "FAIL chain 0 is broken: q1 reaches nothing" in output
     assert "1 of 5 scan flops are in no chain, such as f2" in output
+
+
+def test_scan_shift_passes_with_spare_flop_off_the_chains(tmp_path):
+    code, output = run_scan_shift(tmp_path, scan_block(loose_flop="spare_g00_flop"))
+    assert code == 0, output
+    assert "6 scan flops, 5 on 2 chains, 1 spare flops off them" in output
+    assert "PASS, 2 chains of 2 to 3 flops" in output
+
+
+def test_scan_shift_fails_on_other_flop_off_the_chains(tmp_path):
+    code, output = run_scan_shift(tmp_path, scan_block(loose_flop="u_loose"))
+    assert code == 1
+    assert "FAIL 1 of 6 scan flops are in no chain, such as u_loose" in output
 
 
 # -----------------------------------------------------------------------------
