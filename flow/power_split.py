@@ -12,11 +12,14 @@
 # and the other logic.
 # The assumed SRAM power of the limits file ([power] macro_mw), which the
 # sign-off configuration adds to each instance, is listed as its own row, so
-# that the rows add up to the run's power_mw.
+# that the rows add up to the run's power_mw.  A level whose limits assume
+# no SRAM power, the top, has no SRAM table, and its hard blocks form a part
+# of their own, at the power of their views.
 #
 #   power_split.py RUN_DIR LIMITS_TOML PERIOD_NS
 #
-# Fails on a missing file, an unread line or a RAM without activity.
+# Fails on a missing file, an unread line, a RAM without activity, or a
+# level that assumes SRAM power but has no SRAM.
 
 import re
 import sys
@@ -29,6 +32,7 @@ CLOCK_TREE   = re.compile(r"^(clkbuf_|clkload|sram_clock_buffer_|ring_clock_dela
 FLIP_FLOP    = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE   = re.compile(r"^ICG")
 BUFFER       = re.compile(r"^(BUF|INV|HB)")
+CELL_LIBRARY = "_ASAP7_75t_"
 ACTIVITY     = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 
 
@@ -64,6 +68,8 @@ def main():
 
     parts = {name: 0.0 for name in ("spare cells", "flip-flops", "clock tree", "clock gates",
                                     "other buffers and inverters", "other logic, fill and taps")}
+    if not assumed:
+        parts["hard blocks, from their views"] = 0.0
     counts = dict.fromkeys(parts, 0)
     srams  = []
     for number, line in enumerate(lines[1:], 2):
@@ -82,7 +88,9 @@ def main():
             duty  = enable[1] if enable else None
             srams.append((name, cell, internal, switching, leakage, total, duty, edges))
             continue
-        if SPARE.match(name):
+        if not assumed and CELL_LIBRARY not in cell:
+            part = "hard blocks, from their views"
+        elif SPARE.match(name):
             part = "spare cells"
         elif CLOCK_TREE.match(name):
             part = "clock tree"
@@ -97,7 +105,7 @@ def main():
         parts[part] += total
         counts[part] += 1
 
-    if not srams:
+    if assumed and not srams:
         sys.exit(f"{table}: no SRAM instance")
 
     rows = []
@@ -113,21 +121,23 @@ def main():
     sram_total = sum(entry[5] for entry in srams)
     grand = sram_total + sum(parts.values()) + assumed_total / 1e3
 
-    header = ("Instance", "Cell", "Internal mW", "Leakage mW", "Total mW",
-              "Enable duty", "Edges/cycle")
-    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(7)]
-    rule   = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
-    print(rule)
-    print()
+    if srams:
+        header = ("Instance", "Cell", "Internal mW", "Leakage mW", "Total mW",
+                  "Enable duty", "Edges/cycle")
+        widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(7)]
+        rule   = "  ".join("=" * width for width in widths)
+        print(rule)
+        print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+        print(rule)
+        for row in rows:
+            print("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
+        print(rule)
+        print()
 
-    summary = [("SRAMs, from their views", f"{1e3 * sram_total:.4f}", str(len(srams)))]
+    summary = [("SRAMs, from their views", f"{1e3 * sram_total:.4f}", str(len(srams)))] if srams else []
     summary += [(part, f"{1e3 * value:.4f}", str(counts[part])) for part, value in parts.items()]
-    summary.append(("SRAMs, assumed (macro_mw)", f"{assumed_total:.4f}", str(len(srams))))
+    if srams:
+        summary.append(("SRAMs, assumed (macro_mw)", f"{assumed_total:.4f}", str(len(srams))))
     summary.append(("total", f"{1e3 * grand:.4f}", ""))
     header = ("Part", "mW", "Instances")
     widths = [max(len(row[index]) for row in summary + [header]) for index in range(3)]
