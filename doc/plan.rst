@@ -614,7 +614,10 @@ The slice's spares are 0.86% of its 5,709 um2 of standard cells, within the
 3% allowed.  The floorplan sizes the core from the synthesized netlist,
 which has no spares, so the slice's outline, its channels and the
 utilization of 52.0% at the floorplan are those of release 1.3.  Counted
-with the spares, the utilization at the floorplan is 52.2%.
+with the spares, the utilization at the floorplan is 52.2%.  With its inputs
+tied a spare only leaks.  On the spares build at TT (runs/R26) the slice's
+416 spares draw 0.5 uW of its 40.84 mW and the top's 117 draw 0.1 uW, and
+the block's 246.97 mW lie below release 1.3's 247.19 mW.
 
 Spares are inserted after scan stitching and before detailed placement, so
 no spare flop is ever stitched.  The flop's D, SI and SE and its clock are
