@@ -637,7 +637,7 @@ The failing cases of the release are listed in the following table.
 10. Spare cells
 ===============
 
-Section 6.5 of the plan adds groups of spare cells to both levels for
+Section 6.6 of the plan adds groups of spare cells to both levels for
 metal-only changes.  The section has not yet been read independently.  The
 block owner's request for spare cells named three failing cases, which are
 listed in the following table with the tests that cover them.

@@ -537,7 +537,7 @@ and 0.5% inside a slice, which is fed over its whole M6 strap set.  The SRAM
 power assumed for the drop is 4 mW per 256x128, 2.5 mW per 256x64 and 3 mW
 per 64x64.
 
-6.5 Spare cells
+6.6 Spare cells
 ---------------
 
 Both levels carry groups of spare cells, so that a small logic fix after
@@ -581,7 +581,7 @@ D each to the path.  With the kit's mean signal wire of 32.3 ohm and
 about 13 ps on its driver for the input wire, 36 ps of its own with the
 output wire, and 5 ps in the two wires' resistance, about 54 ps in all.  At
 the top a BUFx4 spare at 60 um adds about 26, 43 and 20 ps, about 89 ps.
-On the routed layouts of the spares build (runs/R26), 124 of the slice's
+On the routed layouts of the spares build (runs/R27), 124 of the slice's
 22,925 endpoints (0.5%) and 16 of the top's 5,036 (0.3%) have less setup
 slack than that at SS, so nearly every path can take a fix at the reach,
 and the few others need the nearest group or a larger spare.  The slice's
@@ -615,7 +615,7 @@ The slice's spares are 0.86% of its 5,709 um2 of standard cells, within the
 which has no spares, so the slice's outline, its channels and the
 utilization of 52.0% at the floorplan are those of release 1.3.  Counted
 with the spares, the utilization at the floorplan is 52.2%.  With its inputs
-tied a spare only leaks.  On the spares build at TT (runs/R26) the slice's
+tied a spare only leaks.  On the spares build at TT (runs/R27) the slice's
 416 spares draw 0.5 uW of its 40.84 mW and the top's 117 draw 0.1 uW, and
 the block's 246.97 mW lie below release 1.3's 247.19 mW.
 

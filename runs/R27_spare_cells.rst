@@ -6,7 +6,7 @@
 R27 Spare cell groups in both levels
 =====================================
 
-R27 added the spares stage of doc/plan.rst section 6.5 to both levels and
+R27 added the spares stage of doc/plan.rst section 6.6 to both levels and
 took each level to its final database.  The build started from a copy of
 R25's build with ``make slice-final slice-gds THREADS=8`` and then ``make
 top-final top-gds THREADS=8``.  Each level's settings file is read by every
