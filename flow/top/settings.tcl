@@ -88,7 +88,7 @@ set report_margin      5.0
 set spine_cells        {{u_peak_merge.u_queue_west.*}
                         {u_peak_merge.u_queue_middle.* u_peak_merge.u_stage_middle.*}
                         {u_peak_merge.u_queue_east.*}}
-set link_cells         {u_peak_merge.u_stage_link.*}
+set link_cells         {u_peak_merge.u_stage_link.* u_peak_merge.link_rst_n*}
 set tap_distance       25.0
 set macro_halo         0.54
 set place_density      0.5
