@@ -530,8 +530,8 @@ LINK_CLEAR = "always_ff @(posedge clk or negedge rst_n) begin"
 
 def run_link_reset(tmp_path, old="", new=""):
     files = []
-    for name in ("rtl/top/merge_queue.sv", "rtl/top/merge_stage.sv", "rtl/top/peak_merge.sv",
-                 "checks/link_reset/link_reset_tb.sv"):
+    for name in ("rtl/reset_sync.sv", "rtl/top/merge_queue.sv", "rtl/top/merge_stage.sv",
+                 "rtl/top/peak_merge.sv", "checks/link_reset/link_reset_tb.sv"):
         text = (ROOT / name).read_text()
         if old and name.endswith("peak_merge.sv"):
             assert old in text
@@ -554,7 +554,15 @@ def test_link_reset_passes_on_the_design(tmp_path):
 ])
 def test_link_reset_fails_when_valid_waits_for_an_edge(tmp_path, old, new):
     output = run_link_reset(tmp_path, old, new)
-    assert "FAIL trk_valid is 1 0.1 ns after rst_n fell, before the next clock edge" in output, output
+    for mode in (0, 1):
+        assert (f"FAIL trk_valid is 1 0.1 ns after core_rst_n fell, before the next clock edge, test_mode {mode}"
+                in output), output
+    assert "link reset: PASS" not in output
+
+
+def test_link_reset_fails_when_the_stage_never_releases(tmp_path):
+    output = run_link_reset(tmp_path, "      link_rst_n <= 1'b1;", "      link_rst_n <= 1'b0;")
+    assert "FAIL trk_valid is 0 after the reset with a new report, test_mode 0" in output, output
     assert "link reset: PASS" not in output
 
 

@@ -9,7 +9,9 @@ module link_reset_tb;
   localparam real PERIOD = 10.0;
 
   logic             clk = 1'b0;
-  logic             rst_n = 1'b0;
+  logic             core_rst_n = 1'b0;
+  logic             test_mode = 1'b0;
+  logic             rst_n;
   logic [5:0]       rpt_valid = '0;
   logic [5:0][63:0] rpt_data = '0;
   logic [5:0]       rpt_ready;
@@ -17,6 +19,13 @@ module link_reset_tb;
   logic [63:0]      trk_data;
   logic             trk_ready = 1'b0;
   int               failures = 0;
+
+  reset_sync u_reset_sync (
+    .clk         (clk),
+    .async_rst_n (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_n)
+  );
 
   peak_merge u_merge (
     .clk       (clk),
@@ -33,7 +42,7 @@ module link_reset_tb;
 
   task automatic expect_valid(input logic value, input string when);
     if (trk_valid !== value) begin
-      $display("FAIL trk_valid is %b %s", trk_valid, when);
+      $display("FAIL trk_valid is %b %s, test_mode %b", trk_valid, when, test_mode);
       failures++;
     end
   endtask
@@ -60,40 +69,50 @@ module link_reset_tb;
     expect_valid(1'b1, when);
   endtask
 
-  initial begin
-    repeat (6) @(posedge clk);
-    #1 rst_n = 1'b1;
-    repeat (6) @(posedge clk);
+  task automatic take_word(input logic [60:0] expected);
+    @(negedge clk) trk_ready = 1'b1;
+    @(posedge clk);
+    #1 expect_valid(1'b0, "after the word was taken");
+    if (trk_data[60:0] !== expected) begin
+      $display("FAIL trk_data %h is not the report offered, test_mode %b", trk_data, test_mode);
+      failures++;
+    end
+    @(negedge clk) trk_ready = 1'b0;
+  endtask
 
-    // word held on the link
+  // a word on the link, a reset between edges, and a word after it
+  task automatic reset_under_word(input logic mode);
+    test_mode = mode;
+    core_rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    #1 core_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+
     offer_report(64'h0123_4567_89ab_cdef);
     wait_for_link("with a report held on the link");
 
-    // Reset asserted between edges: valid must fall before the next edge.
     @(negedge clk);
-    #1 rst_n = 1'b0;
-    #0.1 expect_valid(1'b0, "0.1 ns after rst_n fell, before the next clock edge");
+    #1 core_rst_n = 1'b0;
+    #0.1 expect_valid(1'b0, "0.1 ns after core_rst_n fell, before the next clock edge");
     for (int edges = 1; edges <= 4; edges++) begin
       @(posedge clk);
       #1 expect_valid(1'b0, $sformatf("%0d edges into the reset", edges));
     end
 
-    // release and a new word
     @(posedge clk);
-    #1 rst_n = 1'b1;
+    #1 core_rst_n = 1'b1;
     for (int edges = 1; edges <= 3; edges++) begin
       @(posedge clk);
-      #1 expect_valid(1'b0, $sformatf("%0d edges after the reset rose", edges));
+      #1 expect_valid(1'b0, $sformatf("%0d edges after core_rst_n rose", edges));
     end
     offer_report(64'hfedc_ba98_7654_3210);
     wait_for_link("after the reset with a new report");
-    @(negedge clk) trk_ready = 1'b1;
-    @(posedge clk);
-    #1 expect_valid(1'b0, "after the word was taken");
-    if (trk_data[60:0] !== 61'h1edc_ba98_7654_3210) begin
-      $display("FAIL trk_data %h is not the report offered after the reset", trk_data);
-      failures++;
-    end
+    take_word(61'h1edc_ba98_7654_3210);
+  endtask
+
+  initial begin
+    reset_under_word(1'b0);
+    reset_under_word(1'b1);
 
     if (failures == 0)
       $display("link reset: PASS");
