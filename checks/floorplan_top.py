@@ -15,7 +15,8 @@ from pathlib import Path
 
 from layout import (DEF_NAMES, clip, inside, layer_number, net_shapes, overlap, pin_shapes, placed_box,
                     placed_shapes, read_def, read_lef)
-from pin_table import PinTableError, compare_pins, planned_pins, read_pin_groups
+from pin_table import (PinTableError, compare_pin_list, compare_pins, off_track_pins, planned_pins, read_pin_groups,
+                       read_pin_list, read_tracks)
 
 TARGET_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.15
@@ -282,17 +283,22 @@ def check_pins(design, failures):
     print(f"pins: {sides['east']} on the east edge, {sides['north']} on the north edge")
 
 
-def check_pin_places(design, widths, floorplan, failures):
+def check_pin_places(def_file, design, widths, floorplan, pin_list, failures):
     actual = {name: pin_shapes(pin) for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
     try:
         pitch, depth, groups = read_pin_groups(floorplan)
         planned = planned_pins(groups, pitch, depth, widths, actual, design.die)
+        reference = read_pin_list(pin_list)
+        tracks = read_tracks(def_file)
     except PinTableError as error:
         failures.append(str(error))
         return
     misplaced = compare_pins(planned, actual)
-    failures.extend(misplaced)
-    print(f"pin places: {len(planned) - len(misplaced)} of {len(planned)} pins at the places of the pin table")
+    moved = compare_pin_list(reference, actual)
+    off_track = off_track_pins(actual, tracks)
+    failures.extend(misplaced + moved + off_track)
+    print(f"pin places: {len(planned) - len(misplaced)} of {len(planned)} pins at the places of the pin table, "
+          f"{len(reference) - len(moved)} of {len(reference)} at their reference places, {len(off_track)} off track")
 
 
 def check_routing(design, masters, widths, slice_boxes, settings, failures):
@@ -360,6 +366,8 @@ def main():
     parser.add_argument("--settings", default=Path(__file__).resolve().parents[1] / "flow" / "top" / "settings.tcl")
     parser.add_argument("--floorplan", default=Path(__file__).resolve().parents[1] / "flow" / "top" / "floorplan.tcl",
                         help="floorplan script whose pin table places the pins")
+    parser.add_argument("--pin-list", default=Path(__file__).resolve().parent / "pins" / "lindyhop_acq.tsv",
+                        help="reference place of every pin")
     arguments = parser.parse_args()
 
     masters, widths, vias = read_lef(arguments.lef)
@@ -381,7 +389,7 @@ def main():
             check_analog(design, masters, frontend, failures)
         slice_boxes = check_slices(design, masters, failures)
         check_pins(design, failures)
-        check_pin_places(design, widths, arguments.floorplan, failures)
+        check_pin_places(arguments.def_file, design, widths, arguments.floorplan, arguments.pin_list, failures)
         check_routing(design, masters, widths, slice_boxes, settings, failures)
 
     for failure in failures:

@@ -11,7 +11,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "checks"))
 import layout
-from pin_table import PinTableError, compare_pins, planned_pins, read_pin_groups
+from pin_table import (PinTableError, compare_pin_list, compare_pins, off_track_pins, planned_pins, read_pin_groups,
+                       read_pin_list, read_tracks)
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
               "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -136,20 +137,29 @@ def check_pins(design, settings, failures):
                 failures.append(f"pin {name} is on {layer}")
 
 
-def check_pin_places(def_file, lef_dir, floorplan, failures):
+def check_pin_places(def_file, lef_dir, floorplan, pin_list, failures):
     design = layout.read_def(def_file)
-    _, widths, _ = layout.read_lef(sorted(str(lef) for lef in Path(lef_dir).glob("*tech*.lef")))
+    tech_lefs = sorted(str(lef) for lef in Path(lef_dir).glob("*tech*.lef"))
+    if not tech_lefs:
+        failures.append(f"no technology LEF in {lef_dir}")
+        return
+    _, widths, _ = layout.read_lef(tech_lefs)
     actual = {name: layout.pin_shapes(pin) for name, pin in design.pins.items()
               if pin["use"] not in ("POWER", "GROUND")}
     try:
         pitch, depth, groups = read_pin_groups(floorplan)
         planned = planned_pins(groups, pitch, depth, widths, actual, design.die)
+        reference = read_pin_list(pin_list)
+        tracks = read_tracks(def_file)
     except PinTableError as error:
         failures.append(str(error))
         return
     misplaced = compare_pins(planned, actual)
-    failures.extend(misplaced)
-    print(f"pin places: {len(planned) - len(misplaced)} of {len(planned)} pins at the places of the pin table")
+    moved = compare_pin_list(reference, actual)
+    off_track = off_track_pins(actual, tracks)
+    failures.extend(misplaced + moved + off_track)
+    print(f"pin places: {len(planned) - len(misplaced)} of {len(planned)} pins at the places of the pin table, "
+          f"{len(reference) - len(moved)} of {len(reference)} at their reference places, {len(off_track)} off track")
 
 
 def check_macros(design, sizes, failures):
@@ -193,7 +203,7 @@ def check_layers(settings, failures):
     high = int(settings["max_routing_layer"].lstrip("M"))
     if low < 1 or high > 6:
         failures.append(f"routing layers M{low}-M{high} leave M1-M6")
-    for key in ("pin_hor_layer", "pin_ver_layer", "supply_pin_layer"):
+    for key in ("supply_pin_layer",):
         if int(settings[key].lstrip("M")) > 6:
             failures.append(f"{key} {settings[key]} is above M6")
 
@@ -275,6 +285,8 @@ def main():
     parser.add_argument("--settings", default=Path(__file__).parent / "slice" / "settings.tcl")
     parser.add_argument("--floorplan", default=Path(__file__).parent / "slice" / "floorplan.tcl",
                         help="floorplan script whose pin table places the pins")
+    parser.add_argument("--pin-list", default=Path(__file__).resolve().parents[1] / "checks" / "pins" / "acq_slice.tsv",
+                        help="reference place of every pin")
     parser.add_argument("--lef-dir", default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                         / "platforms" / "asap7" / "lef")
     arguments = parser.parse_args()
@@ -286,7 +298,7 @@ def main():
     failures = []
     check_outline(design, settings, sizes, failures)
     check_pins(design, settings, failures)
-    check_pin_places(arguments.def_file, arguments.lef_dir, arguments.floorplan, failures)
+    check_pin_places(arguments.def_file, arguments.lef_dir, arguments.floorplan, arguments.pin_list, failures)
     check_macros(design, sizes, failures)
     check_layers(settings, failures)
     check_chains(design, settings, failures)

@@ -419,6 +419,7 @@ def floorplan_def(die_width=676080, frontend=(10000, 10000), cell=(300000, 20000
     return "\n".join([
         "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN lindyhop_acq ;",
         "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {die_width} 403920 ) ;",
+        "TRACKS Y 12 DO 8400 STEP 48 LAYER M4 ;", "TRACKS X 32 DO 14000 STEP 48 LAYER M5 ;",
         "VIAS 1 ;", "    - via6_7 + RECT M6 ( -197 -144 ) ( 197 144 ) + RECT M7 ( -272 -107 ) ( 272 107 ) ;",
         "END VIAS",
         f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
@@ -437,12 +438,19 @@ set pin_groups {
 """
 
 
-def run_floorplan(tmp_path, text, pin_table=PIN_TABLE):
+PIN_LIST = """# reference places
+trk_valid M4 676.038 199.788
+scan_in[0] M5 20.000 403.878
+"""
+
+
+def run_floorplan(tmp_path, text, pin_table=PIN_TABLE, pin_list=PIN_LIST):
     (tmp_path / "cells.lef").write_text(FLOORPLAN_LEF)
     (tmp_path / "top.def").write_text(text)
     (tmp_path / "floorplan.tcl").write_text(pin_table)
+    (tmp_path / "pins.tsv").write_text(pin_list)
     return run_check("floorplan_top.py", tmp_path / "top.def", "--lef", tmp_path / "cells.lef",
-                     "--floorplan", tmp_path / "floorplan.tcl")
+                     "--floorplan", tmp_path / "floorplan.tcl", "--pin-list", tmp_path / "pins.tsv")
 
 
 def test_floorplan_top_passes_on_planned_floorplan(tmp_path):
@@ -452,7 +460,8 @@ def test_floorplan_top_passes_on_planned_floorplan(tmp_path):
     assert "slices: spine 10.800 um, channels 10.152 10.152 10.152 10.152 um" in output
     assert "analog supply: 4 bump pins of AVDD and AVSS" in output
     assert "routing: 4 signal shapes, 0 nets above M7, 0 nets off M7 over a slice" in output
-    assert "pin places: 2 of 2 pins at the places of the pin table" in output
+    assert ("pin places: 2 of 2 pins at the places of the pin table, 2 of 2 at their reference places, "
+            "0 off track") in output
     assert "top floorplan: PASS" in output
 
 
@@ -491,6 +500,27 @@ def test_floorplan_top_fails_on_pin_table(tmp_path, pin_table, message):
     assert message in output, output
 
 
+def test_floorplan_top_fails_when_the_table_moves_a_pin(tmp_path):
+    code, output = run_floorplan(tmp_path, floorplan_def(link_pin=(676038, 199884)),
+                                 PIN_TABLE.replace("199.788", "199.884"))
+    assert code == 1
+    assert "pins at the places of the pin table" in output and "FAIL pin trk_valid stands at M4 (676.038, " \
+        "199.884), not at its reference place M4 (676.038, 199.788)" in output, output
+
+
+def test_floorplan_top_fails_on_a_pin_off_track(tmp_path):
+    code, output = run_floorplan(tmp_path, floorplan_def(link_pin=(676038, 199800)),
+                                 PIN_TABLE.replace("199.788", "199.800"), PIN_LIST.replace("199.788", "199.800"))
+    assert code == 1
+    assert "FAIL pin trk_valid at 199.800 um stands off the M4 tracks" in output, output
+
+
+def test_floorplan_top_fails_on_an_unreadable_pin_list(tmp_path):
+    code, output = run_floorplan(tmp_path, floorplan_def(), pin_list="trk_valid M4 676.038\n")
+    assert code == 1
+    assert "is not 'pin layer x y'" in output, output
+
+
 SLICE_TECH_LEF = "".join(f"LAYER M{number}\n  TYPE ROUTING ;\n  WIDTH 0.024 ;\nEND M{number}\n" for number in (4, 5))
 
 
@@ -500,10 +530,11 @@ def slice_pin_def(scan_x=124716):
              f"      + LAYER M5 ( -12 -42 ) ( 12 42 )\n      + FIXED ( {x} 188418 ) N ;" for name, x in pins]
     return "\n".join(["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN acq_slice ;",
                       "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 152064 188460 ) ;",
+                      "TRACKS X 12 DO 3168 STEP 48 LAYER M5 ;",
                       f"PINS {len(pins)} ;", *lines, "END PINS", "END DESIGN", ""])
 
 
-@pytest.mark.parametrize("scan_x, failures", [(124716, 0), (124812, 2)])
+@pytest.mark.parametrize("scan_x, failures", [(124716, 0), (124812, 4)])
 def test_slice_pin_places(tmp_path, scan_x, failures):
     sys.path.insert(0, str(ROOT / "flow"))
     import check_floorplan
@@ -513,11 +544,16 @@ def test_slice_pin_places(tmp_path, scan_x, failures):
     (tmp_path / "floorplan.tcl").write_text("set pin_pitch 0.096\nset pin_depth 0.084\nset pin_groups {\n"
                                             "    clocks  north  M5   54.636  {clk}\n"
                                             "    test    north  M5  124.716  {scan_in[*]}\n}\n")
+    (tmp_path / "pins.tsv").write_text("clk M5 54.636 188.418\nscan_in[0] M5 124.716 188.418\n"
+                                       "scan_in[1] M5 124.812 188.418\n")
     found = []
-    check_floorplan.check_pin_places(tmp_path / "slice.def", tmp_path / "lef", tmp_path / "floorplan.tcl", found)
+    check_floorplan.check_pin_places(tmp_path / "slice.def", tmp_path / "lef", tmp_path / "floorplan.tcl",
+                                     tmp_path / "pins.tsv", found)
     assert len(found) == failures, found
     if failures:
         assert "pin scan_in[0] stands at M5 (124.812, 188.418), not at its planned M5 (124.716, 188.418)" in found
+        assert "pin scan_in[0] stands at M5 (124.812, 188.418), not at its reference place M5 (124.716, 188.418)" \
+            in found
 
 
 # -----------------------------------------------------------------------------

@@ -25,11 +25,9 @@ set frozen_core_width  0
 set frozen_core_height 0
 
 # ============================================================================
-# Pins and routing
+# Routing
 # ============================================================================
 
-set pin_hor_layer      M4
-set pin_ver_layer      M5
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4
