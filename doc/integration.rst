@@ -322,8 +322,8 @@ the following table.
 ==============  ======================================  ======================================
 Reset           While asserted                          After release
 ==============  ======================================  ======================================
-core_rst_n      every search aborts, held reports,      the merge leaves reset three cycles
-                queues and overflow flags clear,        after the slices, the top's shadows
+core_rst_n      every search aborts, held reports,      the merge leaves reset with the
+                queues and overflow flags clear,        slices, the top's shadows
                 ``trk_valid`` falls at once through     reload from the ring registers, and a
                 a path without a clock, ring            slice's ``core_ready`` reads 1 once
                 registers keep their values             its core side accepts a start

@@ -38,8 +38,9 @@ scan_out           out   8      clk_scan    north  scan chain outputs
 The link is a valid/ready interface.  A word is transferred at a core edge
 with trk_valid and trk_ready both high.  While trk_valid is high and
 trk_ready is low, trk_valid and trk_data hold.  trk_valid is forced low as soon as core_rst_n falls, and
-stays low until the merge leaves its reset three cycles after the slices'
-reset is released.  trk_data has no reset and is unknown until the first
+stays low until the merge leaves its reset, in the same cycle as the
+slices leave theirs, three cycles after the synchronized core reset is
+released.  trk_data has no reset and is unknown until the first
 report.
 
 The link and time-mark budgets (380 ps and 480 ps at the pins) are set

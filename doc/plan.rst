@@ -574,19 +574,24 @@ The kit's libraries have no multiplexer cell, so AO22 stands in for one.
 The buffers drive the new wire where a fix moves a load.  A group takes
 1.53 um2.
 
-The groups' pitch follows from the delay that a fix through a spare adds.
-A spare at the reach D from the cells that it joins adds two wires of about
-D each to the path.  With the kit's mean signal wire of 32.3 ohm and
-0.173 fF per um and the LVT libraries at SS, a BUFx2 spare at 30 um adds
-about 13 ps on its driver for the input wire, 36 ps of its own with the
-output wire, and 5 ps in the two wires' resistance, about 54 ps in all.  At
-the top a BUFx4 spare at 60 um adds about 26, 43 and 20 ps, about 89 ps.
-On the routed layouts of the spares build (runs/R27), 124 of the slice's
-22,925 endpoints (0.5%) and 16 of the top's 5,036 (0.3%) have less setup
-slack than that at SS, so nearly every path can take a fix at the reach,
-and the few others need the nearest group or a larger spare.  The slice's
-reach is therefore 30 um.  The top's logic is spread thinly along the
-spine, and its reach of 60 um keeps its groups few.
+The groups' pitch follows from the delay that a metal-only fix can afford.
+Such a fix should cost a path no more than a tenth of the 954.6 ps period,
+about 95 ps, so that a path with the usual margin takes it without a
+resize.  A spare at the Manhattan distance D from the cells that it joins
+adds two wires of about D each and its own delay.  With the kit's mean
+signal wire of 32.3 ohm and 0.173 fF per um and the LVT libraries at SS, a
+BUFx2 spare at 30 um adds about 13 ps on its driver for the input wire, 36
+ps of its own with the output wire, and 5 ps in the two wires' resistance,
+about 54 ps in all.  A weak driver such as an INVx1 doubles the first part,
+to about 67 ps, and a detour of a fifth in the metal-only route adds about
+a fifth of the wire delay, so 30 um is the largest reach that keeps a fix
+within the 95 ps.  At the top the fix can take a BUFx4 spare, which at 60
+um adds about 26, 43 and 20 ps, about 89 ps, and the top's logic is spread
+thinly along the spine, so its reach is 60 um and its groups stay few.  On
+the routed layouts of the spares build (runs/R27), 124 of the slice's
+22,925 endpoints (0.5%) and 16 of the top's 5,036 (0.3%) had less setup
+slack than these delays at SS.  A fix on one of those needs the nearest
+group or a stronger spare.
 
 Groups are sited on a staggered lattice, with rows the reach apart and two
 reaches between groups in a row, which leaves no point of the plane
@@ -607,7 +612,7 @@ The counts of the spares build are given in the following table.
 Level       Groups  Cells  Area (um2)  Share of cells  Farthest target  Reach
 ==========  ======  =====  ==========  ==============  ===============  ===============
 acq_slice   32      416    49.0        0.86%           26.7 um (cell)   30 um, any cell
-lindyhop    9       117    13.8        1.89%           49.6 um          60 um, registers
+top         9       117    13.8        1.89%           49.6 um          60 um, registers
 ==========  ======  =====  ==========  ==============  ===============  ===============
 
 The slice's spares are 0.86% of its 5,709 um2 of standard cells, within the
@@ -623,10 +628,13 @@ Spares are inserted after scan stitching and before detailed placement, so
 no spare flop is ever stitched.  The flop's D, SI and SE and its clock are
 tied low.  A tied clock keeps the flop off the clock tree, whose builder
 stops on a dont_touch flop, and off the clock power.  A fix that uses the
-flop connects its clock to the nearest leaf net of the tree.  That adds its
-clock pin and up to 30 um of wire, about 6 fF, to the leaf, which delays the
-leaf's registers by up to about 8 ps behind a BUFx4 and the new flop by
-that and its wire, so setup and hold of both must be checked again.  The new register
+flop connects its clock to the nearest leaf net of the tree that no clock
+gate switches, or to the output of a gate whose enable the new register
+needs.  In the slice that adds its clock pin and up to 30 um of wire, about
+6 fF, to the leaf, and at the top up to 60 um, about 10 fF.  The leaf's
+registers are then delayed by up to about 8 ps (14 ps at the top) behind a
+BUFx4, and the new flop by that and its wire, so setup and hold of both
+must be checked again.  The new register
 also stays off the scan chains unless the fix restitches one.
 
 Every spare cell and tie net is dont_touch, so no repair, resizing, hold
@@ -957,9 +965,16 @@ registers at random values and fail the runs that read them.
 8. Scan and test
 ================
 
-Every register is a scan flop except the stages of the two reset
-synchronizers and the link reset stage (section 2.3), whose asynchronous
-clear no ASAP7 scan flop has.
+Every register is a scan flop except those in the following list, which
+stand outside the chains.
+
+- The stages of the two reset synchronizers and the link reset stage
+  (section 2.3), whose asynchronous clear no ASAP7 scan flop has.
+- The first stage of every other synchronizer, so that no chain ends on
+  one: the top's settings handshake (``u_request_sync``, ``u_ack_sync``,
+  ``u_need_sync``) and, in each slice, the search request and the four
+  ring-to-core synchronizers of ``u_slice_regs``.
+- The spare flops (section 6.6), one in each spare group.
 A slice has eight chains: seven in the core domain and one in the ring
 domain, so no chain changes tree inside a slice.  Chain k of the top runs
 through the top's own segment and then through chain k of slices 0 to 5,
@@ -1074,4 +1089,11 @@ buffers, the ECO stage's hold buffers (40 in the slice, 34 in the top) and,
 at the top, the 56 lockup latches and the capture padding.  Releases 1.0
 and 1.1 had the outlines of the locked die-area goals, 30,275 um2 for the
 slice and 273,082 um2 for the top.
+
+Release 1.4 makes one change, for the path from the core reset synchronizer
+to ``trk_valid`` (runs/R25 section 5 and runs/R26): a link reset stage in
+``rtl/top/peak_merge.sv`` beside the link register gates the port in place
+of the synchronized core reset (section 2.3).  The port still falls as soon
+as ``core_rst_n`` falls and takes its first transfer when it did, and every
+other port and register of the RTL is as in 1.3.
 
