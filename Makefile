@@ -476,6 +476,23 @@ port-trace:
 	    --out $(PORT_TRACE_DIR)/summary.rst
 
 # ============================================================================
+# Scan chain tables
+# ============================================================================
+
+# Each level's chains are traced from its database at a stage; the top's
+# table reads the slice's final one for the bits of each slice element.
+$(SLICE_DIR)/scan_chains_%.txt: $(SLICE_DIR)/%.odb flow/scan_chains.tcl
+	SCAN_CHAINS_DB=$< SCAN_CHAINS_FILE=$@ SCAN_CHAINS_DEF=$(basename $@).def SCAN_CHAINS_SHIFT_CLOCK="clk ring_clk" \
+	    $(SLICE_STAGE) flow/scan_chains.tcl > $(basename $@).log 2>&1
+
+$(TOP_DIR)/scan_chains_%.txt: $(TOP_DIR)/%.odb $(SLICE_DIR)/scan_chains_final.txt flow/scan_chains.tcl
+	SCAN_CHAINS_DB=$< SCAN_CHAINS_FILE=$@ SCAN_CHAINS_DEF=$(basename $@).def SCAN_CHAINS_SHIFT_CLOCK=scan_clk \
+	    SCAN_CHAINS_BLOCKS=$(SLICE_DIR)/scan_chains_final.txt $(TOP_STAGE) flow/scan_chains.tcl > $(basename $@).log 2>&1
+
+$(SLICE_DIR)/scan_chains_%.def: $(SLICE_DIR)/scan_chains_%.txt ;
+$(TOP_DIR)/scan_chains_%.def: $(TOP_DIR)/scan_chains_%.txt ;
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -506,6 +523,8 @@ HANDOFF_COPIES := $(SLICE_TOP).gds=$(SLICE_DIR)/$(SLICE_TOP).gds \
                   $(TOP_TOP).v=$(CHECKS_DIR)/$(TOP_TOP)_final.v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_$(corner).spef=$(call signoff_spef,$(TOP_TOP),$(corner))) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_ports_$(corner).txt=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt) \
+                  $(foreach level,$(SLICE_TOP)=$(SLICE_DIR) $(TOP_TOP)=$(TOP_DIR),$(foreach kind,txt def,\
+                    $(firstword $(subst =, ,$(level)))_scan_chains.$(kind)=$(lastword $(subst =, ,$(level)))/scan_chains_final.$(kind))) \
                   interfaces.rst=$(FLAT_DIR)/interfaces.rst \
                   $(foreach report,$(FLAT_INTERFACES),$(notdir $(report))=$(report))
 
