@@ -2,11 +2,13 @@
 # -----------------------------------------------------------------------------
 # scan_shift.py   shift simulation through every scan chain
 # -----------------------------------------------------------------------------
-"""Traces every scan chain of a netlist from scan_in[k] to scan_out[k], holds
-each level's part of a chain to one clock, then shifts a random pattern
-through all chains at once in a gate-level simulation with test_mode and
-scan_en high, and fails unless each chain delivers the pattern at scan_out
-after exactly its traced length."""
+"""Reads every scan chain of a level from its chain table and those of its
+blocks, fails unless the table's order matches the netlist's connectivity
+from scan_in[k] to scan_out[k] and each level's part of a chain keeps to
+one clock, then shifts a random pattern through all chains at once in a
+gate-level simulation with test_mode and scan_en high, and fails unless
+each chain delivers the pattern at scan_out after exactly the table's
+length, with the table's polarity."""
 
 import argparse
 import json
@@ -18,6 +20,7 @@ import sys
 import time
 from pathlib import Path
 
+from chain_table import SPARE_PREFIX, TableError, flatten, read_tables
 from netlist import Netlist
 
 MODEL_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
@@ -29,8 +32,6 @@ MACRO_OUTPUTS = {"fakeregfile_64x64": {"rdata_out"},
 SAMPLE_OUTPUTS = ("sample_i[0]", "sample_i[1]", "sample_q[0]", "sample_q[1]", "sample_strobe")
 PASS_THROUGH = ("BUF", "HB", "INV")
 LATCHES = ("DLL", "DHL")
-# Spare flops stay off the chains; checks/spares.py holds their inputs tied.
-SPARE_PREFIX = "spare_"
 SHIFT_PERIOD_NS = 10
 EXTRA_CYCLES = 256
 
@@ -163,13 +164,37 @@ def clock_root(design, net, roots):
 
 
 def scan_flops(design, blocks, prefix=""):
+    """Scan flops of every level, and the count of spare cells, which stay
+    outside the chains."""
     flops = set()
+    spares = 0
     for name, (cell, pins) in design.cells.items():
-        if cell in blocks:
-            flops |= scan_flops(blocks[cell], blocks, f"{prefix}{name}/")
+        if name.startswith(SPARE_PREFIX):
+            spares += 1
+        elif cell in blocks:
+            inner, inner_spares = scan_flops(blocks[cell], blocks, f"{prefix}{name}/")
+            flops |= inner
+            spares += inner_spares
         elif "SI" in pins:
             flops.add(prefix + name)
-    return flops
+    return flops, spares
+
+
+def table_differences(chain, table_chain):
+    """Where a chain of the table departs from the traced chain."""
+    problems = []
+    for position, (traced, listed) in enumerate(zip(chain.flops, table_chain.flops), 1):
+        if traced != listed:
+            problems.append(f"chain {chain.index} holds {traced} at position {position}, the table {listed}")
+            break
+    if chain.length != table_chain.length:
+        problems.append(f"chain {chain.index} holds {chain.length} flops, the table {table_chain.length}")
+    if chain.latches != table_chain.latches:
+        problems.append(f"chain {chain.index} holds {chain.latches} lockup latches, the table {table_chain.latches}")
+    if chain.inversions % 2 != table_chain.inversions:
+        problems.append(f"chain {chain.index} is {'inverted' if chain.inversions % 2 else 'true'},"
+                        f" the table says otherwise")
+    return problems
 
 
 def is_spare(name):
@@ -358,6 +383,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="netlist of a block that the level instantiates")
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--design", required=True, help="design description with the level's clock ports")
+    parser.add_argument("--chains", action="append", required=True,
+                        help="chain table of the level or of a block that it instantiates")
     parser.add_argument("--work", required=True, help="folder for the simulation")
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs {top} from the file list {files}")
@@ -393,6 +420,19 @@ def main():
     if width == 0 or design.widths.get("scan_out") != width:
         failures.append("the netlist has no scan_in and scan_out buses of one width")
     chains = [trace(design, index, blocks) for index in range(width)]
+    try:
+        tables = read_tables(arguments.chains)
+        if top not in tables:
+            raise TableError(f"no chain table of {top} among {', '.join(arguments.chains)}")
+        table_chains = flatten(tables, top)
+    except (TableError, OSError) as error:
+        failures.append(f"chain table: {error}")
+        table_chains = []
+    if table_chains and len(table_chains) != width:
+        failures.append(f"the chain table holds {len(table_chains)} chains, the netlist {width}")
+    for chain, table_chain in zip(chains, table_chains):
+        if not chain.problem:
+            failures.extend(table_differences(chain, table_chain))
     chained = set()
     for chain in chains:
         if chain.problem:
@@ -417,13 +457,15 @@ def main():
             if len(heads) > 1:
                 failures.append(f"chain {chain.index} changes clock inside {owner}: {', '.join(heads)}")
 
-    flops = scan_flops(design, blocks)
-    spares = {name for name in flops - chained if is_spare(name)}
-    unchained = flops - chained - spares
+    flops, spares = scan_flops(design, blocks)
+    unchained = flops - chained
     if unchained:
         failures.append(f"{len(unchained)} of {len(flops)} scan flops are in no chain, such as {sorted(unchained)[0]}")
-    print(f"{top}: {len(flops)} scan flops, {len(chained)} on {width} chains, {len(spares)} spare flops off them,"
-          f" clocks {' '.join(clocks)}")
+    stitched = sorted(name for name in chained if is_spare(name))
+    if stitched:
+        failures.append(f"{len(stitched)} spare flops stand on a chain, such as {stitched[0]}")
+    print(f"{top}: {len(flops)} scan flops, {len(chained)} on {width} chains, clocks {' '.join(clocks)},"
+          f" {spares} spare cells passed over")
     traced = time.time()
 
     # simulation
@@ -462,10 +504,9 @@ def main():
                         if int(count) == 0:
                             failures.append(f"the front-end's {output} never changed during the shift")
                 failures.extend(gain_failures(work / "gain.txt", arguments.gain_in_test))
-            for chain in chains:
+            for chain in table_chains:
                 received = received_bits(words, chain.index)
-                wrong, total = wrong_bits(sent[chain.index], received, cycles, chain.length,
-                                          chain.inversions % 2)
+                wrong, total = wrong_bits(sent[chain.index], received, cycles, chain.length, chain.inversions)
                 results[chain.index] = (total - wrong, total)
                 if wrong:
                     share, lag, inverted = best_lag(sent[chain.index], received, cycles)

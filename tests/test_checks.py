@@ -160,13 +160,42 @@ endmodule
 """
 
 
-def run_scan_shift(tmp_path, netlist, models=(), gain_in_test=32):
+def chain_table(chains, design="scan_block"):
+    """A chain table of the hand-off's format; each chain is a list of
+    (kind, inverters before, instance, master, input, output, bits) with
+    the inverters before scan_out last."""
+    lines = [f"design {design}", "shift_clock clk ring_clk", "mode shift test_mode 1 scan_en 1",
+             "mode capture test_mode 1 scan_en 0", f"chains {len(chains)}", "spare_cells 0"]
+    for index, (elements, end) in enumerate(chains):
+        length = sum(element[6] for element in elements)
+        lockups = sum(element[0] == "lockup" for element in elements)
+        inversions = end + sum(element[1] + (element[5] == "QN") for element in elements)
+        lines.append(f"chain {index}  scan_in[{index}]  scan_out[{index}]  clock clk  length {length}"
+                     f"  lockups {lockups}  inversions {inversions}")
+        for position, element in enumerate(elements, 1):
+            lines.append(f"  {position} " + " ".join(str(field) for field in element))
+        lines.append(f"  end port {end} scan_out[{index}]")
+    return "\n".join(lines) + "\n"
+
+
+SCAN_BLOCK_CHAINS = [
+    ([("flop", 0, "f0", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1),
+      ("flop", 0, "f1", "SDFHx1_ASAP7_75t_L", "SI", "QN", 1),
+      ("flop", 1, "f2", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1)], 0),
+    ([("flop", 0, "f3", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1),
+      ("lockup", 0, "lockup", "DLLx1_ASAP7_75t_R", "D", "Q", 0),
+      ("flop", 0, "f4", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1)], 0)]
+
+
+def run_scan_shift(tmp_path, netlist, models=(), gain_in_test=32, chains=SCAN_BLOCK_CHAINS):
     (tmp_path / "block.v").write_text(netlist)
+    (tmp_path / "chains.txt").write_text(chain_table(chains))
     (tmp_path / "design.json").write_text(
         json.dumps({"clocks": [{"port": "clk"}, {"port": "ring_clk"}], "reset": {"port": "rst_n", "active": "low"}}))
     model_options = [option for model in models for option in ("--model", model)]
     gain_options = ["--gain-in-test", gain_in_test] if gain_in_test is not None else []
     return run_check("scan_shift.py", tmp_path / "block.v", "--design", tmp_path / "design.json",
+                     "--chains", tmp_path / "chains.txt",
                      "--work", tmp_path / "run", "--simulator", OPEN_SIMULATOR, *model_options,
                      *gain_options)
 
@@ -220,14 +249,123 @@ def test_scan_shift_fails_on_broken_chain(tmp_path):
 def test_scan_shift_passes_with_spare_flop_off_the_chains(tmp_path):
     code, output = run_scan_shift(tmp_path, scan_block(loose_flop="spare_g00_flop"))
     assert code == 0, output
-    assert "6 scan flops, 5 on 2 chains, 1 spare flops off them" in output
+    assert "5 scan flops, 5 on 2 chains" in output and "2 spare cells passed over" in output
     assert "PASS, 2 chains of 2 to 3 flops" in output
+
+
+def test_scan_shift_fails_on_spare_flop_on_a_chain(tmp_path):
+    netlist = scan_block().replace(" f1 (", " spare_g00_flop (")
+    chains = [([step[:2] + ("spare_g00_flop",) + step[3:] if step[2] == "f1" else step for step in chain], polarity)
+              for chain, polarity in SCAN_BLOCK_CHAINS]
+    code, output = run_scan_shift(tmp_path, netlist, chains=chains)
+    assert code == 1
+    assert "FAIL 1 spare flops stand on a chain, such as spare_g00_flop" in output, output
 
 
 def test_scan_shift_fails_on_other_flop_off_the_chains(tmp_path):
     code, output = run_scan_shift(tmp_path, scan_block(loose_flop="u_loose"))
     assert code == 1
-    assert "FAIL 1 of 6 scan flops are in no chain, such as u_loose" in output
+    assert "FAIL 1 of 6 scan flops are in no chain, such as u_loose" in output, output
+
+
+def test_scan_shift_fails_on_chain_table_out_of_order(tmp_path):
+    first, second, third = SCAN_BLOCK_CHAINS[0][0]
+    swapped = [([second, first, third], 0), SCAN_BLOCK_CHAINS[1]]
+    code, output = run_scan_shift(tmp_path, scan_block(), chains=swapped)
+    assert code == 1
+    assert "FAIL chain 0 holds f0 at position 1, the table f1" in output
+
+
+def test_scan_shift_fails_on_unreadable_chain_table(tmp_path):
+    (tmp_path / "block.v").write_text(scan_block())
+    (tmp_path / "design.json").write_text(json.dumps({"clocks": [{"port": "clk"}]}))
+    (tmp_path / "chains.txt").write_text(chain_table(SCAN_BLOCK_CHAINS).replace("  2 flop", "  2 flip"))
+    code, output = run_check("scan_shift.py", tmp_path / "block.v", "--design", tmp_path / "design.json",
+                             "--chains", tmp_path / "chains.txt", "--work", tmp_path / "run",
+                             "--simulator", OPEN_SIMULATOR)
+    assert code == 1
+    assert "FAIL chain table:" in output and "unparsed line" in output
+
+
+# -----------------------------------------------------------------------------
+# Scan capture
+# -----------------------------------------------------------------------------
+
+def capture_block(scan=True, enable="enable_in", spare=False):
+    """One built clock gate on an input enable, two flops behind it and a
+    chain across a lockup latch.  Without scan, the block is the netlist as
+    synthesized: plain flops, the gate's test enable tied low."""
+    def flop(name, clock, data, serial, output):
+        if scan:
+            return (f" SDFHx1_ASAP7_75t_R {name} (.CLK({clock}), .D({data}), .SE(scan_en), .SI({serial}),"
+                    f" .QN({output}));\n")
+        return f" DFFHQNx1_ASAP7_75t_R {name} (.CLK({clock}), .D({data}), .QN({output}));\n"
+    test_enable = "scan_en" if scan else "1'b0"
+    text = ["module scan_block (clk, ring_clk, rst_n, test_mode, scan_en, data_in, enable_in, scan_in, scan_out);\n"
+            " input clk;\n input ring_clk;\n input rst_n;\n input test_mode;\n input scan_en;\n"
+            " input data_in;\n input enable_in;\n input [1:0] scan_in;\n output [1:0] scan_out;\n"
+            " wire gclk;\n wire q0;\n wire q1;\n wire q1n;\n wire q2;\n wire q3;\n wire q3b;\n wire l0;\n"
+            " wire q4;\n wire d4;\n",
+            f" ICGx1_ASAP7_75t_R \\clockgate$_1  (.CLK(clk), .ENA({enable}), .SE({test_enable}), .GCLK(gclk));\n",
+            flop("f0", "clk", "data_in", "scan_in[0]", "q0"),
+            flop("f1", "gclk", "q0", "q0", "q1"),
+            " INVx1_ASAP7_75t_R i0 (.A(q1), .Y(q1n));\n",
+            flop("f2", "gclk", "q1n", "q1n", "q2"),
+            flop("f3", "clk", "q2", "scan_in[1]", "q3"),
+            " XOR2x1_ASAP7_75t_R x0 (.A(q3), .B(q0), .Y(d4));\n"]
+    if scan:
+        text.append(" BUFx2_ASAP7_75t_R b0 (.A(q3), .Y(q3b));\n")
+        text.append(" DLLx1_ASAP7_75t_R lockup (.CLK(clk), .D(q3b), .Q(l0));\n")
+    if spare:
+        text.append(" SDFHx1_ASAP7_75t_R spare_flop_0 (.CLK(1'b0), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());\n")
+    text.append(flop("f4", "clk", "d4", "l0", "q4"))
+    text.append(" assign scan_out[0] = q2;\n assign scan_out[1] = q4;\nendmodule\n")
+    return "".join(text)
+
+
+CAPTURE_BLOCK_CHAINS = [
+    ([("flop", 0, "f0", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1),
+      ("flop", 0, "f1", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1),
+      ("flop", 1, "f2", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1)], 0),
+    ([("flop", 0, "f3", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1),
+      ("lockup", 0, "lockup", "DLLx1_ASAP7_75t_R", "D", "Q", 0),
+      ("flop", 0, "f4", "SDFHx1_ASAP7_75t_R", "SI", "QN", 1)], 0)]
+
+
+def run_scan_capture(tmp_path, netlist, chains=CAPTURE_BLOCK_CHAINS):
+    (tmp_path / "block.v").write_text(netlist)
+    (tmp_path / "reference.v").write_text(capture_block(scan=False))
+    (tmp_path / "chains.txt").write_text(chain_table(chains))
+    (tmp_path / "design.json").write_text(
+        json.dumps({"clocks": [{"port": "clk"}, {"port": "ring_clk"}], "reset": {"port": "rst_n", "active": "low"}}))
+    return run_check("scan_capture.py", tmp_path / "block.v", "--reference", tmp_path / "reference.v",
+                     "--chains", tmp_path / "chains.txt", "--design", tmp_path / "design.json",
+                     "--work", tmp_path / "run", "--simulator", OPEN_SIMULATOR, "--patterns", 8)
+
+
+def test_scan_capture_passes_on_good_block(tmp_path):
+    code, output = run_scan_capture(tmp_path, capture_block(spare=True))
+    assert code == 0, output
+    assert "5 chained flops on 2 chains of 2 to 3, 0 registers outside the chains, 1 spare cells" in output
+    assert "flop captures: 40 compared, 40 matched, 0 unpredictable" in output
+    assert "    built, on clk " in output
+    assert "PASS, 40 flop captures matched" in output
+
+
+def test_scan_capture_fails_on_gated_register_capturing_while_its_gate_is_shut(tmp_path):
+    code, output = run_scan_capture(tmp_path, capture_block(enable="1'b1"))
+    assert code == 1
+    assert "flop captures differ from the reference" in output
+    assert "f1 captured" in output or "f2 captured" in output
+
+
+def test_scan_capture_fails_on_chain_table_that_differs_from_the_layout(tmp_path):
+    first, second, third = CAPTURE_BLOCK_CHAINS[0][0]
+    swapped = [([second, first, third], 0), CAPTURE_BLOCK_CHAINS[1]]
+    code, output = run_scan_capture(tmp_path, capture_block(), chains=swapped)
+    assert code == 1
+    assert "FAIL chain 0 holds f0 at position 1, the table f1" in output
+    assert "flop captures differ from the reference" in output
 
 
 # -----------------------------------------------------------------------------
