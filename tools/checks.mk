@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR         := $(BUILD_DIR)/checks
-CHECKS_STEPS       := scan-slice scan-top startup link-reset floorplan-top slvt-share broadcast-latency \
-                      spares-slice spares-top
+CHECKS_STEPS       := scan-slice scan-top capture-slice capture-top startup link-reset floorplan-top slvt-share \
+                      broadcast-latency spares-slice spares-top
 
 # The slice is checked routed and the top at its last stage so far.
 CHECKS_SLICE_STAGE ?= final
@@ -13,6 +13,8 @@ CHECKS_TOP_STAGE   ?= detail_place
 CHECKS_SLICE_NETLIST = $(CHECKS_DIR)/$(SLICE_TOP)_$(CHECKS_SLICE_STAGE).v
 CHECKS_TOP_NETLIST   = $(CHECKS_DIR)/$(TOP_TOP)_$(CHECKS_TOP_STAGE).v
 CHECKS_TOP_DEF       = $(TOP_DIR)/$(CHECKS_TOP_STAGE).def
+CHECKS_SLICE_CHAINS  = $(SLICE_DIR)/scan_chains_$(CHECKS_SLICE_STAGE).txt
+CHECKS_TOP_CHAINS    = $(TOP_DIR)/scan_chains_$(CHECKS_TOP_STAGE).txt
 
 CHECKS_SIMULATOR   := poppy sim -f {files} --top {top} --seed 1 -nospecify
 CHECKS_CELL_MODELS  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
@@ -62,15 +64,42 @@ $(CHECKS_DIR)/$(TOP_TOP)_%.v: $(TOP_DIR)/%.odb flow/write_netlist.tcl
 # Scan shift through every chain
 # ============================================================================
 
-checks-scan-slice: $(CHECKS_SLICE_NETLIST) checks/scan_shift.py
+checks-scan-slice: $(CHECKS_SLICE_NETLIST) $(CHECKS_SLICE_CHAINS) checks/scan_shift.py checks/chain_table.py
 	python3 checks/scan_shift.py $(CHECKS_SLICE_NETLIST) --design designs/$(SLICE_TOP).json \
+	    --chains $(CHECKS_SLICE_CHAINS) \
 	    $(addprefix --model ,$(CHECKS_SRAM_MODELS)) \
 	    --simulator '$(CHECKS_SIMULATOR)' --work $(CHECKS_DIR)/scan_$(SLICE_TOP)
 
-checks-scan-top: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) checks/scan_shift.py
+checks-scan-top: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_CHAINS) $(CHECKS_SLICE_CHAINS) \
+                 checks/scan_shift.py checks/chain_table.py
 	python3 checks/scan_shift.py $(CHECKS_TOP_NETLIST) --block $(CHECKS_SLICE_NETLIST) \
+	    --chains $(CHECKS_TOP_CHAINS) --chains $(CHECKS_SLICE_CHAINS) \
 	    --design designs/$(TOP_TOP).json $(addprefix --model ,$(CHECKS_MODELS)) --gain-in-test 32 \
 	    --simulator '$(CHECKS_SIMULATOR)' --work $(CHECKS_DIR)/scan_$(TOP_TOP)
+
+# ============================================================================
+# Capture through the chains against the synthesized netlists
+# ============================================================================
+
+# The simulator falls back to a slower mode on the top's bench (note "time
+# stood still in cells code"), which then takes about 50 minutes for four
+# patterns; the slice's twelve take seconds.
+CHECKS_CAPTURE_PATTERNS_SLICE ?= 12
+CHECKS_CAPTURE_PATTERNS_TOP   ?= 4
+
+checks-capture-slice: $(CHECKS_SLICE_NETLIST) $(CHECKS_SLICE_CHAINS) $(SLICE_NETLIST) checks/scan_capture.py checks/chain_table.py
+	python3 checks/scan_capture.py $(CHECKS_SLICE_NETLIST) --reference $(SLICE_NETLIST) \
+	    --chains $(CHECKS_SLICE_CHAINS) --design designs/$(SLICE_TOP).json \
+	    $(addprefix --model ,$(CHECKS_SRAM_MODELS)) --patterns $(CHECKS_CAPTURE_PATTERNS_SLICE) \
+	    --simulator '$(CHECKS_SIMULATOR)' --work $(CHECKS_DIR)/capture_$(SLICE_TOP)
+
+checks-capture-top: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_CHAINS) $(CHECKS_SLICE_CHAINS) \
+                    $(TOP_NETLIST) $(SLICE_NETLIST) checks/scan_capture.py checks/chain_table.py
+	python3 checks/scan_capture.py $(CHECKS_TOP_NETLIST) --block $(CHECKS_SLICE_NETLIST) \
+	    --reference $(TOP_NETLIST) --reference-block $(SLICE_NETLIST) \
+	    --chains $(CHECKS_TOP_CHAINS) --chains $(CHECKS_SLICE_CHAINS) --design designs/$(TOP_TOP).json \
+	    $(addprefix --model ,$(CHECKS_MODELS)) --patterns $(CHECKS_CAPTURE_PATTERNS_TOP) \
+	    --simulator '$(CHECKS_SIMULATOR)' --work $(CHECKS_DIR)/capture_$(TOP_TOP)
 
 # ============================================================================
 # Four-state start-up simulation of the RTL
