@@ -955,8 +955,8 @@ before repair (runs/R20), and the gates would have saved only 211 cells.
 The register comparison of the sign-off command and the equivalence proof
 both treat a gate as the enable that it replaces, and both compare with
 ``scan_en`` held at 0.  The join of the test enables to ``scan_en`` is
-therefore covered only by the shift simulation of each routed level
-(section 8), and capture through the gates by no simulation.  The start-up
+therefore covered by the shift simulation of each routed level, and
+capture through the gates by the capture simulation (section 8.2).  The start-up
 check simulates the RTL, which has no built gates.  The gate-level runs of
 the testbench at sign-off start the final netlists from random register
 and latch states, so a gate left shut through the reset would leave its
@@ -1020,9 +1020,74 @@ macro sees at most one cycle of the register's scan value before 32.
 
 The shift simulation of the routed top asserts that no gain pin changes
 while ``test_mode`` is 1, and a testbench run holds ``test_mode`` at 1 while
-the core runs and checks the gain at the pins.  Capture with the scan enable
-low is covered by that run and by the gates' structure, since the shift
-simulation has no capture pulse.
+the core runs and checks the gain at the pins.
+
+8.1 Chain tables
+----------------
+
+Each level's chains are traced from its final database by
+flow/scan_chains.tcl and written twice: as a chain table, which the scan
+checks read, and as a DEF ``SCANCHAINS`` section with the same order.  The
+hand-off carries both files of both levels.  The table opens with the
+settings of the following table.
+
+================  ==============================================================
+Line              Contents
+================  ==============================================================
+``design``        the level, which names the table in a block element
+``shift_clock``   the ports that carry ``clk_scan`` in shift mode
+``mode shift``    ``test_mode 1 scan_en 1``
+``mode capture``  ``test_mode 1 scan_en 0``, as in production test
+``chains``        the number of chains
+``spare_cells``   the instances named ``spare_*``, which stay outside the chains
+================  ==============================================================
+
+Each chain then has a header line with its ports, the root of its clock,
+its length in bits, its lockup latches and its inversions from ``scan_in``
+to ``scan_out``, and one line an element in shift order.  The columns of an
+element line are given in the following table.
+
+==========  ====================================================================
+Column      Contents
+==========  ====================================================================
+position    1 at ``scan_in``
+kind        ``flop``, ``lockup`` (a latch) or ``block`` (a slice at the top)
+path        inverters on the wire from the previous element's output
+instance    instance name as in the hand-off netlist, without escapes
+master      cell or block
+input       ``SI``, ``D`` or the slice's ``scan_in[k]``
+output      ``QN``, ``Q`` or the slice's ``scan_out[k]``
+bits        1 for a flop, 0 for a latch, the slice chain's length for a block
+==========  ====================================================================
+
+A closing ``end`` line gives the inverters before ``scan_out``.  A flop
+stores the value at its ``SI``, so its value as shifted in is the bit at
+``scan_in`` inverted once for each ``QN`` and each inverter before it.  The
+top's chain k holds its own segment, a lockup latch, and then chain k of
+slices 0 to 5, each behind a lockup latch.  The shift check fails when the
+table's order, latches or polarity differ from the netlist's connectivity,
+and takes each chain's length and polarity from the table, so the shift
+simulation proves the table.
+
+8.2 Capture simulation
+----------------------
+
+The capture check (checks/scan_capture.py) simulates each routed level
+beside its synthesized netlist.  It shifts a random state in by the
+table's order, applies one capture clock with ``scan_en`` low, ``test_mode``
+high, the resets released and random values on the other inputs, and
+shifts the result out while the next state goes in.  The synthesized
+netlist is loaded with the same state by name and clocked once with the
+same inputs, and every chained flop is compared with it.  Each SRAM and the
+front-end macro of the reference reads as its twin in the routed level.  A
+flop is unpredictable when its reference value is unknown, which must trace
+to an SRAM's read data or to a register outside the chains (the first
+synchronizer stages and the reset synchronizers).  The gates of the RTL
+have their test enable on ``test_mode``, so they are open in every capture.
+The check fails unless the registers behind built gates of each kind (on
+``clk``, on ``ring_clk`` and behind a gate of the RTL) capture both with the
+gate open and with it shut.  Its tests cover a register that captures while
+its gate is shut and a table whose order differs from the layout.
 
 9. Verification
 ===============
