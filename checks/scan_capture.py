@@ -2,13 +2,6 @@
 # -----------------------------------------------------------------------------
 # scan_capture.py   capture simulation through the scan chains
 # -----------------------------------------------------------------------------
-"""Shifts a random state into every chain of a routed level, in the order of
-its chain tables, applies one capture clock with scan_en low, test_mode high
-and random inputs, shifts the result out, and compares each flop with the
-synthesized netlist, loaded with the same state and given the same inputs
-in the same simulation.  Fails on any difference, on an unknown reference
-value without a known cause, and unless the registers behind each kind of
-clock gate that the synthesis built capture with the gate open and shut."""
 
 import argparse
 import json
@@ -452,7 +445,7 @@ def read_values(path, count):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Capture simulation of a routed level through its scan chains.")
     parser.add_argument("netlist", help="routed netlist of the level")
     parser.add_argument("--block", action="append", default=[], help="routed netlist of a block of the level")
     parser.add_argument("--reference", required=True, help="synthesized netlist of the level")

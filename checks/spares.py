@@ -2,14 +2,6 @@
 # -----------------------------------------------------------------------------
 # spares.py   spare cell groups of a routed level against their plan
 # -----------------------------------------------------------------------------
-"""Holds the spare groups of a placed or routed DEF to the list that the
-spares stage wrote and to the level's targets: every planned spare present
-with its planned master, each input on a tie cell, outputs open, no spare
-flop on a scan chain, and the reach of the groups.  In the slice every
-standard cell lies within 30 um of a group and the spares take at most 3%
-of the cell area.  At the top every register lies within 60 um of a group,
-each merge region of the spine holds one, and none stands in the front-end
-macro's keep-out."""
 
 import argparse
 import re
@@ -284,7 +276,7 @@ def check_merge_regions(def_file, centres, level, failures):
 # -----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Holds a level's spare groups to their plan and reach.")
     parser.add_argument("def_file", help="placed or routed DEF of the level")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, macro or slice LEF")
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)

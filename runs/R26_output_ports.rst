@@ -166,7 +166,7 @@ on.
 
 Hold at FF and the shift mode were not traced.  A reset is recognised by
 its startpoint's name, since the routed nets carry generated names, so
-the ``reset_nets`` column of both tables is empty apart from the slice's
+the trace's per-port table (the TSV) names no reset net apart from the slice's
 own ``ring_out_rst_n`` net.  The trace reads the slice through its flow
 view at the top, so paths inside a slice to its pins appear in section 1
 only.  No layout was changed.

@@ -7,9 +7,14 @@ R27 Spare cell groups in both levels
 =====================================
 
 R27 added the spares stage of doc/plan.rst section 6.6 to both levels and
-took each level to its final database.  The build started from a copy of
-R25's build with ``make slice-final slice-gds THREADS=8`` and then ``make
-top-final top-gds THREADS=8``.  Each level's settings file is read by every
+took each level to its final database, with the scripts of commit c7f6b70.
+That commit holds release 1.3's design otherwise: the top's RTL, its
+constraints and both floorplan scripts (and so the pins) are those of
+b89b81a, without the link reset stage and the fixed pin places of release
+1.4.  The top's figures below therefore show the spares alone, and those of
+release 1.4 come from its record runs (runs/R28).  The build started from a
+copy of R25's build with ``make slice-final slice-gds THREADS=8`` and then
+``make top-final top-gds THREADS=8``.  Each level's settings file is read by every
 stage, so both levels reran from the floorplan.  The slice's layout up to
 scan stitching came out byte for byte R25's, and so did its chains.  The
 top was laid out again on the new slice views.
