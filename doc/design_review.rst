@@ -634,13 +634,70 @@ The failing cases of the release are listed in the following table.
        (e) The sign-off equivalence and register comparison of the slice,
        and the gate-level runs of the testbench on its final netlist.
 
-10. Spare cells
-===============
+10. Release 1.4: fixed pins, the link's output path, spares and scan hand-off
+=============================================================================
 
-Section 6.6 of the plan adds groups of spare cells to both levels for
-metal-only changes.  The section has not yet been read independently.  The
-block owner's request for spare cells named three failing cases, which are
-listed in the following table with the tests that cover them.
+Release 1.4 holds every pin of both levels at release 1.2's places from a
+table in each floorplan script, gates ``trk_valid`` by a link reset stage
+beside the link instead of the synchronized core reset from the west
+column, adds groups of spare cells to both levels, and hands off each
+level's scan chains as a table that the shift and capture simulations read
+(doc/plan.rst sections 2.3, 6.4, 6.6 and 8, runs/R26 and R27).  The changed
+plan was read once against the requirements, the architecture, the
+interface notes and the code, with the first 1.4 layouts at hand, before
+the record runs.  The read found 21 faults, listed below with what became
+of each:
+
+- G1: the link reset stage stood 275 um from the pin, where its clear net
+  had pulled it.  It now joins the link's placement region and stands 20
+  um from the pin (flow/top/settings.tcl).
+- G2: runs/R27 gave top figures from a build with release 1.3's top.  It
+  now says so, and the 1.4 figures come from runs/R28.
+- G3: the pin check compared the layout only with the script's own table,
+  so an edited table moved pins unseen.  Both floorplan checks now also
+  hold every pin to a reference list of 1.2's places (checks/pins/),
+  written from a rebuild of commit 189e4ae.
+- G4: doc/integration.rst section 2.2 gave 1.3's pin places.  It now gives
+  1.4's.
+- G5: the capture check traces the cause of an unknown reference value
+  through the whole fan-in without the test-mode constants, so an unknown
+  from another source in the same cone would be taken as explained.  Not
+  fixed; listed in the README's open items.
+- G6: the chain tables were not yet written by make nor read by the
+  checks, and had no tests.  Both are now in place, with tests.
+- G7: ``ring_out_valid`` keeps the raw ring reset's gate.  Kept, with the
+  reason in plan section 2.3 and row F11 (c).
+- G8: the link reset bench drove the merge's reset directly and ran in
+  functional mode only.  It now enters through the reset synchronizer in
+  both modes, and a test fails it when the stage never releases.
+- G9: with the false path gone, the asynchronous fall of ``trk_valid`` is
+  not timed, since the timer does not follow the clear-to-output arc.
+  doc/integration.rst section 6 says so.
+- G10 to G12: plan section 8 did not list every flop outside the chains,
+  section 10 lacked the 1.4 change, and the interface notes put the merge's
+  release three cycles after the slices'.  All corrected.
+- G13 and G14: the spares' reach was not derived from a delay budget, and
+  the spare flop's clock plan named any leaf and 6 fF at the top.  Plan 6.6
+  now derives the reach from a tenth of the period and names an ungated
+  leaf and 10 fF.
+- G15 and G16: pins were not held to their tracks, and the pin layers were
+  set in two places.  The floorplan checks now fail a pin off its layer's
+  tracks, and the unused settings are gone.
+- G17: spare flops were exempt from the shift check by name alone.  The
+  shift check now fails a spare flop on a chain, and checks/spares.py holds
+  every spare to its stage's list.
+- G18: the chain table's DEF section carries no shift clock or mode, which
+  DEF has no syntax for, and writes escaped names where the table does not.
+  The table carries the clock and mode settings.  The name form is not
+  changed.
+- G19: checks/spares.py has no test for a group spread too wide, a spare
+  missing from the plan or a mix that differs from the settings.  Not
+  added.
+- G20 and G21: this section was written by the change's author and lumped
+  three cases into one row, and some files opened with a summary.  The
+  section was written anew and the openings removed.
+
+The failing cases of the release are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -652,20 +709,53 @@ listed in the following table with the tests that cover them.
      - Fix
      - Covered by
    * - F11
-     - (a) A spare's input floats, so the cell draws crowbar current and
-       its output toggles at random.
-       (b) A spare flop is found on a scan chain, so the chain's length
-       and order differ from the shift test's.
-       (c) A repair step removes or resizes a spare, so a later fix finds
-       a different cell or none.
+     - (a) ``trk_valid`` stays high in the first cycle of a core reset,
+       because its gate was removed and no register clears it at once.
+       (b) A pin moves when a slice's views change, because the pin
+       placer sets a group within its span by the netlist.
+       (c) An output is timed from a reset net across the die.
+     - Major
+     - (a) The link reset stage clears at once with the core reset and
+       gates the port beside the link.
+       (b) Every pin stands at a fixed place from the floorplan script's
+       table.
+       (c) The link reset stage stands in the link's region.  The ring
+       exit's reset comes from the adjacent pin under a 10 ns bound.
+     - (a) ``make checks-link-reset`` in both modes, and its tests, which
+       fail it when valid waits for a clock edge or the stage never
+       releases.
+       (b) ``flow/check_floorplan.py`` (CI) and ``checks/floorplan_top.py``
+       against the table and checks/pins/; tests fail them on a moved pin,
+       an edited table and a pin off track, and the 1.3 top fails on its 67
+       link pins.
+       (c) ``make port-trace`` (runs/R26 and R28).
+   * - F12
+     - (a) A spare's input floats.
+       (b) A spare flop stands on a chain.
+       (c) A repair step removes or resizes a spare.
      - Major
      - Every input is tied to the group's TIELO or TIEHI and every output
-       is open.  Spares are inserted after scan stitching, and the flop's
-       D, SI, SE and clock are tied.  Every spare and tie net is
-       dont_touch.
-     - ``checks/spares.py`` on the final DEF of each level
-       (``make checks-spares-slice``, ``checks-spares-top``), against the
-       list that the spares stage wrote.  ``tests/test_spares.py`` fails
-       the check on (a) an input taken off its tie net, (b) a spare flop
-       whose SI is on a chain's net and one whose QN drives another cell,
-       and (c) a spare resized from NAND2x1 to NAND2x2 and one removed.
+       is open.  Spares are inserted after scan stitching with the flop's
+       D, SI, SE and clock tied.  Every spare and tie net is dont_touch.
+     - ``make checks-spares-slice`` and ``checks-spares-top`` on the final
+       DEF against the stage's list; ``tests/test_spares.py`` fails the
+       check on a floating input, a spare flop on a chain or driving one,
+       a resized spare and a removed one.  The shift check fails a spare
+       flop on a chain (``tests/test_checks.py``).
+   * - F13
+     - (a) A gated register captures while its gate is disabled.
+       (b) A chain file's order differs from the layout.
+     - Major
+     - (a) The capture simulation compares every flop with the
+       synthesized netlist after a capture with ``scan_en`` low, and
+       requires each kind of built gate open and shut at least once.
+       (b) The shift and capture checks trace the chains from the netlist,
+       fail on any difference from the table, and shift by the table's
+       order.
+     - (a) ``make checks-capture-slice`` and ``checks-capture-top``;
+       ``test_scan_capture_fails_on_gated_register_capturing_while_its_gate_is_shut``,
+       and a slice netlist with one gate's enable tied high (14 captures
+       differ).
+       (b) ``test_scan_shift_fails_on_chain_table_out_of_order``,
+       ``test_scan_capture_fails_on_chain_table_that_differs_from_the_layout``,
+       and a slice table with two flops swapped.
