@@ -975,6 +975,7 @@ stand outside the chains.
   ``u_need_sync``) and, in each slice, the search request and the four
   ring-to-core synchronizers of ``u_slice_regs``.
 - The spare flops (section 6.6), one in each spare group.
+
 A slice has eight chains: seven in the core domain and one in the ring
 domain, so no chain changes tree inside a slice.  Chain k of the top runs
 through the top's own segment and then through chain k of slices 0 to 5,
