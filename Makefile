@@ -525,6 +525,7 @@ HANDOFF_COPIES := $(SLICE_TOP).gds=$(SLICE_DIR)/$(SLICE_TOP).gds \
                   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TOP)_ports_$(corner).txt=$(HANDOFF_WORK)/$(TOP_TOP)_$(corner)_ports.txt) \
                   $(foreach level,$(SLICE_TOP)=$(SLICE_DIR) $(TOP_TOP)=$(TOP_DIR),$(foreach kind,txt def,\
                     $(firstword $(subst =, ,$(level)))_scan_chains.$(kind)=$(lastword $(subst =, ,$(level)))/scan_chains_final.$(kind))) \
+                  $(SLICE_TOP)_spares.tsv=$(SLICE_DIR)/spares.tsv $(TOP_TOP)_spares.tsv=$(TOP_DIR)/spares.tsv \
                   interfaces.rst=$(FLAT_DIR)/interfaces.rst \
                   $(foreach report,$(FLAT_INTERFACES),$(notdir $(report))=$(report))
 

@@ -78,7 +78,9 @@ the macro are those of release 1.2.
 --------
 
 Every signal pin lies on the east or the north edge, as listed in the
-following table (R24).  Each pin is 0.024 um wide and 0.084 um deep, and the
+following table.  From release 1.4 each pin stands at a fixed place, that
+of release 1.2, given by the floorplan script's pin table and held there by
+the floorplan checks (doc/plan.rst section 6.4).  Each pin is 0.024 um wide and 0.084 um deep, and the
 positions are those of the pin centres along the edge.  Neighbouring pins
 stand 0.096 um apart in the order given.  The south and west edges have no
 pin.
@@ -86,7 +88,7 @@ pin.
 =====  =====  =======================================================  ====================
 Edge   Layer  Pins, in order                                           Position (um)
 =====  =====  =======================================================  ====================
-east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 194.416 to 200.752
+east   M4     ``link_clk``, ``trk_ready``, ``trk_valid``,              y 194.704 to 201.040
               ``trk_data[0]`` to ``trk_data[63]`` (67 pins)
 north  M5     ``scan_clk``, ``test_mode``, ``scan_en``,                x 49.260 to 50.988
               ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
@@ -98,11 +100,39 @@ north  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,         x 127.308
 north  M5     ``mark_clk``, ``tmark``                                  x 146.028, 146.124
 =====  =====  =======================================================  ====================
 
-The east pins lie 0.288 um (three pin pitches) further south than in
-release 1.2, so a chip floorplan made for 1.2 must take them from the new
-abstract.  The north pins stand where they stood in 1.2, on the north edge
-at y = 397.44 um.  The function of each port is given in doc/interface.rst,
+Every pin stands where it stood in release 1.2, so a chip floorplan made
+for 1.2 or 1.4 serves both.  Release 1.3 had its east pins 0.288 um (three
+pin pitches) further south, at y 194.416 to 200.752 um.  The north pins lie
+on the north edge at y = 397.44 um, and the east pins at x = 665.28 um.  The function of each port is given in doc/interface.rst,
 section 1.
+
+2.3 Spare cells
+---------------
+
+Both levels carry groups of spare cells for a logic fix in the metal
+layers alone (doc/plan.rst section 6.6).  Each group holds INVx1, INVx4,
+BUFx2, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, AO22x1 (which
+serves as a 2:1 multiplexer) and one SDFHx1, all LVT, with one TIELOx1 and
+one TIEHIx1 that tie every input.  Every output is open, and the flop's
+clock is tied low, so a fix that uses it connects its clock to a leaf of
+the tree that no clock gate switches, or to a gate with the enable that the
+new register needs.  The groups are listed in the following table (R28).
+
+================  ======  =====  ==========  =====================================
+Level             Groups  Cells  Area (um2)  Reach
+================  ======  =====  ==========  =====================================
+``acq_slice``     32      416    48.99       every cell within 26.7 um (limit 30)
+``lindyhop_acq``  9       117    13.78       every register within 48.2 um (limit
+                                             60), one group at each merge point
+================  ======  =====  ==========  =====================================
+
+Every spare's name starts with ``spare_``, followed by its group and kind
+(``spare_g07_nand2``), and ``<level>_spares.tsv`` of the hand-off lists each
+group's planned site and cells.  The spares stand outside the scan chains,
+draw only leakage (under 1 uW in the block), and are dont_touch in the
+layout database.  A fix must be checked again by the whole sign-off, and a
+register added from a spare flop stays off the chains unless the fix
+restitches one.
 
 3. Front-end macro and keep-out
 ===============================
@@ -332,6 +362,12 @@ ring_rst_n      ring registers return to their reset    the reset travels round 
                 ``ring_out_valid`` falls at once,       ``ring_out_valid`` stays low until it
                 running searches finish and report      has passed all seven nodes
 ==============  ======================================  ======================================
+
+``trk_valid`` falls through the clear of the link reset stage, a flop
+beside the link that the synchronized core reset clears.  The timer does
+not follow a clear pin to the flop's output, so that fall is not timed at
+the pin.  It comes about 0.4 ns after ``core_rst_n`` falls (R28's path to
+the stage's clear pin, its clear-to-output delay and the output's gate).
 
 A port takes its first transfer at the fourth edge of its clock after its
 reset input rises, counted from the first edge after the release:
