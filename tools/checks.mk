@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR         := $(BUILD_DIR)/checks
-CHECKS_STEPS       := scan-slice scan-top capture-slice capture-top startup link-reset floorplan-top slvt-share \
+CHECKS_STEPS       := scan-slice scan-top capture-slice startup link-reset floorplan-top slvt-share \
                       broadcast-latency spares-slice spares-top
 
 # The slice is checked routed and the top at its last stage so far.
@@ -82,8 +82,9 @@ checks-scan-top: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_CHAI
 # ============================================================================
 
 # The simulator falls back to a slower mode on the top's bench (note "time
-# stood still in cells code"), which then takes about 50 minutes for four
-# patterns; the slice's twelve take seconds.
+# stood still in cells code"), which then takes about 25 minutes a pattern,
+# so the top's capture runs apart from the other checks; the slice's twelve
+# patterns take seconds.
 CHECKS_CAPTURE_PATTERNS_SLICE ?= 12
 CHECKS_CAPTURE_PATTERNS_TOP   ?= 4
 
