@@ -1088,7 +1088,13 @@ have their test enable on ``test_mode``, so they are open in every capture.
 The check fails unless the registers behind built gates of each kind (on
 ``clk``, on ``ring_clk`` and behind a gate of the RTL) capture both with the
 gate open and with it shut.  Its tests cover a register that captures while
-its gate is shut and a table whose order differs from the layout.
+its gate is shut and a table whose order differs from the layout.  The
+cause of an unknown is traced through the whole fan-in without the test
+constants, so an unknown from another source in the same cone would also
+pass as explained.  The slice's twelve patterns run among the own checks.
+The simulator falls into a slower mode on the top's bench, about 25 minutes
+a pattern, so the top's four patterns run apart
+(``make checks-capture-top``).
 
 9. Verification
 ===============
