@@ -284,6 +284,8 @@ if {$gates != $ram_gates} {
 }
 puts "SRAM clock gates moved to their RAMs: $gates"
 
+set tap_masters [lmap name $sram_tap_buffers { [ord::get_db] findMaster $name$cell_tag }]
+lassign $sram_lead_range lead_min lead_max
 foreach sweep {1 2} {
     foreach entry $srams {
         lassign $entry sram clock_pin tap_pin candidates tap_buffer
@@ -294,15 +296,25 @@ foreach sweep {1 2} {
             $tap_pin connect $net
             lassign [[net_driver $net] getAvgXY] found driver_x driver_y
             $tap_buffer setLocation $driver_x $driver_y
-            set lead [sram_lead $sram $clock_pin]
-            set cost [expr {abs($lead - $sram_clock_lead) + $sram_tap_wire_cost * $distance}]
-            if {$best_cost eq "" || $cost < $best_cost} {
-                set best      $net
-                set best_cost $cost
+            foreach master $tap_masters {
+                $tap_buffer swapMaster $master
+                set lead [sram_lead $sram $clock_pin]
+                set cost [expr {abs($lead - $sram_clock_lead) + $sram_tap_wire_cost * $distance}]
+                if {$lead > $lead_max} {
+                    set cost [expr {$cost + $sram_lead_penalty * ($lead - $lead_max)}]
+                } elseif {$lead < $lead_min} {
+                    set cost [expr {$cost + $sram_lead_penalty * ($lead_min - $lead)}]
+                }
+                if {$best_cost eq "" || $cost < $best_cost} {
+                    set best        $net
+                    set best_master $master
+                    set best_cost   $cost
+                }
             }
         }
         $tap_pin disconnect
         $tap_pin connect $best
+        $tap_buffer swapMaster $best_master
         lassign [[net_driver $best] getAvgXY] found driver_x driver_y
         $tap_buffer setLocation $driver_x $driver_y
     }
@@ -310,13 +322,14 @@ foreach sweep {1 2} {
 
 estimate_parasitics -placement
 set report [open $results/sram_clocks.rpt w]
-puts $report [format "%-46s %10s %10s %10s  %s" sram registers clock lead tap]
+puts $report [format "%-46s %10s %10s %10s  %-24s %s" sram registers clock lead tap buffer]
 foreach entry $srams {
-    lassign $entry sram clock_pin tap_pin
+    lassign $entry sram clock_pin tap_pin candidates tap_buffer
     set registers [mean_register_arrival $sram]
     set clock     [late_arrival $clock_pin]
-    puts $report [format "%-46s %10.1f %10.1f %10.1f  %s" [$sram getName] \
-        $registers $clock [expr {$registers - $clock}] [[$tap_pin getNet] getName]]
+    puts $report [format "%-46s %10.1f %10.1f %10.1f  %-24s %s" [$sram getName] \
+        $registers $clock [expr {$registers - $clock}] [[$tap_pin getNet] getName] \
+        [[$tap_buffer getMaster] getName]]
 }
 close $report
 

@@ -75,11 +75,20 @@ set clock_max_skew     30.0
 set ring_delay_buffer  BUFx2
 
 # The tree stage aims each SRAM's lead at 65 ps on its own estimates, which
-# comes to 44 to 71 ps on the routed slice (runs/R24).
+# comes to 44 to 71 ps on the routed slice (runs/R24).  The nearest taps
+# alone gave lane 0's power RAM 83.3 ps estimated and 75.4 ps routed, over
+# the planned 35 to 75 ps (runs/R28).  A tap whose estimated lead leaves
+# the range below costs 10 ps a picosecond beyond it.  The range's foot
+# is raised by 10 ps, since an estimate came out up to 8.1 ps above the
+# routed lead.  Each tap is tried with three buffer sizes, as a weaker
+# buffer on a long branch delays the RAM's clock.
 set sram_clock_lead    65.0
+set sram_lead_range    {45.0 75.0}
+set sram_lead_penalty  10.0
 set sram_clock_buffer  BUFx12
 set sram_clock_gate    ICGx4
 set sram_tap_buffer    BUFx12
+set sram_tap_buffers   {BUFx12 BUFx8 BUFx4}
 set sram_tap_wire_cost 0.1
 set sram_tap_reach     200.0
 
