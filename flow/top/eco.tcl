@@ -114,7 +114,27 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair may use the kit's delay cells, as at the global route.
 unset_dont_use [get_lib_cells -quiet HB*xp67_ASAP7_75t_[dict get $vt_tag $delay_cell_vt]]
+
+# Registers on the main branch that take the capture registers' outputs
+# repair with the extra hold uncertainty, which is lifted after repair.
+set capture_registers [lmap inst [$block getInsts] {
+    if {![string match u_fe_capture.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    $inst getName
+}]
+set capture_outputs [get_pins -of_objects [get_cells $capture_registers] -filter "direction == output"]
+set capture_loads {}
+foreach pin [get_fanout -from $capture_outputs -endpoints_only -flat] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {[llength $clock_pin] && ![string match u_fe_capture.* $cell]} {
+        lappend capture_loads $clock_pin
+    }
+}
+set capture_loads [lsort -unique $capture_loads]
+puts "capture loads with extra hold uncertainty: [llength $capture_loads]"
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $capture_hold_extra}] $capture_loads
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+unset_clock_uncertainty -hold $capture_loads
 
 # Every cell that the repair left as it was is locked, so that only new,
 # resized and moved cells are legalized and the routed neighbourhood stays.

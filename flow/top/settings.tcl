@@ -121,6 +121,14 @@ set delay_cell_vt      LVT
 set setup_margin       27.0
 set hold_margin        25.0
 
+# On R28's top sign-off read hold from a capture register into the
+# broadcast's first stage 24.7 ps below the ECO stage (+0.4 against +25.1
+# ps at FF), nearly the whole margin.  The ECO stage repairs the capture
+# registers' loads with 15 ps more than the SDC's hold uncertainty, so that
+# about 15 ps are left at sign-off.
+set capture_hold_extra    15.0
+set sdc_hold_uncertainty  10.0
+
 # Options of hold repair that only the router in use takes come from its
 # hook file.
 set hold_options       {}
