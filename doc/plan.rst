@@ -699,6 +699,14 @@ t_cq of its own delay, about 213 ps at SS for L = 60 ps, t_cq = 72 ps and
 L_m = 300 ps.  Hold repair supplies it as delay cells.  The setup side then
 keeps more than 500 ps.
 
+The sign-off extraction delays the main branch's far registers more than
+the flow's own extraction does, and not the short interface branch.  On
+the 1.4 layout of runs/R28 sign-off therefore read this hold 24.7 ps below
+the ECO stage (+0.4 ps at FF), nearly all of the stage's 25 ps hold margin.
+The ECO stage now repairs every register that takes a capture register's
+output with 25 ps of hold uncertainty in place of the SDC's 10 ps, and
+lifts it again after repair, so that about 15 ps remain at sign-off.
+
 7.3 Top port budgets
 --------------------
 
@@ -805,11 +813,16 @@ The fake SRAMs need 50 ps of input hold at every corner.  Their clock pins
 hang on the slice tree ahead of the registers that drive them, so that part
 of that hold is met by skew.  Each SRAM's branch is a BUFx12 at its clock
 pin, or the RAM's clock gate in the buffer's place (section 7.6), driven by
-a BUFx12 at the tap, so that the branch's long wire does not load the tree
-net.  The tap is the tree net within 200 um whose arrival gives the pin the
-nearest lead to 65 ps on the tree stage's estimates, wire priced in.  The
-routed leads are 44.4 to 70.6 ps at SS and 26.8 to 42.1 ps at FF, so at FF
-the rest of the 50 ps is met by 825 hold buffers (1,209 in 1.2).
+a buffer at the tap, so that the branch's long wire does not load the tree
+net.  The tap is the tree net within 200 um, and the tap buffer is a BUFx12,
+BUFx8 or BUFx4, whose arrival gives the pin the nearest lead to 65 ps on the
+tree stage's estimates, wire priced in.  A lead outside 45 to 75 ps on the
+estimates costs 10 ps a picosecond beyond it, because an estimate came out
+up to 8.1 ps above the routed lead.  With the BUFx12 alone and no such
+cost, lane 0's power RAM took the tree's root at 83.3 ps estimated and
+75.4 ps routed (runs/R28).  The routed leads are 44.4 to 70.6 ps at SS and
+26.8 to 42.1 ps at FF, so at FF the rest of the 50 ps is met by 825 hold
+buffers (1,209 in 1.2).
 Without the tap buffers the branches had slowed their tree nets' registers
 and widened the register skew from 10.9 to 50.9 ps (runs/R24).
 
