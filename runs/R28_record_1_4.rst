@@ -61,12 +61,15 @@ none in the keep-out).
 2. Misses
 =========
 
-The top's worst hold at FF, +0.4 ps, is the removal check of the new link
-reset stage's clear, from the core reset synchronizer's second stage 566
-um away.  It passes, but it leaves none of the 25 ps that the top's ECO
-stage keeps for the difference between its timer and sign-off (finding
-F7), since the ECO stage does not repair that check.  The next worst hold
-ends are +3.9 ps (capture to broadcast) and +5.9 ps.
+The top's worst hold at FF, +0.4 ps, lies from the capture register
+``u_fe_capture.sample_q[1]`` through nine delay cells into the broadcast's
+first stage ``u_broadcast.spine_q[1]``.  It passes, but it leaves none of
+the 25 ps that the top's ECO stage keeps for the difference between its
+timer and sign-off (finding F7), since the ECO stage read that path at
++25.1 ps.  The next worst hold end is +3.9 ps, on the same kind of path.
+This record first named the link reset stage's removal check as the worst
+hold, which was a misreading: that check heads the report's asynchronous
+group at +262 ps.  runs/R29 gives the fix.
 
 The lead of lane 0's power RAM is 75.4 ps at SS, 0.4 ps above the
 planned 35 to 75 ps, after the spares moved its tap.  No attempt was made
