@@ -366,8 +366,14 @@ ring_rst_n      ring registers return to their reset    the reset travels round 
 ``trk_valid`` falls through the clear of the link reset stage, a flop
 beside the link that the synchronized core reset clears.  The timer does
 not follow a clear pin to the flop's output, so that fall is not timed at
-the pin.  It comes about 0.4 ns after ``core_rst_n`` falls (R28's path to
-the stage's clear pin, its clear-to-output delay and the output's gate).
+the pin.  It comes about 1.1 ns at SS and 0.6 ns at FF after ``core_rst_n``
+falls, within two cycles of the core clock.  These figures are sums over
+R29's top on the sign-off parasitics: the port's buffered net to the
+synchronizer (283.7 and 162.5 ps), the synchronizer's clear-to-output arc
+(81.4 and 42.9 ps), its net to the stage's clear pin (600.8 and 352.8 ps),
+the stage's clear-to-output arc (76.3 and 40.1 ps) and the output gate to
+the pin (92.2 and 44.2 ps).  The nets' delays are those of the released
+edge, which the timer does report, taken for the falling one.
 
 A port takes its first transfer at the fourth edge of its clock after its
 reset input rises, counted from the first edge after the release:
