@@ -697,6 +697,16 @@ of each:
   three cases into one row, and some files opened with a summary.  The
   section was written anew and the openings removed.
 
+The record runs of runs/R28 then showed two misses, both mended in
+runs/R29.  The top's hold from a capture register into the broadcast's
+first stage read +0.4 ps at sign-off against +25.1 ps in the ECO stage,
+since sign-off's extraction delays the main branch's far registers and not
+the short interface branch.  The ECO stage now repairs the capture
+registers' loads with 15 ps more hold uncertainty.  Lane 0's power RAM had
+an SRAM clock lead of 75.4 ps, over the planned 75 ps, and the tree stage
+now prices leads outside the range and tries three tap buffer sizes (row
+F14).
+
 The failing cases of the release are listed in the following table.
 
 .. list-table::
@@ -759,3 +769,17 @@ The failing cases of the release are listed in the following table.
        (b) ``test_scan_shift_fails_on_chain_table_out_of_order``,
        ``test_scan_capture_fails_on_chain_table_that_differs_from_the_layout``,
        and a slice table with two flops swapped.
+   * - F14
+     - (a) Hold between the interface branch and the main branch is
+       repaired to the ECO stage's margin on the flow's own extraction,
+       and sign-off's extraction takes nearly all of it (+0.4 ps).
+       (b) An SRAM's clock tap is chosen on estimates, and the routed lead
+       leaves the planned range.
+     - Minor
+     - (a) The capture registers' loads are repaired with 25 ps of hold
+       uncertainty in the ECO stage (doc/plan.rst section 7.2).
+       (b) The tree stage tries each tap with three buffer sizes and
+       prices an estimated lead outside 45 to 75 ps (section 7.5).
+     - runs/R29: the record runs read the capture-to-broadcast hold at
+       +33.8 to +43.6 ps at FF and the SRAM leads at 49.8 to 66.9 ps at
+       SS.  Each first fix that failed is recorded there.
