@@ -820,9 +820,10 @@ tree stage's estimates, wire priced in.  A lead outside 45 to 75 ps on the
 estimates costs 10 ps a picosecond beyond it, because an estimate came out
 up to 8.1 ps above the routed lead.  With the BUFx12 alone and no such
 cost, lane 0's power RAM took the tree's root at 83.3 ps estimated and
-75.4 ps routed (runs/R28).  The routed leads are 44.4 to 70.6 ps at SS and
-26.8 to 42.1 ps at FF, so at FF the rest of the 50 ps is met by 825 hold
-buffers (1,209 in 1.2).
+75.4 ps routed (runs/R28).  The routed leads were 44.4 to 70.6 ps at SS
+and 26.8 to 42.1 ps at FF in runs/R24, so at FF the rest of the 50 ps was
+met by 825 hold buffers (1,209 in 1.2).  With the three buffer sizes they
+are 49.8 to 66.9 ps at SS and 28.7 to 43.3 ps at FF (runs/R29).
 Without the tap buffers the branches had slowed their tree nets' registers
 and widened the register skew from 10.9 to 50.9 ps (runs/R24).
 
