@@ -53,7 +53,7 @@ power at TT                         40.843 mW              246.98 mW (block)
 cells, synthesized                  30,081                 3,348
 cells, routed                       33,100                 5,514
 cell area, routed                   5,710.9 um2            746.3 um2
-die area                            28,658 um2             264,410 um2
+die area                            28,658 um2             264,409 um2
 testbench on the RTL                29.8 s                 30.0 s
 lines and branches covered          99.08% and 98.70%      99.30% and 98.99%
 mutants caught, all and control     96.7% and 75%          90% and 80%
