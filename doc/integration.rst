@@ -17,37 +17,41 @@ clock.  The block reports to the tracking manager on its east edge, and takes
 the time mark, the register ring, the resets and the test controls on its
 north edge.  The core supply enters only at M9 bump pins.
 
-Release 1.3 changes the slice's clock tree and keeps the function, ports,
-registers and port budgets of release 1.2, and the slice's outline and pins.
-The slice shares out the registers of each set of equal built clock gates
-among those gates by placement, and stitches its scan chains gate by gate
-(doc/plan.rst sections 7.5 and 8).  Each SRAM clock branch starts at a tap
-buffer of its own, and the slice's ECO stage repairs hold in shift mode
-first.  The top was laid out again on the new slice views.  Its outline,
-bumps and north pins are those of 1.2, but its east pins lie 0.288 um
-further south (section 2.2), so the block has a new abstract.  Chip
-integration must take the abstract and every other view of release 1.3 in
-place of those of 1.2 (section 9).
+Release 1.4 keeps the function, ports, registers and port budgets of
+release 1.3, and the outlines of both levels.  Its one change to the RTL
+gates ``trk_valid`` with a link reset stage beside the link, in place of
+the synchronized core reset from the west column (doc/plan.rst section 2.3,
+and section 6 below).  Every pin of both levels stands at a fixed place,
+that of release 1.2 (section 2.2), and both levels carry groups of spare
+cells for a change in the metal layers alone (section 2.3).  The slice's
+SRAM clock taps are sized anew (doc/plan.rst section 7.5), and the top
+repairs hold on the loads of its capture registers with a wider margin
+(doc/plan.rst section 7.2).  The block's east pins lie 0.288 um further
+north than in 1.3, so the block has a new abstract.  Chip integration must
+take the abstract and every other view of release 1.4 in place of those of
+1.3 (section 9).
 
-Both levels of release 1.3 ended SIGNOFF PASS under the release bars in
-run R25, from a fresh clone of commit b89b81a, and ``make handoff`` then
-ran on R25's build.  Its layouts are byte for byte those of the record runs
-of R24, made at commit 958ba7f, to which b89b81a adds only documents and
-run records.
+Both levels of release 1.4 ended SIGNOFF PASS under the release bars in
+run R30, from a fresh clone of commit d1c08de with an empty build folder,
+and every own check of ``make signoff`` passed.  ``make handoff`` then ran
+on R30's build.  Its layouts are byte for byte those of the record runs of
+R29, made at commit cfcd44c, to which d1c08de adds only documents and run
+records.
 
 Every figure below names the run that made it, in the text or in a Run
-column.  Outside section 8 every such figure is from R24 or R25, which
-read the same layouts, and was read on their builds.  Where sections 1 to 4 compare with release 1.2 they compare
-with R21.  The outline, pin and bump figures come from the block's abstract
-and its final DEF.  The flat interface figures, the port reports and the
-hand-off figures come from ``make handoff``, run at commit b89b81a on
-R24's build and again on R25's with the same results.  The flat timing and the port reports
-read the parasitics that each level's sign-off run extracted (runs/R18).
-Section 8 sets the power of release 1.3 beside that of 1.2 (R21), 1.1
-(R17) and 1.0 (R14).  The other figures of the earlier releases are kept in
-runs/R14_release.rst, runs/R17_release_1_1.rst, runs/R21_release_1_2.rst
-and the history of this document.  Times are in ps at the block's pins and
-distances in um from the block's southwest corner.
+column.  Every figure of release 1.4 is from R30 and was read on its build,
+except where a figure was measured only on R29's build of the same
+layouts, which the text then says.  The outline, pin and bump figures come
+from the block's abstract and its final DEF.  The flat interface figures
+come from R30's flat timing, which the hand-off copies, and the port
+reports and the other hand-off figures from ``make handoff`` on R30's
+build.  The flat timing and the port reports read the parasitics that each
+level's sign-off run extracted (runs/R18).  Section 8 sets the power of
+release 1.4 beside that of 1.3 (R24), 1.2 (R21), 1.1 (R17) and 1.0 (R14).
+The other figures of the earlier releases are kept in runs/R14_release.rst,
+runs/R17_release_1_1.rst, runs/R21_release_1_2.rst,
+runs/R25_release_1_3.rst and the history of this document.  Times are in ps
+at the block's pins and distances in um from the block's southwest corner.
 
 2. Outline and pins
 ===================
@@ -55,7 +59,7 @@ distances in um from the block's southwest corner.
 2.1 Outline
 -----------
 
-The block's outline and layers are listed in the following table (R24).
+The block's outline and layers are listed in the following table (R30).
 
 =========================  ==================================================
 Item                       Value
@@ -78,12 +82,12 @@ the macro are those of release 1.2.
 --------
 
 Every signal pin lies on the east or the north edge, as listed in the
-following table.  From release 1.4 each pin stands at a fixed place, that
-of release 1.2, given by the floorplan script's pin table and held there by
-the floorplan checks (doc/plan.rst section 6.4).  Each pin is 0.024 um wide and 0.084 um deep, and the
-positions are those of the pin centres along the edge.  Neighbouring pins
-stand 0.096 um apart in the order given.  The south and west edges have no
-pin.
+following table (R30).  From release 1.4 each pin stands at a fixed place,
+that of release 1.2, given by the floorplan script's pin table and held
+there by the floorplan checks (doc/plan.rst section 6.4).  Each pin is
+0.024 um wide and 0.084 um deep, and the positions are those of the pin
+centres along the edge.  Neighbouring pins stand 0.096 um apart in the
+order given.  The south and west edges have no pin.
 
 =====  =====  =======================================================  ====================
 Edge   Layer  Pins, in order                                           Position (um)
@@ -103,8 +107,9 @@ north  M5     ``mark_clk``, ``tmark``                                  x 146.028
 Every pin stands where it stood in release 1.2, so a chip floorplan made
 for 1.2 or 1.4 serves both.  Release 1.3 had its east pins 0.288 um (three
 pin pitches) further south, at y 194.416 to 200.752 um.  The north pins lie
-on the north edge at y = 397.44 um, and the east pins at x = 665.28 um.  The function of each port is given in doc/interface.rst,
-section 1.
+on the north edge at y = 397.44 um, and the east pins at x = 665.28 um.
+The floorplan check of R30 found all 109 pins at the places of the pin
+table.  The function of each port is given in doc/interface.rst, section 1.
 
 2.3 Spare cells
 ---------------
@@ -116,23 +121,23 @@ serves as a 2:1 multiplexer) and one SDFHx1, all LVT, with one TIELOx1 and
 one TIEHIx1 that tie every input.  Every output is open, and the flop's
 clock is tied low, so a fix that uses it connects its clock to a leaf of
 the tree that no clock gate switches, or to a gate with the enable that the
-new register needs.  The groups are listed in the following table (R28).
+new register needs.  The groups are listed in the following table (R30).
 
 ================  ======  =====  ==========  =====================================
 Level             Groups  Cells  Area (um2)  Reach
 ================  ======  =====  ==========  =====================================
-``acq_slice``     32      416    48.99       every cell within 26.7 um (limit 30)
-``lindyhop_acq``  9       117    13.78       every register within 48.2 um (limit
+``acq_slice``     32      416    48.99       every cell within 26.8 um (limit 30)
+``lindyhop_acq``  9       117    13.78       every register within 48.6 um (limit
                                              60), one group at each merge point
 ================  ======  =====  ==========  =====================================
 
 Every spare's name starts with ``spare_``, followed by its group and kind
 (``spare_g07_nand2``), and ``<level>_spares.tsv`` of the hand-off lists each
 group's planned site and cells.  The spares stand outside the scan chains,
-draw only leakage (under 1 uW in the block), and are dont_touch in the
-layout database.  A fix must be checked again by the whole sign-off, and a
-register added from a spare flop stays off the chains unless the fix
-restitches one.
+draw only leakage (0.48 uW in a slice and 0.13 uW in the top, about 3 uW in
+the block), and are dont_touch in the layout database.  A fix must be
+checked again by the whole sign-off, and a register added from a spare flop
+stays off the chains unless the fix restitches one.
 
 3. Front-end macro and keep-out
 ===============================
@@ -143,13 +148,13 @@ east edge.  A keep-out of 10 um surrounds it inside the block.  The region
 from (0, 0) to (170, 130) holds no standard cell, no VDD or VSS shape and no
 net other than the twelve interface nets of the macro, which leave through M4
 corridors in the east strip of the keep-out to the capture registers just
-outside it.  The floorplan check of the R25 build found no cell, no supply
-shape and no foreign net in the keep-out, among all 196,388 signal shapes
-of the top.
+outside it.  The floorplan check of the R30 build found no cell, no supply
+shape and no foreign net in the keep-out, among all 206,647 signal shapes
+of the top, and the spares check found no spare cell there.
 
 The macro's analog supply and ground come only from four dedicated bumps.
 Their M9 pins are 16 x 16 um pads of the macro itself, brought out as pins of
-the block, and are listed in the following table (R24).
+the block, and are listed in the following table (R30).
 
 =======  ==================  ======================
 Net      Bump centre (um)    Pin
@@ -176,7 +181,7 @@ bumps, and the chip must not join them to any other net over the block.
 VDD and VSS enter the block only at bump pins on M9, on a 40 um grid that
 starts at (25, 25).  Bump columns alternate between VDD and VSS, and each pin
 is a 4 x 16 um piece of the M9 strap under a 16 um pad.  The array is
-listed in the following table (R24).
+listed in the following table (R30).
 
 =====  =====  ===================================  ==============
 Net    Bumps  Columns (bump centre x, um)          Rows (y, um)
@@ -208,14 +213,14 @@ of the chip is not included.  The figures are listed in the following table.
 =======  ===================================  ======================  ======================
 Rail     Top, limit 2.5%                      Slice, limit 0.5%       Total, limit 3%
 =======  ===================================  ======================  ======================
-VDD      0.672%, 4.71 mV at u_slice5 (R24)    0.320%, 2.24 mV (R24)   0.993%, 6.95 mV (R25)
-VSS      1.372%, 9.61 mV at u_slice3 (R24)    0.340%, 2.38 mV (R24)   1.712%, 11.98 mV (R25)
-AVDD     0% (R24)                             none                    0% (R25)
-AVSS     0% (R24)                             none                    0% (R25)
+VDD      0.672%, 4.70 mV at u_slice5 (R30)    0.365%, 2.56 mV (R30)   1.037%, 7.26 mV (R30)
+VSS      1.371%, 9.60 mV at u_slice3 (R30)    0.363%, 2.54 mV (R30)   1.734%, 12.14 mV (R30)
+AVDD     0% (R30)                             none                    0% (R30)
+AVSS     0% (R30)                             none                    0% (R30)
 =======  ===================================  ======================  ======================
 
 ``make ir-total`` adds the worst drop inside a slice to the top's drop at
-each slice, where each slice's pins draw 58.4 mA of each rail (R25).  AVDD
+each slice, where each slice's pins draw 58.3 mA of each rail (R30).  AVDD
 and AVSS read 0% because the views of the macro state no current (section
 9.2).
 
@@ -244,8 +249,8 @@ The core clock is no port of the block.  A neighbour on the link or the time
 mark times its transfers from link_clk or mark_clk at the pin of the block.
 Both clocks leave at the mean arrival of the core clock at the registers,
 against which the budgets of the link and the time mark are set.  In the flat
-timing at SS, link_clk reaches its pin 452.59 ps (early) to 509.32 ps (late)
-after the edge at ``clk_out``, and 280.58 to 315.82 ps at FF (R24).
+timing at SS, link_clk reaches its pin 427.73 ps (early) to 482.61 ps (late)
+after the edge at ``clk_out``, and 265.63 to 299.49 ps at FF (R30).
 The core, ring and scan clocks are asynchronous, and no path between them is
 timed at the ports.  In shift mode the muxes at the tree roots select
 scan_clk, which link_clk and mark_clk then carry, while the clock of the macro
@@ -267,12 +272,12 @@ func mode).
 ===================================  ==============  ========  ========  ===============
 Figure                               Limit           SS        FF        Run
 ===================================  ==============  ========  ========  ===============
-valid after the link_clk edge        at most 544.6   458.19    289.54    R24
-changes after the link_clk edge      at least 10     121.00    62.53     R24
-setup margin                                         86.41     255.06    R24
-hold margin                                          111.00    52.53     R24
-setup slack, mean arrival (SDC)                      72.99     251.80    R24
-hold slack, mean arrival (SDC)                       67.65     29.29     R24
+valid after the link_clk edge        at most 544.6   297.45    142.68    R30
+changes after the link_clk edge      at least 10     130.37    68.42     R30
+setup margin                                         247.15    401.92    R30
+hold margin                                          120.37    58.42     R30
+setup slack, mean arrival (SDC)                      238.76    394.28    R30
+hold slack, mean arrival (SDC)                       63.19     26.68     R30
 ===================================  ==============  ========  ========  ===============
 
 For an input, the neighbour may take its budget after the forwarded edge
@@ -285,19 +290,19 @@ that long before the edge.
 =========================  =========  ========  =======  ========  ========  ============
 Figure                     Port       Clock     Limit    SS        FF        Run
 =========================  =========  ========  =======  ========  ========  ============
-setup needed at the pin    trk_ready  link_clk  574.6    282.46    147.21    R24
-hold needed at the pin     trk_ready  link_clk  0        -151.25   -57.39    R24
-setup margin               trk_ready  link_clk           292.14    427.39    R24
-hold margin                trk_ready  link_clk           151.25    57.39     R24
-setup needed at the pin    tmark      mark_clk  474.6    260.06    135.14    R24
-hold needed at the pin     tmark      mark_clk  0        -98.90    -32.05    R24
-setup margin               tmark      mark_clk           214.54    339.46    R24
-hold margin                tmark      mark_clk           98.90     32.05     R24
+setup needed at the pin    trk_ready  link_clk  574.6    265.61    140.01    R30
+hold needed at the pin     trk_ready  link_clk  0        -146.40   -55.41    R30
+setup margin               trk_ready  link_clk           308.99    434.59    R30
+hold margin                trk_ready  link_clk           146.40    55.41     R30
+setup needed at the pin    tmark      mark_clk  474.6    221.88    124.59    R30
+hold needed at the pin     tmark      mark_clk  0        -78.09    -34.24    R30
+setup margin               tmark      mark_clk           252.72    350.01    R30
+hold margin                tmark      mark_clk           78.09     34.24     R30
 =========================  =========  ========  =======  ========  ========  ============
 
 Against the mean arrival, as the SDC sets the budgets, ``trk_ready`` has
-226.84 ps of setup slack and 108.85 ps of hold slack at SS, and ``tmark``
-122.02 and 113.28 ps (R24).  In shift mode the link and the time
+229.52 ps of setup slack and 115.73 ps of hold slack at SS, and ``tmark``
+170.18 and 68.07 ps (R30).  In shift mode the link and the time
 mark are idle and keep only a bound of 5.5 ns without a hold check.  The
 Liberty views of the block carry no arc of these ports against link_clk or
 mark_clk.  The chip times them from the figures above or from the netlists,
@@ -314,30 +319,30 @@ reach a register.  The inputs therefore need a long hold after the clock
 edge at the pin.  The port reports of the hand-off time the routed top on
 the parasitics of its sign-off run.  Their figures against each clock at
 its own pin are listed in the following table, with derates and
-reconvergence credit but without clock uncertainty (R24 hand-off,
+reconvergence credit but without clock uncertainty (R30 hand-off,
 ``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of each group).
 ``scan_out`` changes after the falling edge of scan_clk.
 
 =====================================  ==========  ==========  ========  ========  ========
 Figure                                 Clock       SS          TT        FF        Ports
 =====================================  ==========  ==========  ========  ========  ========
-setup needed at the pin                ring_clk    -9.08       -50.33    -65.43    ring_in
-hold needed at the pin                 ring_clk    376.57      297.03    247.41    ring_in
-valid after the edge                   ring_clk    1118.85     799.35    621.03    ring_out
-changes after the edge                 ring_clk    843.61      609.88    475.10    ring_out
-setup needed at the pin                scan_clk    88.56       10.79     -21.69    scan_in
-hold needed at the pin                 scan_clk    456.80      354.70    298.28    scan_in
-setup needed at the pin                scan_clk    943.61      592.65    416.67    scan_en
-hold needed at the pin                 scan_clk    364.23      296.21    259.06    scan_en
-valid after the falling edge           scan_clk    1021.22     770.24    626.64    scan_out
-changes after the falling edge         scan_clk    837.17      629.88    511.01    scan_out
+setup needed at the pin                ring_clk    47.16       -7.87     -35.42    ring_in
+hold needed at the pin                 ring_clk    374.70      290.35    249.72    ring_in
+valid after the edge                   ring_clk    1079.72     774.09    598.37    ring_out
+changes after the edge                 ring_clk    798.89      582.11    457.30    ring_out
+setup needed at the pin                scan_clk    124.42      30.30     -13.09    scan_in
+hold needed at the pin                 scan_clk    458.62      354.67    299.52    scan_in
+setup needed at the pin                scan_clk    800.08      502.54    359.13    scan_en
+hold needed at the pin                 scan_clk    407.87      318.55    269.55    scan_en
+valid after the falling edge           scan_clk    1049.07     794.53    648.03    scan_out
+changes after the falling edge         scan_clk    871.16      646.38    518.58    scan_out
 =====================================  ==========  ==========  ========  ========  ========
 
 In the ring rows, ring_in stands for ``ring_in_data`` and ``ring_in_valid``
 and ring_out for ``ring_out_data`` and ``ring_out_valid``.  Against the
-budgets, the flat timing at SS leaves 4,888.85 ps of setup slack on the ring
-inputs and 4,875.11 ps on the ring outputs in func mode, and 4,662.52 ps on
-``scan_in`` and 77.56 ps on ``scan_out`` in shift mode (R24).
+budgets, the flat timing at SS leaves 4,859.11 ps of setup slack on the ring
+inputs and 4,919.60 ps on the ring outputs in func mode, and 4,596.56 ps on
+``scan_in`` and 46.68 ps on ``scan_out`` in shift mode (R30).
 
 6. Resets
 =========
@@ -368,7 +373,8 @@ beside the link that the synchronized core reset clears.  The timer does
 not follow a clear pin to the flop's output, so that fall is not timed at
 the pin.  It comes about 1.1 ns at SS and 0.6 ns at FF after ``core_rst_n``
 falls, within two cycles of the core clock.  These figures are sums over
-R29's top on the sign-off parasitics: the port's buffered net to the
+R29's top, whose layout R30 signed off, on the sign-off parasitics, and
+were not measured on R30's build: the port's buffered net to the
 synchronizer (283.7 and 162.5 ps), the synchronizer's clear-to-output arc
 (81.4 and 42.9 ps), its net to the stage's clear pin (600.8 and 352.8 ps),
 the stage's clear-to-output arc (76.3 and 40.1 ps) and the output gate to
@@ -421,7 +427,7 @@ The block has eight chains, seven in the core domain and one in the ring
 domain.  Chain k runs from ``scan_in[k]`` through the top's segment and then
 chain k of slices 0 to 5 to ``scan_out[k]``, with a lockup latch at the end
 of the top's segment and one after each slice, seven a chain and 56 in all.
-The chains are listed in the following table (R25).
+The chains are listed in the following table (R30).
 
 =====  ======  ===========  =========  ===========  =======  =========
 Chain  Domain  Top segment  Per slice  Flops        Latches  Output
@@ -436,14 +442,20 @@ Chain  Domain  Top segment  Per slice  Flops        Latches  Output
 7      ring    109          134        913          7        inverted
 =====  ======  ===========  =========  ===========  =======  =========
 
-The chains hold 42,813 scan flops, as in release 1.2, but the slice's
-chains are stitched gate by gate and their lengths have changed.  A chain
-whose output is inverted delivers the complement of the bits shifted in.
-At 100 MHz the longest chain takes 60.16 us to load.  The shift simulation
-of the routed top of R25 sent a pattern through every chain while the
-front-end model changed its samples all through the shift, and received
-every chain's pattern bit for bit, while the gain taken at each of the
-macro's 65,701 edges read 100000 (32) with no change.
+The chains hold 42,813 scan flops, and their lengths are those of release
+1.3.  A chain whose output is inverted delivers the complement of the bits
+shifted in.  At 100 MHz the longest chain takes 60.16 us to load.  The
+shift simulation of the routed top of R30 sent a pattern through every
+chain while the front-end model changed its samples all through the shift,
+and received every chain's pattern bit for bit, while the gain taken at
+each of the macro's 65,701 edges read 100000 (32) with no change.
+
+The capture simulation shifts random states in, gives one capture clock
+with ``scan_en`` low and compares every chained flop with the synthesized
+netlist clocked from the same state (doc/plan.rst section 8.2).  The
+slice's 12 patterns matched 83,668 captures in R30.  The top's 4 patterns
+matched 171,073 captures on R29's build of the same layouts, and were not
+run in R30.
 
 7.3 Gain word in test mode
 --------------------------
@@ -464,9 +476,9 @@ Bits      Gate                                      Value in test mode
 
 In function the gates pass the register.  The gain register is reset at the
 first core edge after ``test_mode`` falls, so the macro sees at most one
-cycle of the register's scan value before 32.  The R24 build holds these
-gates, and the gain path's flat timing in R24 leaves +113.12 ps of setup and
-+114.69 ps of hold at SS, and +202.46 and +43.36 ps at FF, in func mode.
+cycle of the register's scan value before 32.  The R30 build holds these
+gates, and the gain path's flat timing in R30 leaves +93.56 ps of setup and
++120.07 ps of hold at SS, and +194.01 and +47.74 ps at FF, in func mode.
 
 8. Power
 ========
@@ -480,37 +492,39 @@ simulation without cell delays, which leaves glitch power out.  Release
 (doc/plan.rst section 7.6).  Release 1.2 keeps those gates and adds the
 register clock gates and the inverted delay-line taps of sections 7.7 and
 10.  Release 1.3 keeps all of them and changes the slice's clock tree
-(doc/plan.rst section 7.5).  The figures of 1.3 stand beside those of 1.2,
-1.1 and 1.0.
+(doc/plan.rst section 7.5).  Release 1.4 keeps that tree, sizes the SRAM
+clock taps anew and adds the spare cells and the link reset stage.  The
+figures of 1.4 stand beside those of 1.3, 1.2, 1.1 and 1.0.
 
-==========================================  ===========  ===========  ===========  ===========
-Part                                        1.3 (mW)     1.2 (mW)     1.1 (mW)     1.0 (mW)
-==========================================  ===========  ===========  ===========  ===========
-whole block                                 247.19       247.39       252.73       388.03
-six slices, each                            40.89        40.91        41.80        64.36
-of which each slice's SRAMs, from views     6.95         6.95         6.95         29.35
-of which each slice's SRAMs, assumed        30.50        30.50        30.50        30.50
-the top's own cells                         1.88         1.93         1.90         1.90
-front-end macro                             not counted  not counted  not counted  not counted
-==========================================  ===========  ===========  ===========  ===========
+==========================================  ===========  ===========  ===========  ===========  ===========
+Part                                        1.4 (mW)     1.3 (mW)     1.2 (mW)     1.1 (mW)     1.0 (mW)
+==========================================  ===========  ===========  ===========  ===========  ===========
+whole block                                 246.98       247.19       247.39       252.73       388.03
+six slices, each                            40.84        40.89        40.91        41.80        64.36
+of which each slice's SRAMs, from views     6.95         6.95         6.95         6.95         29.35
+of which each slice's SRAMs, assumed        30.50        30.50        30.50        30.50        30.50
+the top's own cells                         1.93         1.88         1.93         1.90         1.90
+front-end macro                             not counted  not counted  not counted  not counted  not counted
+==========================================  ===========  ===========  ===========  ===========  ===========
 
-The 1.3 figures are those of run R24, the 1.2 figures those of R21, the 1.1
-figures those of R17 and the 1.0 figures those of R14.  The figure of the
-block counts each slice with the power of its own run.  At 0.7 V the
-247.19 mW is a supply current of about 353 mA, 58 mA of it in each slice.
-The energy of the workload is 47.92 uJ (47.96 uJ in 1.2, 48.99 uJ in 1.1
-and 75.22 uJ in 1.0).  A slice draws 0.02 mW less than in 1.2, all of it
-outside the SRAMs.  The ten tap buffers of the SRAM clock branches add
-15 uW to the clock tree, and the fewer hold buffers save 48 uW
-(runs/R24).
+The 1.4 figures are those of the release run R30, the 1.3 figures those
+of R24, the 1.2 figures those of R21, the 1.1 figures those of R17 and the
+1.0 figures those of R14.  The figure of the block counts each slice with
+the power of its own run.  At 0.7 V the 246.98 mW is a supply current of
+about 353 mA, 58 mA of it in each slice.  The energy of the workload is
+47.88 uJ (47.92 uJ in 1.3, 47.96 uJ in 1.2, 48.99 uJ in 1.1 and 75.22 uJ
+in 1.0).  A slice draws 0.04 mW less than in 1.3, all of it outside the
+SRAMs and most of it in the clock tree, which draws 1.060 mW against
+1.101 mW.  These parts come from ``flow/power_split.py`` on R30's slice
+run and from runs/R24.
 
 Each SRAM's power is formed in two parts.  The first is its view's: the
 internal energy of its clock edges, at the rate at which the workload's
 activity gives them at its clock pin, and its leakage.  The following
-figures are those of R24, which match R21's and R17's.  The views charge
-1.345 pJ to every edge whether or not the RAM is enabled, so a RAM on the
-free clock draws 2.82 mW (the 64x64, with two clock pins, 5.64 mW), and a
-gated RAM draws in proportion to its access duty: 0.011 mW for a lane's
+figures are those of R30, which match R24's, R21's and R17's.  The views
+charge 1.345 pJ to every edge whether or not the RAM is enabled, so a RAM
+on the free clock draws 2.82 mW (the 64x64, with two clock pins, 5.64 mW),
+and a gated RAM draws in proportion to its access duty: 0.011 mW for a lane's
 256x128 at 0.38% and 0.036 mW for a corner-turn 256x64 at 1.26%, with
 0.129 mW of leakage each.  The second is the requirements' assumed power
 of each SRAM, 4 mW a 256x128, 2.5 mW a 256x64 and 3 mW the 64x64, which the
@@ -551,6 +565,10 @@ File                                       Contents
 ``acq_slice.v``                            routed slice netlist, without fill and tap cells
 ``acq_slice_{ss,tt,ff}.spef``              slice parasitics from its sign-off run
 ``acq_slice_{func,shift}.sdc``             slice constraints of each mode, every value resolved
+``<level>_scan_chains.{txt,def}``          each level's scan chains in shift order, as a table
+                                           and as a DEF SCANCHAINS section (section 7.2)
+``<level>_spares.tsv``                     each level's spare groups, their planned sites and
+                                           cells (section 2.3)
 ``interfaces.rst``                         summary of the interface timing across both levels
 ``interfaces_{func,shift}_{ss,ff}.rpt``    interface timing of each mode and corner
 ``sdc_readback.rpt``                       worst slack under the written and the project's SDC
@@ -559,22 +577,18 @@ File                                       Contents
 
 The three parasitics files of a level are equal, because the kit has one
 set of extraction rules.  The following figures come from ``make handoff``
-on R25's build at commit b89b81a.  The written SDC files gave the same worst
+on R30's build at commit d1c08de.  The written SDC files gave the same worst
 slack as the project's SDC on the hand-off netlists at SS in both modes
 (``sdc_readback.rpt``).  The hand-off's slice views are written on the
 slice's sign-off parasitics, as its port reports are.  The Liberty views of
 both levels lie within 10 ps or 5% of the routed levels at every corner,
 and the view check found no fault (``view_timing.rpt``).  The block's
-largest difference is the hold of ``ring_in_valid`` against ring_clk at
-SS, which the view gives 5.21 ps (1.5%) longer than the routed top.  The
-slice's largest is the clock-to-output of ``scan_out[6]`` at SS, 0.62 ps
-(0.15%) longer in the view.  ``make handoff`` then wrote the ``MANIFEST``
-over all 32 files.
-
-The hand-off of release 1.2 (R21) stopped at this check on the
-clock-to-output of ``scan_out[2]`` and ``scan_out[4]`` and wrote no
-``MANIFEST``, because the check read the slice's views without the output
-pins' own capacitance (runs/R22).
+largest difference is the clock-to-output of ``ring_out_data[5]`` against
+ring_clk at SS, which the view gives 1.64 ps (0.15%) longer than the routed
+top.  The slice's largest is the clock-to-output of ``ring_out_data[3]``
+against ring_clk at TT, 0.44 ps (0.16%) longer in the view.  ``make
+handoff`` then wrote the ``MANIFEST`` over all 38 files, and ``sha256sum -c
+MANIFEST`` on R30's hand-off folder found every checksum correct.
 
 9.2 Estimates
 -------------
@@ -596,8 +610,8 @@ changing after 120 ps and valid by 620 ps, gain setup 620 ps and hold
 30 ps), with the same figures at every corner.  The following figures rest on
 them and are estimates:
 
-- the timing of the front-end pins, where the flat timing of R24 measured
-  +113.1 ps on the gain setup and +48.3 ps on the sample hold at SS
+- the timing of the front-end pins, where the flat timing of R30 measured
+  +93.56 ps on the gain setup and +45.85 ps on the sample hold at SS
 - every clock insertion measured from ``u_frontend/clk_out``, where the core
   clock is defined, such as the link_clk figures of section 5.1
 - the macro's power, which the views leave out, and the 0% drop on AVDD and
@@ -613,13 +627,13 @@ the top or of the slices' ring and scan nodes, and rest on neither model.
 The items that remain open are the following:
 
 - The DRC deck of the sign-off command runs on a sample of windows that it
-  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R25.
+  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R30.
   The other windows were not checked.
 - The block's Liberty views carry no arc of the link and time-mark ports
   against link_clk and mark_clk (section 5.2).  The port tables and the
   flat figures of section 5 stand in for them.
 - The SRAM and front-end views are estimates (section 9.2).
 
-The testbench's twelve runs took 25.8 s at the slice and 36.9 s at the top
-in R25 (``rtl_simulation_s`` of each level's sign-off report), under the
+The testbench's twelve runs took 29.8 s at the slice and 30.0 s at the top
+in R30 (``rtl_simulation_s`` of each level's sign-off report), under the
 40 s that the sign-off command advises for gate-level runs and mutants.
