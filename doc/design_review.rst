@@ -690,9 +690,10 @@ of each:
   DEF has no syntax for, and writes escaped names where the table does not.
   The table carries the clock and mode settings.  The name form is not
   changed.
-- G19: checks/spares.py has no test for a group spread too wide, a spare
-  missing from the plan or a mix that differs from the settings.  Not
-  added.
+- G19: checks/spares.py had no test for a group spread too wide, a spare
+  missing from the plan or a mix that differs from the settings.  The
+  check already failed on each, and tests/test_spares.py now holds a test
+  of each, added after release 1.4 without a change to the check.
 - G20 and G21: this section was written by the change's author and lumped
   three cases into one row, and some files opened with a summary.  The
   section was written anew and the openings removed.

@@ -175,6 +175,34 @@ def test_spares_fail_over_area_share(tmp_path):
     assert "of the cell area, more than 3%" in output
 
 
+def test_spares_fail_on_group_spread_too_wide(tmp_path):
+    case = slice_case()
+    case["components"]["spare_g00_nand2"][1] += 25.0
+    code, output = run(tmp_path, case)
+    assert code == 1
+    assert "FAIL spare_g00 is spread over" in output
+    assert "more than 10" in output
+
+
+def test_spares_fail_on_spare_missing_from_plan(tmp_path):
+    case = slice_case()
+    case["components"]["spare_g00_inv2"] = ["INVx1_ASAP7_75t_L", 21.0, 10.27]
+    case["nets"]["spare_g00_low"].append(("spare_g00_inv2", "A"))
+    code, output = run(tmp_path, case)
+    assert code == 1
+    assert "FAIL 1 spare cells are not in the plan, such as spare_g00_inv2" in output
+
+
+def test_spares_fail_on_mix_that_differs_from_settings(tmp_path):
+    case = slice_case()
+    case["components"]["spare_g01_nand2"][0] = "NAND2x2_ASAP7_75t_L"
+    case["plan"] = [line.replace("spare_g01_nand2\tNAND2x1", "spare_g01_nand2\tNAND2x2") for line in case["plan"]]
+    code, output = run(tmp_path, case)
+    assert code == 1
+    assert "FAIL spare_g01 is planned with 5 cells that differ from the settings' mix" in output
+    assert "was resized" not in output
+
+
 def test_spares_fail_without_plan(tmp_path):
     code, output = run(tmp_path, slice_case(), plan="missing.tsv")
     assert code != 0
