@@ -352,7 +352,9 @@ new length takes effect at the next epoch start.  A time mark sampled at a
 core edge restarts the count, and a restart is an epoch start, so a new
 length takes effect there too.  The first sample captured at that edge or
 later starts a new epoch and window and carries the window flag without the
-epoch flag, which the slices read as a restart.  After a core reset the
+epoch flag, which the slices read as a restart, unless it also ends the 20th
+full epoch of a window: that sample is the window's natural start and
+carries both flags, and the count restarts there.  After a core reset the
 timer starts with such a restart at the first sample after the first shadow
 load.
 

@@ -164,6 +164,11 @@ def run_epoch_timer(sample_count, restarts, length_loads, idles):
             running = False
 
         if sample in restarts:
+            # A restart on the sample that ends a window's last full epoch is
+            # that window's natural end, so it carries the epoch flag too.
+            if (running and sample_in_epoch + 1 == length
+                    and epoch_in_window + 1 == EPOCHS_PER_WINDOW):
+                epoch[sample] = True
             running = True
             grid_uncertain = not restarts[sample]
             length = shadow

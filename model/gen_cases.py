@@ -479,6 +479,47 @@ def tmark():
 
 
 # -----------------------------------------------------------------------------
+# tmark_periodic
+# -----------------------------------------------------------------------------
+
+def tmark_periodic():
+    case = CaseBuilder("tmark_periodic", mark=250, noise_seed=111)
+    marks = [case.window(index) for index in (1, 2, 3)]
+    case.note(f"Time marks every 20 epochs, at {case.mark} and at {', '.join(map(str, marks))},")
+    case.note("each on the sample that ends a window's last full epoch.  That sample is")
+    case.note("the window's natural end, so every window between two marks is processed.")
+    case.note("Slice 0 runs 1 window and slice 1 runs 2, both from the second mark.")
+
+    plans = [
+        # prn  start  doppler  phase  bin  fine  windows
+        (15,   530,   -3000,   8,     3,   9,    1),
+        (26,   212,    2000,   22,    1,   4,    2),
+    ]
+
+    for k, (prn, start, doppler, phase, doppler_bin, fine, windows) in enumerate(plans):
+        settings = search_settings(prn, start, doppler, dump_shift=3, power_shift=5,
+                                   windows=windows, dwells=1)
+        satellite = case.add(place(settings, case.window(1), phase, doppler_bin, fine, 60.0,
+                                   data_bits=(1,)))
+        settings.code_rate = matched_code_rate(satellite)
+        case.configure(k, settings)
+
+    for k in range(2):
+        case.start(k, 1)
+    for sample in marks:
+        case.tmark(sample)
+
+    case.run(case.window(3) + 400)
+    for k, plan in enumerate(plans):
+        found = case.report(k)
+        require((found.phase, found.fine_bin) == (plan[3], plan[5]),
+                f"tmark_periodic slice {k} peak {found}")
+        require(case.dwell(k).window_end == case.window(1 + plan[6]),
+                f"tmark_periodic slice {k} window end")
+    return case
+
+
+# -----------------------------------------------------------------------------
 # backpressure
 # -----------------------------------------------------------------------------
 
@@ -786,8 +827,8 @@ def many_dwells():
 # Main
 # -----------------------------------------------------------------------------
 
-CASE_BUILDERS = [workload, bit_edge, two_dwells, saturation, tmark, backpressure, ring,
-                 resets, one_window, many_dwells]
+CASE_BUILDERS = [workload, bit_edge, two_dwells, saturation, tmark, tmark_periodic,
+                 backpressure, ring, resets, one_window, many_dwells]
 
 
 def build_all():

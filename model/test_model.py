@@ -277,6 +277,20 @@ def test_timer_windows():
     assert timer.uncertain[:mark].all() and not timer.uncertain[mark:].any()
 
 
+def test_timer_mark_on_a_natural_window_start_keeps_the_epoch_flag():
+    mark = 100
+    marks = {0: False, mark: True, mark + 1280: True, mark + 2560: True,
+             mark + 2560 + 640: True}
+    timer = run_epoch_timer(5000, marks, [(0, 64)], set())
+    windows = list(np.flatnonzero(timer.window))
+    assert windows == [0, mark, mark + 1280, mark + 2560, mark + 3200, mark + 4480]
+    # The marks that end a window's 20th epoch carry the epoch flag as well,
+    # the first mark and the one in mid-window do not.
+    assert timer.epoch[mark + 1280] and timer.epoch[mark + 2560]
+    assert not timer.epoch[mark] and not timer.epoch[mark + 3200]
+    assert timer.epoch[mark + 4480]
+
+
 def test_timer_length_takes_effect_at_the_next_epoch():
     timer = run_epoch_timer(2000, {0: True}, [(0, 64), (100, 100)], set())
     epochs = list(np.flatnonzero(timer.epoch)[:4])

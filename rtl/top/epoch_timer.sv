@@ -19,6 +19,7 @@ module epoch_timer (
 
   logic        tmark_sample;
   logic        restart_pending;
+  logic        marked;
   logic        restart;
   logic        boundary;
   logic        counting;
@@ -52,9 +53,12 @@ module epoch_timer (
   // Sample classification
   // ---------------------------------------------------------------------
 
+  // A restart on the sample that ends a window's last full epoch is also
+  // that window's natural start, so the sample carries both flags.
   assign counting     = settings_loaded & sample_valid;
-  assign restart      = counting & (restart_pending | tmark_sample);
-  assign boundary     = counting & ~(restart_pending | tmark_sample) & epoch_complete;
+  assign marked       = restart_pending | tmark_sample;
+  assign restart      = counting & marked;
+  assign boundary     = counting & epoch_complete & (~marked | window_complete);
   assign epoch_start  = boundary;
   assign window_start = restart | (boundary & window_complete);
   assign length_next  = (epoch_length < LENGTH_MIN) ? LENGTH_MIN : epoch_length;
