@@ -171,7 +171,9 @@ module top_regs (
 
   // Bytes ahead of the reset on its way round are from before the reset,
   // so the exit stays shut until the reset has come back from slice 5.
-  // The port reset also shuts it at once, before the synchronizer acts.
+  // The port reset shuts it at once, and the synchronized reset, which the
+  // port clears at once, keeps it shut until the first ring edge has set
+  // return_stale, however short the pulse at the port.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n)
       return_stale <= 1'b1;
@@ -179,7 +181,7 @@ module top_regs (
       return_stale <= 1'b0;
   end
 
-  assign ring_exit_valid = ring_return_valid & ~return_stale & ring_port_rst_n;
+  assign ring_exit_valid = ring_return_valid & ~return_stale & ring_port_rst_n & ring_rst_n;
 
   // ---------------------------------------------------------------------
   // Settings
