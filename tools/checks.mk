@@ -136,6 +136,29 @@ checks-link-reset:
 	grep -q '^simulator exit 0' $(CHECKS_DIR)/link_reset/simulation.log
 
 # ============================================================================
+# STATUS flags after a core reset and between queued starts
+# ============================================================================
+
+# Ring edges after core_rst_n rises until core_ready reads 1 for good, and
+# reads of busy 0 between two queued searches
+CHECKS_STATUS_BOUNDS := +bound_top_long=4 +bound_top_short=7 +bound_top_load=7 \
+                        +bound_slice_idle=4 +bound_slice_start=8 +bound_busy_gap=3
+CHECKS_STATUS_FILES   = $(CHECKS_MODELS) $(CHECKS_CELL_MODELS) $(wildcard rtl/*.sv rtl/top/*.sv rtl/slice/*.sv) \
+                        checks/status_timing/status_timing_tb.sv
+
+.PHONY: checks-status-timing
+
+checks-status-timing:
+	@mkdir -p $(CHECKS_DIR)/status_timing
+	@printf '%s\n' $(abspath $(CHECKS_STATUS_FILES)) > $(CHECKS_DIR)/status_timing/files.f
+	cd $(CHECKS_DIR)/status_timing && poppy sim -f files.f --top status_timing_tb --seed 1 -nospecify \
+	    --threads 4 --build-threads 4 $(CHECKS_STATUS_BOUNDS) > simulation.log 2>&1; \
+	    echo "simulator exit $$?" >> simulation.log
+	@cat $(CHECKS_DIR)/status_timing/simulation.log
+	grep -q '^status timing: PASS' $(CHECKS_DIR)/status_timing/simulation.log
+	grep -q '^simulator exit 0' $(CHECKS_DIR)/status_timing/simulation.log
+
+# ============================================================================
 # Floorplan and thresholds
 # ============================================================================
 
