@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR         := $(BUILD_DIR)/checks
-CHECKS_STEPS       := scan-slice scan-top capture-slice startup link-reset floorplan-top slvt-share \
+CHECKS_STEPS       := scan-slice scan-top capture-slice startup link-reset status-timing floorplan-top slvt-share \
                       broadcast-latency spares-slice spares-top
 
 # The slice is checked routed and the top at its last stage so far.
