@@ -85,8 +85,11 @@ The core reset reaches each slice through as many register stages as the
 sample broadcast, so the first broadcast sample after a reset never meets a
 slice still in reset.  The ring reset enters the ring at the top's node and
 travels along the ring beside the data, one stage per node.
-``ring_out_valid`` is also forced low while the top's raw ring reset is
-asserted.  That pin stands next to the port's in the ring group, and the
+``ring_out_valid`` is also forced low at once by the top's raw ring reset,
+and held low by the synchronized ring reset, which the raw reset clears,
+until a ring edge has shut the exit for the reset's trip round the ring, so
+a pulse with no ring edge inside lets no byte out.  The raw reset's pin
+stands next to the port's in the ring group, and the
 path is bounded by the 10 ns of the ring interface, with 5.2 ns to spare
 (runs/R26).
 
