@@ -113,7 +113,8 @@ from ``ring_in`` to ``ring_out`` is seven ``ring_clk`` cycles.
 3.2 Top registers (hop 0)
 -------------------------
 
-The registers of the top's node are listed in the following table.
+The registers of the top's node are listed in the following table.  Bits
+that a row does not name are ignored on a write and read 0.
 
 =======  ==============  =======  ======  ====================================================
 Addr     Name            Reset    Access  Function
@@ -141,14 +142,22 @@ A change of length is followed by a time mark, which starts the new length at
 once.  While agc_enable is 0 the AGC's gain follows MANUAL_GAIN, so the AGC
 continues from the gain word at the pins when it is enabled again, and after a
 ring reset alone.  A disabled slice receives no samples, so its
-search pauses until it is enabled again.  core_ready reads 1 once the core is
-out of reset and has taken its first load.
+search pauses until it is enabled again.  A pause that covers a sample with
+an epoch or window flag leaves that search's reports undefined.  The search
+still ends, and the next search is not affected.
+
+core_ready reads 1 once the core is out of reset and has taken its first
+load.  After ``core_rst_n`` rises, the top's core_ready reads 1 within 11
+ring cycles.  A slice's core_ready reads 1 within 6 ring cycles, or within 12
+when its start request was pending at the reset.  For up to four ring cycles
+after ``core_rst_n`` falls, core_ready can still read 1 from before the reset.
 
 3.3 Slice registers (hops 1 to 6)
 ---------------------------------
 
 The registers of each slice's node are listed in the following table.
-Multi-byte values are little endian.
+Multi-byte values are little endian.  Bits that a row does not name are
+ignored on a write and read 0.
 
 ===========  ==============  ===========  ======  ==============================================
 Addr         Name            Reset        Access  Function
@@ -165,6 +174,18 @@ Addr         Name            Reset        Access  Function
 0x12         WINDOWS         0x01         RW      windows per dwell, 1 to 255; 0 acts as 1
 0x13         DWELLS          0x01         RW      dwells per search, 1 to 255; 0 acts as 1
 ===========  ==============  ===========  ======  ==============================================
+
+Bit 0 of STATUS, busy, reads 1 from the core's acceptance of a start,
+through the code load and the wait for a window start, until the report of
+the search's last dwell is formed (held or dropped).  Between two queued
+searches it can read 0 for up to five ring cycles, or not at all, and bit 1
+then reads 1.
+
+Bit 3 of STATUS is the search's sticky overflow flag, which the later reports
+of the search carry in bit 31.  The core's acceptance of the next start and a
+core reset clear it, and a read or a ring reset does not.  Note that a search
+whose last report is dropped shows the drop only in this bit, until the next
+search starts.
 
 4. Report word
 ==============
@@ -214,12 +235,21 @@ ring write against the core's       settings are copied only from the held copy,
 update of a setting                 while a request is outstanding; a later write raises a new request
 slice setting written while a       the write is ignored and the register keeps its value
 start request is pending
-start written while busy            the request stays pending until the search ends, then starts
+start written while busy            the request stays pending until the search ends, then starts; a
+                                    start written while CONTROL bit 0 still reads 1 joins the pending
+                                    request and starts no search of its own
 merge arbitration                   round-robin at each merge point; reports of one slice leave in order,
                                     between slices the order is free
 link back-pressure                  reports wait in the column queues and then in the slices; a slice
                                     whose report is still held when a later dwell ends drops the new
-                                    report and sets its sticky overflow flag
+                                    report and sets its sticky overflow flag.  Each column queue holds
+                                    two reports, shared by the column's two slices, the spine has one
+                                    register at the middle merge point and one at the link, and each
+                                    slice holds one report of its own
 time mark                           the unfinished epoch and window are discarded; a pass already
                                     running completes; the next 20 full epochs form a window
+ring reset against a start request  a request that the core has taken before the reset runs with the
+                                    settings written before it, and one not yet taken is cleared.
+                                    Within the crossing's few core cycles either may happen, and the
+                                    settings are never mixed
 ==================================  ===================================================================

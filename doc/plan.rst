@@ -202,9 +202,14 @@ bit 0 set means magnitude 3, so the values are +-1 and +-3.
 ----------------
 
 A start latches the slice's settings and loads the code generator, which
-takes exactly 4,096 core cycles whatever the start chip.  The slice then waits for the next
+takes exactly 4,096 core cycles whatever the start chip.  On an idle slice
+the load starts at most 16 core cycles after the ring edge at which the
+slice's node takes the CONTROL write.  The slice then waits for the next
 sample that carries a window start, natural or after a time mark.  That
-sample is sample 0 of the search, and its accumulators start from zero.
+sample is sample 0 of the search, and its accumulators start from zero.  A
+window start that reaches the slice input register less than 4,096 core
+cycles after that ring edge is never sample 0, and the first one 4,112 or
+more cycles after it is, if none came between.
 
 From then on, a sample that starts an epoch dumps the epoch just ended.  A
 restart after a time mark clears the accumulators without a dump and
