@@ -11,6 +11,7 @@ module reset_sync (
 
   logic sync_stage1;
   logic sync_stage2;
+  logic functional_mode;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
@@ -23,7 +24,20 @@ module reset_sync (
   end
 
   // Test mode hands the reset pin straight to the logic, so scan
-  // patterns control reset without a clock edge through the stages.
-  assign rst_n = test_mode ? async_rst_n : sync_stage2;
+  // patterns control reset without a clock edge through the stages.  The
+  // mux is kit cells instantiated by name, which synthesis keeps, so that
+  // no gate of the reset logic takes the pin where test_mode is 0.
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (async_rst_n),
+    .A2 (test_mode),
+    .B1 (sync_stage2),
+    .B2 (functional_mode),
+    .Y  (rst_n)
+  );
 
 endmodule

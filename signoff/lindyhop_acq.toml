@@ -123,13 +123,6 @@ to     = ["u_clock_reset.u_core_reset_sync.sync_stage1", "u_clock_reset.u_core_r
 modes  = ["func"]
 reason = "the core reset asserts at once and releases through two stages"
 
-# core reset pin into the test bypass
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["func"]
-reason = "the pin reaches the core registers only through the reset synchronizer's test bypass (rtl/reset_sync.sv), which test_mode = 0 turns off in this mode; synthesis merged that mux into each register's reset gating, and the rtl and equiv checks prove the layout equal to the RTL"
-
 # settings handshake between the ring and the core
 [[crossing]]
 scheme = "synchroniser"

@@ -73,6 +73,7 @@ module top_regs (
   logic [7:0]                read_data;
   logic [7:0]                forward_data;
   logic                      return_stale;
+  logic                      exit_open;
 
   logic                      ring_agc_enable;
   logic [5:0]                ring_manual_gain;
@@ -181,7 +182,15 @@ module top_regs (
       return_stale <= 1'b0;
   end
 
-  assign ring_exit_valid = ring_return_valid & ~return_stale & ring_port_rst_n & ring_rst_n;
+  // One kit cell instantiated by name, which synthesis keeps, so that the
+  // port reset is not merged into the ring registers' reset logic.
+  AND2x2_ASAP7_75t_R u_exit_reset_gate (
+    .A (ring_port_rst_n),
+    .B (ring_rst_n),
+    .Y (exit_open)
+  );
+
+  assign ring_exit_valid = ring_return_valid & ~return_stale & exit_open;
 
   // ---------------------------------------------------------------------
   // Settings
