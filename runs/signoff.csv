@@ -16,16 +16,16 @@ acq_slice,timed_endpoints,30974
 acq_slice,wire_length_um,170662
 lindyhop_acq,bench_cycles,203073
 lindyhop_acq,bench_sample_rate_msps,16.3681
-lindyhop_acq,cell_area_um2,746.292
+lindyhop_acq,cell_area_um2,756.002
 lindyhop_acq,core_area_um2,264409
 lindyhop_acq,die_area_um2,264409
-lindyhop_acq,excepted_endpoints,1222
+lindyhop_acq,excepted_endpoints,894
 lindyhop_acq,exceptions,21
-lindyhop_acq,hold_slack_ns,0.023312
+lindyhop_acq,hold_slack_ns,0.022649
 lindyhop_acq,max_delays_ns,16.4546
 lindyhop_acq,period_ns,10
-lindyhop_acq,power_mw,246.984
-lindyhop_acq,setup_slack_ns,0.022776
-lindyhop_acq,synth_cells,3348
+lindyhop_acq,power_mw,246.93
+lindyhop_acq,setup_slack_ns,0.048174
+lindyhop_acq,synth_cells,3251
 lindyhop_acq,timed_endpoints,4048
-lindyhop_acq,wire_length_um,102692
+lindyhop_acq,wire_length_um,90568.4
