@@ -89,9 +89,9 @@ travels along the ring beside the data, one stage per node.
 and held low by the synchronized ring reset, which the raw reset clears,
 until a ring edge has shut the exit for the reset's trip round the ring, so
 a pulse with no ring edge inside lets no byte out.  The raw reset's pin
-stands next to the port's in the ring group, and the
-path is bounded by the 10 ns of the ring interface, with 5.2 ns to spare
-(runs/R26).
+stands next to the port's in the ring group.  Both paths are bounded by
+the 10 ns of the ring interface, and leave 4.97 ns from the pin and
+4.96 ns from the synchronizer (runs/R31).
 
 ``trk_valid`` must fall as soon as ``core_rst_n`` falls.  Up to release 1.3
 the link's valid was gated by the synchronized core reset itself, which

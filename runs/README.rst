@@ -46,4 +46,5 @@ R27    c7f6b70  both        final, flow        +28.4     0        +12.1   2     
 R28    1bbc296  both        record (sign-off)  +31.1     0        +0.4    0         0      264,409 die
 R29    cfcd44c  both        record (sign-off)  +22.8     0        +11.2   0         0      264,409 die
 R30    d1c08de  both        release sign-off   +22.8     0        +11.2   0         0      264,409 die
+R31    eae4197  both        record (sign-off)  +34.4     0        +11.2   0         0      264,409 die
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
