@@ -17,41 +17,38 @@ clock.  The block reports to the tracking manager on its east edge, and takes
 the time mark, the register ring, the resets and the test controls on its
 north edge.  The core supply enters only at M9 bump pins.
 
-Release 1.4 keeps the function, ports, registers and port budgets of
-release 1.3, and the outlines of both levels.  Its one change to the RTL
-gates ``trk_valid`` with a link reset stage beside the link, in place of
-the synchronized core reset from the west column (doc/plan.rst section 2.3,
-and section 6 below).  Every pin of both levels stands at a fixed place,
-that of release 1.2 (section 2.2), and both levels carry groups of spare
-cells for a change in the metal layers alone (section 2.3).  The slice's
-SRAM clock taps are sized anew (doc/plan.rst section 7.5), and the top
-repairs hold on the loads of its capture registers with a wider margin
-(doc/plan.rst section 7.2).  The block's east pins lie 0.288 um further
-north than in 1.3, so the block has a new abstract.  Chip integration must
-take the abstract and every other view of release 1.4 in place of those of
-1.3 (section 9).
+Release 1.5 keeps the ports, registers, port budgets and pins of release
+1.4, and the outlines of both levels.  Its changes to the RTL lie in the
+top alone, and the slice's netlist and layout are byte for byte those of
+1.4.  The ring exit gates ``ring_out_valid`` with the synchronized ring
+reset as well as the raw one, through a kept AND2 cell (section 6).  The
+test bypass of each reset synchronizer is a kept AO22 cell.  The epoch
+timer gives the sample after a time mark both the epoch and the window
+flags when that sample is a window's natural start, and the count restarts
+there (doc/plan.rst section 5.1).  The top was laid out anew, with the
+outline, pins and bumps of 1.4 (section 2).  Chip integration must take
+every view of release 1.5 in place of those of 1.4 (section 9).
 
-Both levels of release 1.4 ended SIGNOFF PASS under the release bars in
-run R30, from a fresh clone of commit d1c08de with an empty build folder,
-and every own check of ``make signoff`` passed.  ``make handoff`` then ran
-on R30's build.  Its layouts are byte for byte those of the record runs of
-R29, made at commit cfcd44c, to which d1c08de adds only documents and run
-records.
+The release run of 1.5 is R32, which builds both levels and runs their
+sign-off from a fresh clone of commit 63106ee with an empty build folder,
+and ``make handoff`` runs on its build.  Its layouts are those of the
+record run R31.
 
 Every figure below names the run that made it, in the text or in a Run
-column.  Every figure of release 1.4 is from R30 and was read on its build,
-except where a figure was measured only on R29's build of the same
-layouts, which the text then says.  The outline, pin and bump figures come
+column.  Every figure of release 1.5 is from R32, except where a figure
+was measured only on R31's build of the same layouts, or only on release
+1.4, which the text then says.  The outline, pin and bump figures come
 from the block's abstract and its final DEF.  The flat interface figures
-come from R30's flat timing, which the hand-off copies, and the port
-reports and the other hand-off figures from ``make handoff`` on R30's
+come from R32's flat timing, which the hand-off copies, and the port
+reports and the other hand-off figures from ``make handoff`` on R32's
 build.  The flat timing and the port reports read the parasitics that each
 level's sign-off run extracted (runs/R18).  Section 8 sets the power of
-release 1.4 beside that of 1.3 (R24), 1.2 (R21), 1.1 (R17) and 1.0 (R14).
-The other figures of the earlier releases are kept in runs/R14_release.rst,
-runs/R17_release_1_1.rst, runs/R21_release_1_2.rst,
-runs/R25_release_1_3.rst and the history of this document.  Times are in ps
-at the block's pins and distances in um from the block's southwest corner.
+release 1.5 beside that of 1.4 (R30), 1.3 (R24), 1.2 (R21), 1.1 (R17) and
+1.0 (R14).  The other figures of the earlier releases are kept in
+runs/R14_release.rst, runs/R17_release_1_1.rst, runs/R21_release_1_2.rst,
+runs/R25_release_1_3.rst, runs/R30_release_1_4.rst and the history of this
+document.  Times are in ps at the block's pins and distances in um from the
+block's southwest corner.
 
 2. Outline and pins
 ===================
@@ -59,7 +56,7 @@ at the block's pins and distances in um from the block's southwest corner.
 2.1 Outline
 -----------
 
-The block's outline and layers are listed in the following table (R30).
+The block's outline and layers are listed in the following table (R32).
 
 =========================  ==================================================
 Item                       Value
@@ -82,7 +79,7 @@ the macro are those of release 1.2.
 --------
 
 Every signal pin lies on the east or the north edge, as listed in the
-following table (R30).  From release 1.4 each pin stands at a fixed place,
+following table (R32).  From release 1.4 each pin stands at a fixed place,
 that of release 1.2, given by the floorplan script's pin table and held
 there by the floorplan checks (doc/plan.rst section 6.4).  Each pin is
 0.024 um wide and 0.084 um deep, and the positions are those of the pin
@@ -105,11 +102,12 @@ north  M5     ``mark_clk``, ``tmark``                                  x 146.028
 =====  =====  =======================================================  ====================
 
 Every pin stands where it stood in release 1.2, so a chip floorplan made
-for 1.2 or 1.4 serves both.  Release 1.3 had its east pins 0.288 um (three
-pin pitches) further south, at y 194.416 to 200.752 um.  The north pins lie
-on the north edge at y = 397.44 um, and the east pins at x = 665.28 um.
-The floorplan check of R30 found all 109 pins at the places of the pin
-table.  The function of each port is given in doc/interface.rst, section 1.
+for 1.2, 1.4 or 1.5 serves all three.  Release 1.3 had its east pins
+0.288 um (three pin pitches) further south, at y 194.416 to 200.752 um.
+The north pins lie on the north edge at y = 397.44 um, and the east pins at
+x = 665.28 um.  The floorplan check of R32 found all 109 pins at the places
+of the pin table.  The function of each port is given in doc/interface.rst,
+section 1.
 
 2.3 Spare cells
 ---------------
@@ -121,13 +119,13 @@ serves as a 2:1 multiplexer) and one SDFHx1, all LVT, with one TIELOx1 and
 one TIEHIx1 that tie every input.  Every output is open, and the flop's
 clock is tied low, so a fix that uses it connects its clock to a leaf of
 the tree that no clock gate switches, or to a gate with the enable that the
-new register needs.  The groups are listed in the following table (R30).
+new register needs.  The groups are listed in the following table (R32).
 
 ================  ======  =====  ==========  =====================================
 Level             Groups  Cells  Area (um2)  Reach
 ================  ======  =====  ==========  =====================================
 ``acq_slice``     32      416    48.99       every cell within 26.8 um (limit 30)
-``lindyhop_acq``  9       117    13.78       every register within 48.6 um (limit
+``lindyhop_acq``  9       117    13.78       every register within 47.9 um (limit
                                              60), one group at each merge point
 ================  ======  =====  ==========  =====================================
 
@@ -148,13 +146,13 @@ east edge.  A keep-out of 10 um surrounds it inside the block.  The region
 from (0, 0) to (170, 130) holds no standard cell, no VDD or VSS shape and no
 net other than the twelve interface nets of the macro, which leave through M4
 corridors in the east strip of the keep-out to the capture registers just
-outside it.  The floorplan check of the R30 build found no cell, no supply
-shape and no foreign net in the keep-out, among all 206,647 signal shapes
+outside it.  The floorplan check of the R32 build found no cell, no supply
+shape and no foreign net in the keep-out, among all 196,613 signal shapes
 of the top, and the spares check found no spare cell there.
 
 The macro's analog supply and ground come only from four dedicated bumps.
 Their M9 pins are 16 x 16 um pads of the macro itself, brought out as pins of
-the block, and are listed in the following table (R30).
+the block, and are listed in the following table (R32).
 
 =======  ==================  ======================
 Net      Bump centre (um)    Pin
@@ -181,7 +179,7 @@ bumps, and the chip must not join them to any other net over the block.
 VDD and VSS enter the block only at bump pins on M9, on a 40 um grid that
 starts at (25, 25).  Bump columns alternate between VDD and VSS, and each pin
 is a 4 x 16 um piece of the M9 strap under a 16 um pad.  The array is
-listed in the following table (R30).
+listed in the following table (R32).
 
 =====  =====  ===================================  ==============
 Net    Bumps  Columns (bump centre x, um)          Rows (y, um)
@@ -213,14 +211,14 @@ of the chip is not included.  The figures are listed in the following table.
 =======  ===================================  ======================  ======================
 Rail     Top, limit 2.5%                      Slice, limit 0.5%       Total, limit 3%
 =======  ===================================  ======================  ======================
-VDD      0.672%, 4.70 mV at u_slice5 (R30)    0.365%, 2.56 mV (R30)   1.037%, 7.26 mV (R30)
-VSS      1.371%, 9.60 mV at u_slice3 (R30)    0.363%, 2.54 mV (R30)   1.734%, 12.14 mV (R30)
-AVDD     0% (R30)                             none                    0% (R30)
-AVSS     0% (R30)                             none                    0% (R30)
+VDD      0.672%, 4.70 mV at u_slice5 (R32)    0.365%, 2.56 mV (R32)   1.037%, 7.26 mV (R32)
+VSS      1.371%, 9.60 mV at u_slice3 (R32)    0.363%, 2.54 mV (R32)   1.734%, 12.14 mV (R32)
+AVDD     0% (R32)                             none                    0% (R32)
+AVSS     0% (R32)                             none                    0% (R32)
 =======  ===================================  ======================  ======================
 
 ``make ir-total`` adds the worst drop inside a slice to the top's drop at
-each slice, where each slice's pins draw 58.3 mA of each rail (R30).  AVDD
+each slice, where each slice's pins draw 58.3 mA of each rail (R32).  AVDD
 and AVSS read 0% because the views of the macro state no current (section
 9.2).
 
@@ -249,8 +247,8 @@ The core clock is no port of the block.  A neighbour on the link or the time
 mark times its transfers from link_clk or mark_clk at the pin of the block.
 Both clocks leave at the mean arrival of the core clock at the registers,
 against which the budgets of the link and the time mark are set.  In the flat
-timing at SS, link_clk reaches its pin 427.73 ps (early) to 482.61 ps (late)
-after the edge at ``clk_out``, and 265.63 to 299.49 ps at FF (R30).
+timing at SS, link_clk reaches its pin 450.90 ps (early) to 507.85 ps (late)
+after the edge at ``clk_out``, and 276.49 to 311.41 ps at FF (R32).
 The core, ring and scan clocks are asynchronous, and no path between them is
 timed at the ports.  In shift mode the muxes at the tree roots select
 scan_clk, which link_clk and mark_clk then carry, while the clock of the macro
@@ -272,12 +270,12 @@ func mode).
 ===================================  ==============  ========  ========  ===============
 Figure                               Limit           SS        FF        Run
 ===================================  ==============  ========  ========  ===============
-valid after the link_clk edge        at most 544.6   297.45    142.68    R30
-changes after the link_clk edge      at least 10     130.37    68.42     R30
-setup margin                                         247.15    401.92    R30
-hold margin                                          120.37    58.42     R30
-setup slack, mean arrival (SDC)                      238.76    394.28    R30
-hold slack, mean arrival (SDC)                       63.19     26.68     R30
+valid after the link_clk edge        at most 544.6   205.97    105.92    R32
+changes after the link_clk edge      at least 10     110.40    58.11     R32
+setup margin                                         338.63    438.68    R32
+hold margin                                          100.40    48.11     R32
+setup slack, mean arrival (SDC)                      317.47    427.14    R32
+hold slack, mean arrival (SDC)                       62.74     32.32     R32
 ===================================  ==============  ========  ========  ===============
 
 For an input, the neighbour may take its budget after the forwarded edge
@@ -290,19 +288,19 @@ that long before the edge.
 =========================  =========  ========  =======  ========  ========  ============
 Figure                     Port       Clock     Limit    SS        FF        Run
 =========================  =========  ========  =======  ========  ========  ============
-setup needed at the pin    trk_ready  link_clk  574.6    265.61    140.01    R30
-hold needed at the pin     trk_ready  link_clk  0        -146.40   -55.41    R30
-setup margin               trk_ready  link_clk           308.99    434.59    R30
-hold margin                trk_ready  link_clk           146.40    55.41     R30
-setup needed at the pin    tmark      mark_clk  474.6    221.88    124.59    R30
-hold needed at the pin     tmark      mark_clk  0        -78.09    -34.24    R30
-setup margin               tmark      mark_clk           252.72    350.01    R30
-hold margin                tmark      mark_clk           78.09     34.24     R30
+setup needed at the pin    trk_ready  link_clk  574.6    298.04    154.75    R32
+hold needed at the pin     trk_ready  link_clk  0        -166.55   -63.27    R32
+setup margin               trk_ready  link_clk           276.56    419.85    R32
+hold margin                trk_ready  link_clk           166.55    63.27     R32
+setup needed at the pin    tmark      mark_clk  474.6    253.99    122.18    R32
+hold needed at the pin     tmark      mark_clk  0        -88.96    -15.20    R32
+setup margin               tmark      mark_clk           220.61    352.42    R32
+hold margin                tmark      mark_clk           88.96     15.20     R32
 =========================  =========  ========  =======  ========  ========  ============
 
 Against the mean arrival, as the SDC sets the budgets, ``trk_ready`` has
-229.52 ps of setup slack and 115.73 ps of hold slack at SS, and ``tmark``
-170.18 and 68.07 ps (R30).  In shift mode the link and the time
+217.40 ps of setup slack and 123.89 ps of hold slack at SS, and ``tmark``
+157.72 and 88.78 ps (R32).  In shift mode the link and the time
 mark are idle and keep only a bound of 5.5 ns without a hold check.  The
 Liberty views of the block carry no arc of these ports against link_clk or
 mark_clk.  The chip times them from the figures above or from the netlists,
@@ -319,30 +317,32 @@ reach a register.  The inputs therefore need a long hold after the clock
 edge at the pin.  The port reports of the hand-off time the routed top on
 the parasitics of its sign-off run.  Their figures against each clock at
 its own pin are listed in the following table, with derates and
-reconvergence credit but without clock uncertainty (R30 hand-off,
+reconvergence credit but without clock uncertainty (R32 hand-off,
 ``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of each group).
 ``scan_out`` changes after the falling edge of scan_clk.
 
 =====================================  ==========  ==========  ========  ========  ========
 Figure                                 Clock       SS          TT        FF        Ports
 =====================================  ==========  ==========  ========  ========  ========
-setup needed at the pin                ring_clk    47.16       -7.87     -35.42    ring_in
-hold needed at the pin                 ring_clk    374.70      290.35    249.72    ring_in
-valid after the edge                   ring_clk    1079.72     774.09    598.37    ring_out
-changes after the edge                 ring_clk    798.89      582.11    457.30    ring_out
-setup needed at the pin                scan_clk    124.42      30.30     -13.09    scan_in
-hold needed at the pin                 scan_clk    458.62      354.67    299.52    scan_in
-setup needed at the pin                scan_clk    800.08      502.54    359.13    scan_en
-hold needed at the pin                 scan_clk    407.87      318.55    269.55    scan_en
-valid after the falling edge           scan_clk    1049.07     794.53    648.03    scan_out
-changes after the falling edge         scan_clk    871.16      646.38    518.58    scan_out
+setup needed at the pin                ring_clk    71.79       13.43     -14.29    ring_in
+hold needed at the pin                 ring_clk    345.79      271.08    226.61    ring_in
+valid after the edge                   ring_clk    1071.79     765.92    596.30    ring_out
+changes after the edge                 ring_clk    797.49      580.51    454.95    ring_out
+setup needed at the pin                scan_clk    73.74       1.83      -26.65    scan_in
+hold needed at the pin                 scan_clk    482.51      372.32    317.75    scan_in
+setup needed at the pin                scan_clk    872.21      536.14    377.87    scan_en
+hold needed at the pin                 scan_clk    360.51      288.24    256.56    scan_en
+valid after the falling edge           scan_clk    1065.38     796.26    642.83    scan_out
+changes after the falling edge         scan_clk    889.62      669.37    543.88    scan_out
 =====================================  ==========  ==========  ========  ========  ========
 
 In the ring rows, ring_in stands for ``ring_in_data`` and ``ring_in_valid``
-and ring_out for ``ring_out_data`` and ``ring_out_valid``.  Against the
-budgets, the flat timing at SS leaves 4,859.11 ps of setup slack on the ring
-inputs and 4,919.60 ps on the ring outputs in func mode, and 4,596.56 ps on
-``scan_in`` and 46.68 ps on ``scan_out`` in shift mode (R30).
+and ring_out for ``ring_out_data`` and ``ring_out_valid``.  The ring_out
+rows include the path from the ring reset synchronizer through the exit's
+reset gate to ``ring_out_valid`` (section 6).  Against the budgets, the
+flat timing at SS leaves 4,838.42 ps of setup slack on the ring inputs and
+4,915.81 ps on the ring outputs in func mode, and 4,646.22 ps on
+``scan_in`` and 63.40 ps on ``scan_out`` in shift mode (R32).
 
 6. Resets
 =========
@@ -368,13 +368,19 @@ ring_rst_n      ring registers return to their reset    the reset travels round 
                 running searches finish and report      has passed all seven nodes
 ==============  ======================================  ======================================
 
+``ring_out_valid`` passes a kept AND2 of the raw and the synchronized ring
+reset.  The raw reset clears the synchronized one at once, and the
+synchronized reset then holds ``ring_out_valid`` low until a ring edge has
+shut the exit for the reset's trip round the ring, so a ring reset pulse
+with no ring edge inside it lets no byte out.
+
 ``trk_valid`` falls through the clear of the link reset stage, a flop
 beside the link that the synchronized core reset clears.  The timer does
 not follow a clear pin to the flop's output, so that fall is not timed at
 the pin.  It comes about 1.1 ns at SS and 0.6 ns at FF after ``core_rst_n``
 falls, within two cycles of the core clock.  These figures are sums over
-R29's top, whose layout R30 signed off, on the sign-off parasitics, and
-were not measured on R30's build: the port's buffered net to the
+R29's top, the layout of release 1.4, on its sign-off parasitics, and were
+not measured on the layout of 1.5: the port's buffered net to the
 synchronizer (283.7 and 162.5 ps), the synchronizer's clear-to-output arc
 (81.4 and 42.9 ps), its net to the stage's clear pin (600.8 and 352.8 ps),
 the stage's clear-to-output arc (76.3 and 40.1 ps) and the output gate to
@@ -427,7 +433,7 @@ The block has eight chains, seven in the core domain and one in the ring
 domain.  Chain k runs from ``scan_in[k]`` through the top's segment and then
 chain k of slices 0 to 5 to ``scan_out[k]``, with a lockup latch at the end
 of the top's segment and one after each slice, seven a chain and 56 in all.
-The chains are listed in the following table (R30).
+The chains are listed in the following table (R32).
 
 =====  ======  ===========  =========  ===========  =======  =========
 Chain  Domain  Top segment  Per slice  Flops        Latches  Output
@@ -442,10 +448,10 @@ Chain  Domain  Top segment  Per slice  Flops        Latches  Output
 7      ring    109          134        913          7        inverted
 =====  ======  ===========  =========  ===========  =======  =========
 
-The chains hold 42,813 scan flops, and their lengths are those of release
-1.3.  A chain whose output is inverted delivers the complement of the bits
-shifted in.  At 100 MHz the longest chain takes 60.16 us to load.  The
-shift simulation of the routed top of R30 sent a pattern through every
+The chains hold 42,813 scan flops, and their lengths are those of releases
+1.3 and 1.4.  A chain whose output is inverted delivers the complement of
+the bits shifted in.  At 100 MHz the longest chain takes 60.16 us to load.
+The shift simulation of the routed top of R32 sent a pattern through every
 chain while the front-end model changed its samples all through the shift,
 and received every chain's pattern bit for bit, while the gain taken at
 each of the macro's 65,701 edges read 100000 (32) with no change.
@@ -453,9 +459,9 @@ each of the macro's 65,701 edges read 100000 (32) with no change.
 The capture simulation shifts random states in, gives one capture clock
 with ``scan_en`` low and compares every chained flop with the synthesized
 netlist clocked from the same state (doc/plan.rst section 8.2).  The
-slice's 12 patterns matched 83,668 captures in R30.  The top's 4 patterns
-matched 171,073 captures on R29's build of the same layouts, and were not
-run in R30.
+slice's 12 patterns matched 83,668 captures in R32.  The top's 4 patterns
+matched 171,089 captures on R31's build of the same layouts, and were not
+run in R32.
 
 7.3 Gain word in test mode
 --------------------------
@@ -476,9 +482,9 @@ Bits      Gate                                      Value in test mode
 
 In function the gates pass the register.  The gain register is reset at the
 first core edge after ``test_mode`` falls, so the macro sees at most one
-cycle of the register's scan value before 32.  The R30 build holds these
-gates, and the gain path's flat timing in R30 leaves +93.56 ps of setup and
-+120.07 ps of hold at SS, and +194.01 and +47.74 ps at FF, in func mode.
+cycle of the register's scan value before 32.  The R32 build holds these
+gates, and the gain path's flat timing in R32 leaves +110.37 ps of setup and
++106.41 ps of hold at SS, and +200.55 and +40.15 ps at FF, in func mode.
 
 8. Power
 ========
@@ -493,47 +499,49 @@ simulation without cell delays, which leaves glitch power out.  Release
 register clock gates and the inverted delay-line taps of sections 7.7 and
 10.  Release 1.3 keeps all of them and changes the slice's clock tree
 (doc/plan.rst section 7.5).  Release 1.4 keeps that tree, sizes the SRAM
-clock taps anew and adds the spare cells and the link reset stage.  The
-figures of 1.4 stand beside those of 1.3, 1.2, 1.1 and 1.0.
+clock taps anew and adds the spare cells and the link reset stage.
+Release 1.5 keeps the slice of 1.4 and lays out the top anew.  The figures
+of 1.5 stand beside those of 1.4, 1.3, 1.2, 1.1 and 1.0.
 
-==========================================  ===========  ===========  ===========  ===========  ===========
-Part                                        1.4 (mW)     1.3 (mW)     1.2 (mW)     1.1 (mW)     1.0 (mW)
-==========================================  ===========  ===========  ===========  ===========  ===========
-whole block                                 246.98       247.19       247.39       252.73       388.03
-six slices, each                            40.84        40.89        40.91        41.80        64.36
-of which each slice's SRAMs, from views     6.95         6.95         6.95         6.95         29.35
-of which each slice's SRAMs, assumed        30.50        30.50        30.50        30.50        30.50
-the top's own cells                         1.93         1.88         1.93         1.90         1.90
-front-end macro                             not counted  not counted  not counted  not counted  not counted
-==========================================  ===========  ===========  ===========  ===========  ===========
+==========================================  ===========  ===========  ===========  ===========  ===========  ===========
+Part                                        1.5 (mW)     1.4 (mW)     1.3 (mW)     1.2 (mW)     1.1 (mW)     1.0 (mW)
+==========================================  ===========  ===========  ===========  ===========  ===========  ===========
+whole block                                 246.93       246.98       247.19       247.39       252.73       388.03
+six slices, each                            40.84        40.84        40.89        40.91        41.80        64.36
+of which each slice's SRAMs, from views     6.95         6.95         6.95         6.95         6.95         29.35
+of which each slice's SRAMs, assumed        30.50        30.50        30.50        30.50        30.50        30.50
+the top's own cells                         1.87         1.93         1.88         1.93         1.90         1.90
+front-end macro                             not counted  not counted  not counted  not counted  not counted  not counted
+==========================================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The 1.4 figures are those of the release run R30, the 1.3 figures those
-of R24, the 1.2 figures those of R21, the 1.1 figures those of R17 and the
-1.0 figures those of R14.  The figure of the block counts each slice with
-the power of its own run.  At 0.7 V the 246.98 mW is a supply current of
-about 353 mA, 58 mA of it in each slice.  The energy of the workload is
-47.88 uJ (47.92 uJ in 1.3, 47.96 uJ in 1.2, 48.99 uJ in 1.1 and 75.22 uJ
-in 1.0).  A slice draws 0.04 mW less than in 1.3, all of it outside the
-SRAMs and most of it in the clock tree, which draws 1.060 mW against
-1.101 mW.  These parts come from ``flow/power_split.py`` on R30's slice
-run and from runs/R24.
+The 1.5 figures are those of the release run R32, the 1.4 figures those
+of R30, the 1.3 figures those of R24, the 1.2 figures those of R21, the
+1.1 figures those of R17 and the 1.0 figures those of R14.  The figure of
+the block counts each slice with the power of its own run.  At 0.7 V the
+246.93 mW is a supply current of about 353 mA, 58 mA of it in each slice.
+The energy of the workload is 47.87 uJ (47.88 uJ in 1.4, 47.92 uJ in 1.3,
+47.96 uJ in 1.2, 48.99 uJ in 1.1 and 75.22 uJ in 1.0).  A slice draws what
+it drew in 1.4, 0.04 mW less than in 1.3, all of it outside the SRAMs and
+most of it in the clock tree, which draws 1.060 mW against 1.101 mW.
+These parts come from ``flow/power_split.py`` on R32's slice run and from
+runs/R24.  The top's own cells draw 1.872 mW against 1.926 mW in 1.4.
 
 Each SRAM's power is formed in two parts.  The first is its view's: the
 internal energy of its clock edges, at the rate at which the workload's
 activity gives them at its clock pin, and its leakage.  The following
-figures are those of R30, which match R24's, R21's and R17's.  The views
-charge 1.345 pJ to every edge whether or not the RAM is enabled, so a RAM
-on the free clock draws 2.82 mW (the 64x64, with two clock pins, 5.64 mW),
-and a gated RAM draws in proportion to its access duty: 0.011 mW for a lane's
-256x128 at 0.38% and 0.036 mW for a corner-turn 256x64 at 1.26%, with
-0.129 mW of leakage each.  The second is the requirements' assumed power
-of each SRAM, 4 mW a 256x128, 2.5 mW a 256x64 and 3 mW the 64x64, which the
-sign-off configuration adds to each instance whatever its activity
-(``[power] macro_mw`` of the locked limits): 30.5 mW a slice.  The IR drop
-of section 4 is computed from the sum of both.  The views of the front-end
-macro state no power and leave it out of the total.  Every figure of this
-section is an estimate, because the SRAM power comes from fake views of one
-typical corner.
+figures are those of R32, which match R30's, R24's, R21's and R17's.
+The views charge 1.345 pJ to every edge whether or not the RAM is enabled,
+so a RAM on the free clock draws 2.82 mW (the 64x64, with two clock pins,
+5.64 mW), and a gated RAM draws in proportion to its access duty: 0.011 mW
+for a lane's 256x128 at 0.38% and 0.036 mW for a corner-turn 256x64 at
+1.26%, with 0.129 mW of leakage each.  The second is the requirements'
+assumed power of each SRAM, 4 mW a 256x128, 2.5 mW a 256x64 and 3 mW the
+64x64, which the sign-off configuration adds to each instance whatever its
+activity (``[power] macro_mw`` of the locked limits): 30.5 mW a slice.  The
+IR drop of section 4 is computed from the sum of both.  The views of the
+front-end macro state no power and leave it out of the total.  Every figure
+of this section is an estimate, because the SRAM power comes from fake
+views of one typical corner.
 
 9. Views
 ========
@@ -575,20 +583,20 @@ File                                       Contents
 ``view_timing.rpt``                        Liberty views against the routed levels
 =========================================  ====================================================
 
-The three parasitics files of a level are equal, because the kit has one
-set of extraction rules.  The following figures come from ``make handoff``
-on R30's build at commit d1c08de.  The written SDC files gave the same worst
+The three parasitics files of a level are equal, because the kit has one set
+of extraction rules.  The following figures come from ``make handoff`` on
+R32's build at commit 63106ee.  The written SDC files gave the same worst
 slack as the project's SDC on the hand-off netlists at SS in both modes
 (``sdc_readback.rpt``).  The hand-off's slice views are written on the
 slice's sign-off parasitics, as its port reports are.  The Liberty views of
-both levels lie within 10 ps or 5% of the routed levels at every corner,
-and the view check found no fault (``view_timing.rpt``).  The block's
-largest difference is the clock-to-output of ``ring_out_data[5]`` against
-ring_clk at SS, which the view gives 1.64 ps (0.15%) longer than the routed
-top.  The slice's largest is the clock-to-output of ``ring_out_data[3]``
-against ring_clk at TT, 0.44 ps (0.16%) longer in the view.  ``make
-handoff`` then wrote the ``MANIFEST`` over all 38 files, and ``sha256sum -c
-MANIFEST`` on R30's hand-off folder found every checksum correct.
+both levels lie within 10 ps or 5% of the routed levels at every corner, and
+the view check found no fault (``view_timing.rpt``).  The block's largest
+difference is the hold of ``ring_in_valid`` against ring_clk at SS, which
+the view gives 4.37 ps (1.42%) larger than the routed top.  The slice's
+largest is the clock-to-output of ``ring_out_data[3]`` against ring_clk at
+TT, 0.44 ps (0.16%) longer in the view.  ``make handoff`` then wrote the
+``MANIFEST`` over all 38 files, and ``sha256sum -c MANIFEST`` on R32's
+hand-off folder found every checksum correct.
 
 9.2 Estimates
 -------------
@@ -610,8 +618,8 @@ changing after 120 ps and valid by 620 ps, gain setup 620 ps and hold
 30 ps), with the same figures at every corner.  The following figures rest on
 them and are estimates:
 
-- the timing of the front-end pins, where the flat timing of R30 measured
-  +93.56 ps on the gain setup and +45.85 ps on the sample hold at SS
+- the timing of the front-end pins, where the flat timing of R32 measured
+  +110.37 ps on the gain setup and +42.07 ps on the sample hold at SS
 - every clock insertion measured from ``u_frontend/clk_out``, where the core
   clock is defined, such as the link_clk figures of section 5.1
 - the macro's power, which the views leave out, and the 0% drop on AVDD and
@@ -627,13 +635,13 @@ the top or of the slices' ring and scan nodes, and rest on neither model.
 The items that remain open are the following:
 
 - The DRC deck of the sign-off command runs on a sample of windows that it
-  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R30.
+  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R32.
   The other windows were not checked.
 - The block's Liberty views carry no arc of the link and time-mark ports
   against link_clk and mark_clk (section 5.2).  The port tables and the
   flat figures of section 5 stand in for them.
 - The SRAM and front-end views are estimates (section 9.2).
 
-The testbench's twelve runs took 29.8 s at the slice and 30.0 s at the top
-in R30 (``rtl_simulation_s`` of each level's sign-off report), under the
+The testbench's twelve runs took 34.5 s at the slice and 26.3 s at the top
+in R31 (``rtl_simulation_s`` of each level's sign-off report), under the
 40 s that the sign-off command advises for gate-level runs and mutants.
