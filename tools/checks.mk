@@ -123,7 +123,7 @@ checks-startup: checks/startup_unknowns.py
 # Link valid through an asynchronous core reset
 # ============================================================================
 
-CHECKS_LINK_FILES := rtl/reset_sync.sv rtl/top/merge_queue.sv rtl/top/merge_stage.sv rtl/top/peak_merge.sv \
+CHECKS_LINK_FILES  = $(CHECKS_CELL_MODELS) rtl/reset_sync.sv rtl/top/merge_queue.sv rtl/top/merge_stage.sv rtl/top/peak_merge.sv \
                      checks/link_reset/link_reset_tb.sv
 
 checks-link-reset:
