@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -702,8 +703,15 @@ LINK_GATE = "assign trk_valid = link_valid & link_rst_n;"
 LINK_CLEAR = "always_ff @(posedge clk or negedge rst_n) begin"
 
 
+# The reset synchronizer's bypass is built of kit cells
+CELL_MODELS = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")) / "verilog" / "stdcell"
+LINK_CELL_MODELS = ("asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_AO_RVT_TT_201020.v")
+
+
 def run_link_reset(tmp_path, old="", new=""):
-    files = []
+    files = [str(CELL_MODELS / name) for name in LINK_CELL_MODELS]
+    for model in files:
+        assert Path(model).is_file(), model
     for name in ("rtl/reset_sync.sv", "rtl/top/merge_queue.sv", "rtl/top/merge_stage.sv",
                  "rtl/top/peak_merge.sv", "checks/link_reset/link_reset_tb.sv"):
         text = (ROOT / name).read_text()
