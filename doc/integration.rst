@@ -19,8 +19,8 @@ north edge.  The core supply enters only at M9 bump pins.
 
 Release 1.5 keeps the ports, registers, port budgets and pins of release
 1.4, and the outlines of both levels.  Its changes to the RTL lie in the
-top alone, and the slice's netlist and layout are byte for byte those of
-1.4.  The ring exit gates ``ring_out_valid`` with the synchronized ring
+top alone.  The slice's design and flow are unchanged, and its layout
+gives 1.4's figures.  The ring exit gates ``ring_out_valid`` with the synchronized ring
 reset as well as the raw one, through a kept AND2 cell (section 6).  The
 test bypass of each reset synchronizer is a kept AO22 cell.  The epoch
 timer gives the sample after a time mark both the epoch and the window
@@ -29,18 +29,18 @@ there (doc/plan.rst section 5.1).  The top was laid out anew, with the
 outline, pins and bumps of 1.4 (section 2).  Chip integration must take
 every view of release 1.5 in place of those of 1.4 (section 9).
 
-The release run of 1.5 is R32, which builds both levels and runs their
-sign-off from a fresh clone of commit 63106ee with an empty build folder,
-and ``make handoff`` runs on its build.  Its layouts are those of the
-record run R31.
+The release run of 1.5 is R33, which builds both levels and runs their
+sign-off from a fresh clone of commit d0cba3f with an empty build folder,
+and ``make handoff`` runs on its build.  Its DEFs are byte for byte those
+of the record run R31.
 
 Every figure below names the run that made it, in the text or in a Run
-column.  Every figure of release 1.5 is from R32, except where a figure
+column.  Every figure of release 1.5 is from R33, except where a figure
 was measured only on R31's build of the same layouts, or only on release
 1.4, which the text then says.  The outline, pin and bump figures come
 from the block's abstract and its final DEF.  The flat interface figures
-come from R32's flat timing, which the hand-off copies, and the port
-reports and the other hand-off figures from ``make handoff`` on R32's
+come from R33's flat timing, which the hand-off copies, and the port
+reports and the other hand-off figures from ``make handoff`` on R33's
 build.  The flat timing and the port reports read the parasitics that each
 level's sign-off run extracted (runs/R18).  Section 8 sets the power of
 release 1.5 beside that of 1.4 (R30), 1.3 (R24), 1.2 (R21), 1.1 (R17) and
@@ -56,7 +56,7 @@ block's southwest corner.
 2.1 Outline
 -----------
 
-The block's outline and layers are listed in the following table (R32).
+The block's outline and layers are listed in the following table (R33).
 
 =========================  ==================================================
 Item                       Value
@@ -79,7 +79,7 @@ the macro are those of release 1.2.
 --------
 
 Every signal pin lies on the east or the north edge, as listed in the
-following table (R32).  From release 1.4 each pin stands at a fixed place,
+following table (R33).  From release 1.4 each pin stands at a fixed place,
 that of release 1.2, given by the floorplan script's pin table and held
 there by the floorplan checks (doc/plan.rst section 6.4).  Each pin is
 0.024 um wide and 0.084 um deep, and the positions are those of the pin
@@ -105,7 +105,7 @@ Every pin stands where it stood in release 1.2, so a chip floorplan made
 for 1.2, 1.4 or 1.5 serves all three.  Release 1.3 had its east pins
 0.288 um (three pin pitches) further south, at y 194.416 to 200.752 um.
 The north pins lie on the north edge at y = 397.44 um, and the east pins at
-x = 665.28 um.  The floorplan check of R32 found all 109 pins at the places
+x = 665.28 um.  The floorplan check of R33 found all 109 pins at the places
 of the pin table.  The function of each port is given in doc/interface.rst,
 section 1.
 
@@ -119,7 +119,7 @@ serves as a 2:1 multiplexer) and one SDFHx1, all LVT, with one TIELOx1 and
 one TIEHIx1 that tie every input.  Every output is open, and the flop's
 clock is tied low, so a fix that uses it connects its clock to a leaf of
 the tree that no clock gate switches, or to a gate with the enable that the
-new register needs.  The groups are listed in the following table (R32).
+new register needs.  The groups are listed in the following table (R33).
 
 ================  ======  =====  ==========  =====================================
 Level             Groups  Cells  Area (um2)  Reach
@@ -146,13 +146,13 @@ east edge.  A keep-out of 10 um surrounds it inside the block.  The region
 from (0, 0) to (170, 130) holds no standard cell, no VDD or VSS shape and no
 net other than the twelve interface nets of the macro, which leave through M4
 corridors in the east strip of the keep-out to the capture registers just
-outside it.  The floorplan check of the R32 build found no cell, no supply
+outside it.  The floorplan check of the R33 build found no cell, no supply
 shape and no foreign net in the keep-out, among all 196,613 signal shapes
 of the top, and the spares check found no spare cell there.
 
 The macro's analog supply and ground come only from four dedicated bumps.
 Their M9 pins are 16 x 16 um pads of the macro itself, brought out as pins of
-the block, and are listed in the following table (R32).
+the block, and are listed in the following table (R33).
 
 =======  ==================  ======================
 Net      Bump centre (um)    Pin
@@ -179,7 +179,7 @@ bumps, and the chip must not join them to any other net over the block.
 VDD and VSS enter the block only at bump pins on M9, on a 40 um grid that
 starts at (25, 25).  Bump columns alternate between VDD and VSS, and each pin
 is a 4 x 16 um piece of the M9 strap under a 16 um pad.  The array is
-listed in the following table (R32).
+listed in the following table (R33).
 
 =====  =====  ===================================  ==============
 Net    Bumps  Columns (bump centre x, um)          Rows (y, um)
@@ -211,14 +211,14 @@ of the chip is not included.  The figures are listed in the following table.
 =======  ===================================  ======================  ======================
 Rail     Top, limit 2.5%                      Slice, limit 0.5%       Total, limit 3%
 =======  ===================================  ======================  ======================
-VDD      0.672%, 4.70 mV at u_slice5 (R32)    0.365%, 2.56 mV (R32)   1.037%, 7.26 mV (R32)
-VSS      1.371%, 9.60 mV at u_slice3 (R32)    0.363%, 2.54 mV (R32)   1.734%, 12.14 mV (R32)
-AVDD     0% (R32)                             none                    0% (R32)
-AVSS     0% (R32)                             none                    0% (R32)
+VDD      0.672%, 4.70 mV at u_slice5 (R33)    0.365%, 2.56 mV (R33)   1.037%, 7.26 mV (R33)
+VSS      1.371%, 9.60 mV at u_slice3 (R33)    0.363%, 2.54 mV (R33)   1.734%, 12.14 mV (R33)
+AVDD     0% (R33)                             none                    0% (R33)
+AVSS     0% (R33)                             none                    0% (R33)
 =======  ===================================  ======================  ======================
 
 ``make ir-total`` adds the worst drop inside a slice to the top's drop at
-each slice, where each slice's pins draw 58.3 mA of each rail (R32).  AVDD
+each slice, where each slice's pins draw 58.3 mA of each rail (R33).  AVDD
 and AVSS read 0% because the views of the macro state no current (section
 9.2).
 
@@ -248,7 +248,7 @@ mark times its transfers from link_clk or mark_clk at the pin of the block.
 Both clocks leave at the mean arrival of the core clock at the registers,
 against which the budgets of the link and the time mark are set.  In the flat
 timing at SS, link_clk reaches its pin 450.90 ps (early) to 507.85 ps (late)
-after the edge at ``clk_out``, and 276.49 to 311.41 ps at FF (R32).
+after the edge at ``clk_out``, and 276.49 to 311.41 ps at FF (R33).
 The core, ring and scan clocks are asynchronous, and no path between them is
 timed at the ports.  In shift mode the muxes at the tree roots select
 scan_clk, which link_clk and mark_clk then carry, while the clock of the macro
@@ -270,12 +270,12 @@ func mode).
 ===================================  ==============  ========  ========  ===============
 Figure                               Limit           SS        FF        Run
 ===================================  ==============  ========  ========  ===============
-valid after the link_clk edge        at most 544.6   205.97    105.92    R32
-changes after the link_clk edge      at least 10     110.40    58.11     R32
-setup margin                                         338.63    438.68    R32
-hold margin                                          100.40    48.11     R32
-setup slack, mean arrival (SDC)                      317.47    427.14    R32
-hold slack, mean arrival (SDC)                       62.74     32.32     R32
+valid after the link_clk edge        at most 544.6   205.97    105.92    R33
+changes after the link_clk edge      at least 10     110.40    58.11     R33
+setup margin                                         338.63    438.68    R33
+hold margin                                          100.40    48.11     R33
+setup slack, mean arrival (SDC)                      317.47    427.14    R33
+hold slack, mean arrival (SDC)                       62.74     32.32     R33
 ===================================  ==============  ========  ========  ===============
 
 For an input, the neighbour may take its budget after the forwarded edge
@@ -288,19 +288,19 @@ that long before the edge.
 =========================  =========  ========  =======  ========  ========  ============
 Figure                     Port       Clock     Limit    SS        FF        Run
 =========================  =========  ========  =======  ========  ========  ============
-setup needed at the pin    trk_ready  link_clk  574.6    298.04    154.75    R32
-hold needed at the pin     trk_ready  link_clk  0        -166.55   -63.27    R32
-setup margin               trk_ready  link_clk           276.56    419.85    R32
-hold margin                trk_ready  link_clk           166.55    63.27     R32
-setup needed at the pin    tmark      mark_clk  474.6    253.99    122.18    R32
-hold needed at the pin     tmark      mark_clk  0        -88.96    -15.20    R32
-setup margin               tmark      mark_clk           220.61    352.42    R32
-hold margin                tmark      mark_clk           88.96     15.20     R32
+setup needed at the pin    trk_ready  link_clk  574.6    298.04    154.75    R33
+hold needed at the pin     trk_ready  link_clk  0        -166.55   -63.27    R33
+setup margin               trk_ready  link_clk           276.56    419.85    R33
+hold margin                trk_ready  link_clk           166.55    63.27     R33
+setup needed at the pin    tmark      mark_clk  474.6    253.99    122.18    R33
+hold needed at the pin     tmark      mark_clk  0        -88.96    -15.20    R33
+setup margin               tmark      mark_clk           220.61    352.42    R33
+hold margin                tmark      mark_clk           88.96     15.20     R33
 =========================  =========  ========  =======  ========  ========  ============
 
 Against the mean arrival, as the SDC sets the budgets, ``trk_ready`` has
 217.40 ps of setup slack and 123.89 ps of hold slack at SS, and ``tmark``
-157.72 and 88.78 ps (R32).  In shift mode the link and the time
+157.72 and 88.78 ps (R33).  In shift mode the link and the time
 mark are idle and keep only a bound of 5.5 ns without a hold check.  The
 Liberty views of the block carry no arc of these ports against link_clk or
 mark_clk.  The chip times them from the figures above or from the netlists,
@@ -317,7 +317,7 @@ reach a register.  The inputs therefore need a long hold after the clock
 edge at the pin.  The port reports of the hand-off time the routed top on
 the parasitics of its sign-off run.  Their figures against each clock at
 its own pin are listed in the following table, with derates and
-reconvergence credit but without clock uncertainty (R32 hand-off,
+reconvergence credit but without clock uncertainty (R33 hand-off,
 ``lindyhop_acq_ports_{ss,tt,ff}.txt``, the worst port of each group).
 ``scan_out`` changes after the falling edge of scan_clk.
 
@@ -342,7 +342,7 @@ rows include the path from the ring reset synchronizer through the exit's
 reset gate to ``ring_out_valid`` (section 6).  Against the budgets, the
 flat timing at SS leaves 4,838.42 ps of setup slack on the ring inputs and
 4,915.81 ps on the ring outputs in func mode, and 4,646.22 ps on
-``scan_in`` and 63.40 ps on ``scan_out`` in shift mode (R32).
+``scan_in`` and 63.40 ps on ``scan_out`` in shift mode (R33).
 
 6. Resets
 =========
@@ -433,7 +433,7 @@ The block has eight chains, seven in the core domain and one in the ring
 domain.  Chain k runs from ``scan_in[k]`` through the top's segment and then
 chain k of slices 0 to 5 to ``scan_out[k]``, with a lockup latch at the end
 of the top's segment and one after each slice, seven a chain and 56 in all.
-The chains are listed in the following table (R32).
+The chains are listed in the following table (R33).
 
 =====  ======  ===========  =========  ===========  =======  =========
 Chain  Domain  Top segment  Per slice  Flops        Latches  Output
@@ -451,7 +451,7 @@ Chain  Domain  Top segment  Per slice  Flops        Latches  Output
 The chains hold 42,813 scan flops, and their lengths are those of releases
 1.3 and 1.4.  A chain whose output is inverted delivers the complement of
 the bits shifted in.  At 100 MHz the longest chain takes 60.16 us to load.
-The shift simulation of the routed top of R32 sent a pattern through every
+The shift simulation of the routed top of R33 sent a pattern through every
 chain while the front-end model changed its samples all through the shift,
 and received every chain's pattern bit for bit, while the gain taken at
 each of the macro's 65,701 edges read 100000 (32) with no change.
@@ -459,9 +459,9 @@ each of the macro's 65,701 edges read 100000 (32) with no change.
 The capture simulation shifts random states in, gives one capture clock
 with ``scan_en`` low and compares every chained flop with the synthesized
 netlist clocked from the same state (doc/plan.rst section 8.2).  The
-slice's 12 patterns matched 83,668 captures in R32.  The top's 4 patterns
+slice's 12 patterns matched 83,668 captures in R33.  The top's 4 patterns
 matched 171,089 captures on R31's build of the same layouts, and were not
-run in R32.
+run in R33.
 
 7.3 Gain word in test mode
 --------------------------
@@ -482,8 +482,8 @@ Bits      Gate                                      Value in test mode
 
 In function the gates pass the register.  The gain register is reset at the
 first core edge after ``test_mode`` falls, so the macro sees at most one
-cycle of the register's scan value before 32.  The R32 build holds these
-gates, and the gain path's flat timing in R32 leaves +110.37 ps of setup and
+cycle of the register's scan value before 32.  The R33 build holds these
+gates, and the gain path's flat timing in R33 leaves +110.37 ps of setup and
 +106.41 ps of hold at SS, and +200.55 and +40.15 ps at FF, in func mode.
 
 8. Power
@@ -514,7 +514,7 @@ the top's own cells                         1.87         1.93         1.88      
 front-end macro                             not counted  not counted  not counted  not counted  not counted  not counted
 ==========================================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The 1.5 figures are those of the release run R32, the 1.4 figures those
+The 1.5 figures are those of the release run R33, the 1.4 figures those
 of R30, the 1.3 figures those of R24, the 1.2 figures those of R21, the
 1.1 figures those of R17 and the 1.0 figures those of R14.  The figure of
 the block counts each slice with the power of its own run.  At 0.7 V the
@@ -523,13 +523,13 @@ The energy of the workload is 47.87 uJ (47.88 uJ in 1.4, 47.92 uJ in 1.3,
 47.96 uJ in 1.2, 48.99 uJ in 1.1 and 75.22 uJ in 1.0).  A slice draws what
 it drew in 1.4, 0.04 mW less than in 1.3, all of it outside the SRAMs and
 most of it in the clock tree, which draws 1.060 mW against 1.101 mW.
-These parts come from ``flow/power_split.py`` on R32's slice run and from
+These parts come from ``flow/power_split.py`` on R33's slice run and from
 runs/R24.  The top's own cells draw 1.872 mW against 1.926 mW in 1.4.
 
 Each SRAM's power is formed in two parts.  The first is its view's: the
 internal energy of its clock edges, at the rate at which the workload's
 activity gives them at its clock pin, and its leakage.  The following
-figures are those of R32, which match R30's, R24's, R21's and R17's.
+figures are those of R33, which match R30's, R24's, R21's and R17's.
 The views charge 1.345 pJ to every edge whether or not the RAM is enabled,
 so a RAM on the free clock draws 2.82 mW (the 64x64, with two clock pins,
 5.64 mW), and a gated RAM draws in proportion to its access duty: 0.011 mW
@@ -585,7 +585,7 @@ File                                       Contents
 
 The three parasitics files of a level are equal, because the kit has one set
 of extraction rules.  The following figures come from ``make handoff`` on
-R32's build at commit 63106ee.  The written SDC files gave the same worst
+R33's build at commit d0cba3f.  The written SDC files gave the same worst
 slack as the project's SDC on the hand-off netlists at SS in both modes
 (``sdc_readback.rpt``).  The hand-off's slice views are written on the
 slice's sign-off parasitics, as its port reports are.  The Liberty views of
@@ -595,7 +595,7 @@ difference is the hold of ``ring_in_valid`` against ring_clk at SS, which
 the view gives 4.37 ps (1.42%) larger than the routed top.  The slice's
 largest is the clock-to-output of ``ring_out_data[3]`` against ring_clk at
 TT, 0.44 ps (0.16%) longer in the view.  ``make handoff`` then wrote the
-``MANIFEST`` over all 38 files, and ``sha256sum -c MANIFEST`` on R32's
+``MANIFEST`` over all 38 files, and ``sha256sum -c MANIFEST`` on R33's
 hand-off folder found every checksum correct.
 
 9.2 Estimates
@@ -618,7 +618,7 @@ changing after 120 ps and valid by 620 ps, gain setup 620 ps and hold
 30 ps), with the same figures at every corner.  The following figures rest on
 them and are estimates:
 
-- the timing of the front-end pins, where the flat timing of R32 measured
+- the timing of the front-end pins, where the flat timing of R33 measured
   +110.37 ps on the gain setup and +42.07 ps on the sample hold at SS
 - every clock insertion measured from ``u_frontend/clk_out``, where the core
   clock is defined, such as the link_clk figures of section 5.1
@@ -635,13 +635,13 @@ the top or of the slices' ring and scan nodes, and rest on neither model.
 The items that remain open are the following:
 
 - The DRC deck of the sign-off command runs on a sample of windows that it
-  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R32.
+  draws, 536 of the 2,680 of the top and 61 of the 304 of the slice in R33.
   The other windows were not checked.
 - The block's Liberty views carry no arc of the link and time-mark ports
   against link_clk and mark_clk (section 5.2).  The port tables and the
   flat figures of section 5 stand in for them.
 - The SRAM and front-end views are estimates (section 9.2).
 
-The testbench's twelve runs took 34.5 s at the slice and 26.3 s at the top
-in R31 (``rtl_simulation_s`` of each level's sign-off report), under the
+The testbench's twelve runs took 25.5 s at the slice and 30.5 s at the top
+in R33 (``rtl_simulation_s`` of each level's sign-off report), under the
 40 s that the sign-off command advises for gate-level runs and mutants.
