@@ -236,8 +236,10 @@ update of a setting                 while a request is outstanding; a later writ
 slice setting written while a       the write is ignored and the register keeps its value
 start request is pending
 start written while busy            the request stays pending until the search ends, then starts; a
-                                    start written while CONTROL bit 0 still reads 1 joins the pending
-                                    request and starts no search of its own
+                                    start written while CONTROL bit 0 reads 1 joins the pending
+                                    request, except at the ring edge at which the core's acknowledge
+                                    clears the bit, the last at which it reads 1, where the start is a
+                                    new request
 merge arbitration                   round-robin at each merge point; reports of one slice leave in order,
                                     between slices the order is free
 link back-pressure                  reports wait in the column queues and then in the slices; a slice
