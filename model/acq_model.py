@@ -22,12 +22,13 @@ EPOCH_LENGTH_MIN   = 64
 QUEUE_DEPTH        = 2
 
 # Latency bounds in samples, used to keep events clear of uncertain edges
-SHADOW_SAMPLES = 3       # ring write or reset to the core shadow load
-ACK_SAMPLES    = 2       # start write to acknowledge on an idle slice
-ARM_SAMPLES    = 100     # start write to armed search, worst case
-REPORT_SAMPLES = 70      # last window end to report, nominal
-REPORT_SPREAD  = 150     # last window end to report, latest
-SETTLE_SAMPLES = 20
+SHADOW_SAMPLES  = 3      # ring write or reset to the core shadow load
+ACK_SAMPLES     = 2      # start write to acknowledge on an idle slice
+ARM_SAMPLES     = 100    # start write to armed search, worst case
+REPORT_EARLIEST = 64     # last window end to report, earliest (a pass takes 4,096 cycles)
+REPORT_SAMPLES  = 70     # last window end to report, nominal
+REPORT_SPREAD   = 150    # last window end to report, latest
+SETTLE_SAMPLES  = 20
 
 
 class ScheduleError(Exception):
@@ -470,6 +471,9 @@ class Engine:
             self.fail(f"slice {node.slice_index} request state uncertain", sample)
         if node.busy is not None and node.busy.result.finished:
             window_end = node.busy.result.end
+            # The last window's pass is still running
+            if window_end <= sample < window_end + REPORT_EARLIEST - SETTLE_SAMPLES:
+                return True
             if window_end <= sample <= window_end + REPORT_SPREAD + SETTLE_SAMPLES:
                 self.fail(f"slice {node.slice_index} request state uncertain", sample)
         return True
@@ -481,6 +485,9 @@ class Engine:
                           sample)
             last = record.result.end if record.result.finished else record.end
             if record.start <= sample < last:
+                return record
+            # The last window's pass is still running
+            if record.result.finished and last <= sample < last + REPORT_EARLIEST - SETTLE_SAMPLES:
                 return record
             if record.result.finished and last <= sample <= last + REPORT_SPREAD + SETTLE_SAMPLES:
                 self.fail(f"slice {node.slice_index} busy state uncertain at report", sample)

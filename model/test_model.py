@@ -335,14 +335,44 @@ def test_settings_register_round_trip():
     assert SliceSettings.from_registers(registers) == settings
 
 
+def status_read_after_last_window(offset):
+    case = gen_cases.CaseBuilder("last_pass", mark=250, noise_seed=1)
+    settings = gen_cases.search_settings(3, 0, 0, dump_shift=3, power_shift=5, windows=1,
+                                         dwells=1)
+    case.configure(0, settings)
+    case.start(0, 0)
+    read = case.read(1, acq_model.SLICE_STATUS, sample=case.window(1) + offset)
+    case.run(case.window(1) + 400)
+    return next(e for e in case.events if e.kind == "read" and e.sample == read)
+
+
+def test_busy_while_the_last_pass_runs():
+    last = acq_model.REPORT_EARLIEST - acq_model.SETTLE_SAMPLES - 1
+    assert status_read_after_last_window(0).expect == 0x05
+    assert status_read_after_last_window(last).expect == 0x05
+
+
+def test_busy_uncertain_near_the_earliest_report():
+    first = acq_model.REPORT_EARLIEST - acq_model.SETTLE_SAMPLES
+    with pytest.raises(acq_model.ScheduleError, match="busy state uncertain at report"):
+        status_read_after_last_window(first)
+
+
 # -----------------------------------------------------------------------------
 # Committed cases
 # -----------------------------------------------------------------------------
 
 def test_cases_are_up_to_date(tmp_path):
-    gen_cases.main([str(tmp_path)])
-    for case in gen_cases.CASE_BUILDERS:
-        for name in ("samples.hex", "case.txt"):
-            assert filecmp.cmp(tmp_path / case.__name__ / name,
-                               gen_cases.CASES / case.__name__ / name, shallow=False), \
-                f"{case.__name__}/{name} differs from the model"
+    assert gen_cases.main([str(tmp_path / "cases"), str(tmp_path / "check_cases")]) == 0
+    folders = [("cases", gen_cases.CASES, gen_cases.CASE_BUILDERS),
+               ("check_cases", gen_cases.CHECK_CASES, gen_cases.CHECK_CASE_BUILDERS)]
+    for written, committed, builders in folders:
+        for case in builders:
+            for name in ("samples.hex", "case.txt"):
+                assert filecmp.cmp(tmp_path / written / case.__name__ / name,
+                                   committed / case.__name__ / name, shallow=False), \
+                    f"{case.__name__}/{name} differs from the model"
+
+
+def test_case_generator_usage():
+    assert gen_cases.main(["only_one_folder"]) == 2
