@@ -49,4 +49,5 @@ R30    d1c08de  both        release sign-off   +22.8     0        +11.2   0     
 R31    eae4197  both        record (sign-off)  +34.4     0        +11.2   0         0      264,409 die
 R32    63106ee  both        release sign-off   +34.4     0        +11.2   0         0      264,409 die
 R33    d0cba3f  both        release sign-off   +34.4     0        +11.2   0         0      264,409 die
+R34    83928d8  both        own case, CI       -         -        -       -         -      -
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
