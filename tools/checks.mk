@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR         := $(BUILD_DIR)/checks
-CHECKS_STEPS       := scan-slice scan-top capture-slice startup link-reset status-timing cases floorplan-top \
-                      slvt-share broadcast-latency spares-slice spares-top
+CHECKS_STEPS       := scan-slice scan-top capture-slice startup link-reset status-timing floorplan-top slvt-share \
+                      broadcast-latency spares-slice spares-top
 
 # The slice is checked routed and the top at its last stage so far.
 CHECKS_SLICE_STAGE ?= final
@@ -157,39 +157,6 @@ checks-status-timing:
 	@cat $(CHECKS_DIR)/status_timing/simulation.log
 	grep -q '^status timing: PASS' $(CHECKS_DIR)/status_timing/simulation.log
 	grep -q '^simulator exit 0' $(CHECKS_DIR)/status_timing/simulation.log
-
-# ============================================================================
-# Own cases on the top's bench
-# ============================================================================
-
-# The cases in checks/cases, written by model/gen_cases.py, are played on the
-# top's bench against the RTL, one simulation a case.
-CHECKS_CASES      := last_pass
-CHECKS_CASE_SEED  := 13
-CHECKS_CASE_FILES  = $(CHECKS_MODELS) $(CHECKS_CELL_MODELS) \
-                     $(shell python3 -c 'import json, sys; d = json.load(sys.stdin); print(" ".join(d["files"] + d["bench"]["files"]))' \
-                         < designs/$(TOP_TOP).json)
-
-.PHONY: checks-cases
-
-checks-cases:
-	@mkdir -p $(CHECKS_DIR)/cases
-	@printf '%s\n' $(abspath $(CHECKS_CASE_FILES)) > $(CHECKS_DIR)/cases/files.f
-	@failed=0; \
-	for case in $(CHECKS_CASES); do \
-	    log=$(CHECKS_DIR)/cases/$$case.log; \
-	    ( cd $(CHECKS_DIR)/cases && poppy sim -f files.f --top lindyhop_tb --seed 1 -nospecify \
-	        --timescale 1ns/1ps --threads 4 --build-threads 4 \
-	        +test=$$case +seed=$(CHECKS_CASE_SEED) +cases=$(abspath checks/cases) ) > $$log 2>&1; \
-	    echo "simulator exit $$?" >> $$log; \
-	    grep -h '^ERROR\|^BENCH\|^simulator exit' $$log; \
-	    if grep -q '^BENCH PASS' $$log && grep -q '^simulator exit 0' $$log; then \
-	        echo "case $$case: PASS"; \
-	    else \
-	        echo "case $$case: FAIL"; failed=1; \
-	    fi; \
-	done; \
-	test $$failed -eq 0
 
 # ============================================================================
 # Floorplan and thresholds

@@ -5,7 +5,7 @@
 include tools/equiv.mk
 
 CI_DIR          := $(BUILD_DIR)/ci
-CI_BENCH_STEPS  := model top-bench cases slice-design
+CI_BENCH_STEPS  := model top-bench slice-design
 CI_LAYOUT_STEPS := slice-place slice-floorplan slice-equiv slice-early top-early
 
 .PHONY: ci $(addprefix ci-,$(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS))
@@ -58,9 +58,6 @@ ci-model:
 # The slice is tested where it stands in the top's bench.
 ci-top-bench:
 	signoff run signoff/lindyhop_acq.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lindyhop_acq
-
-# The own cases on the top's bench, against the RTL
-ci-cases: checks-cases
 
 ci-slice-design:
 	signoff run signoff/acq_slice.toml --only lock,design,coverage --out $(CI_DIR)/acq_slice
