@@ -83,7 +83,7 @@
       "+test=workload +case=workload +period_ns=10",
       "+test=bit_edge +ready=70 +seed=2 +period_ns=10",
       "+test=two_dwells +case=two_dwells,many_dwells +ready=50 +seed=3 +period_ns=10",
-      "+test=saturation +gaps=0 +seed=4 +period_ns=10",
+      "+test=saturation +case=saturation,last_pass +gaps=0 +seed=4 +period_ns=10",
       "+test=tmark +case=tmark,tmark_periodic +ready=85 +seed=5 +period_ns=10",
       "+test=backpressure +seed=6 +period_ns=10",
       "+test=ring +case=ring +gaps=4 +seed=7 +period_ns=10",

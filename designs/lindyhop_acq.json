@@ -80,7 +80,7 @@
       "+test=workload +case=workload",
       "+test=bit_edge +ready=70 +seed=2",
       "+test=two_dwells +case=two_dwells,many_dwells +ready=50 +seed=3",
-      "+test=saturation +gaps=0 +seed=4",
+      "+test=saturation +case=saturation,last_pass +gaps=0 +seed=4",
       "+test=tmark +case=tmark,tmark_periodic +ready=85 +seed=5",
       "+test=backpressure +seed=6",
       "+test=ring +case=ring +gaps=4 +seed=7",

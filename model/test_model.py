@@ -363,16 +363,9 @@ def test_busy_uncertain_near_the_earliest_report():
 # -----------------------------------------------------------------------------
 
 def test_cases_are_up_to_date(tmp_path):
-    assert gen_cases.main([str(tmp_path / "cases"), str(tmp_path / "check_cases")]) == 0
-    folders = [("cases", gen_cases.CASES, gen_cases.CASE_BUILDERS),
-               ("check_cases", gen_cases.CHECK_CASES, gen_cases.CHECK_CASE_BUILDERS)]
-    for written, committed, builders in folders:
-        for case in builders:
-            for name in ("samples.hex", "case.txt"):
-                assert filecmp.cmp(tmp_path / written / case.__name__ / name,
-                                   committed / case.__name__ / name, shallow=False), \
-                    f"{case.__name__}/{name} differs from the model"
-
-
-def test_case_generator_usage():
-    assert gen_cases.main(["only_one_folder"]) == 2
+    assert gen_cases.main([str(tmp_path)]) == 0
+    for case in gen_cases.CASE_BUILDERS:
+        for name in ("samples.hex", "case.txt"):
+            assert filecmp.cmp(tmp_path / case.__name__ / name,
+                               gen_cases.CASES / case.__name__ / name, shallow=False), \
+                f"{case.__name__}/{name} differs from the model"
