@@ -50,4 +50,5 @@ R31    eae4197  both        record (sign-off)  +34.4     0        +11.2   0     
 R32    63106ee  both        release sign-off   +34.4     0        +11.2   0         0      264,409 die
 R33    d0cba3f  both        release sign-off   +34.4     0        +11.2   0         0      264,409 die
 R34    83928d8  both        own case, CI       -         -        -       -         -      -
+R35    a386adf  both        bench with fault   -         -        -       -         -      -
 =====  =======  ==========  =================  ========  =======  ======  ========  =====  ============
